@@ -1,0 +1,135 @@
+// =====================================================================
+// sge_write_path.sv
+// Merge chain, write FIFO and port of one destination
+// =====================================================================
+
+module sge_write_path
+  import sge_pkg::*;
+(
+  // eng_clk side
+  input  logic                      eng_clk,
+  input  logic                      eng_fab_rst_n,
+  input  logic [ENGINES-1:0]        wr_valid,
+  input  logic [ENGINES-1:0][42:0]  wr_addr,
+  input  logic [ENGINES-1:0][255:0] wr_data,
+  input  logic [ENGINES-1:0][4:0]   wr_first,
+  input  logic [ENGINES-1:0][4:0]   wr_final,
+  input  logic [ENGINES-1:0]        wr_empty,
+  input  logic [ENGINES-1:0]        wr_last,
+  output logic [ENGINES-1:0]        wr_ready,
+  output logic [ENGINES-1:0]        wr_done,
+
+  // mesh_clk side
+  input  logic                      mesh_clk,
+  input  logic                      mesh_rst_n,
+  input  logic                      mesh_port_rst_n,
+  input  logic                      mesh_fab_rst_n,
+  output logic                      port_valid,
+  input  logic                      port_ready,
+  output logic [42:0]               port_addr,
+  output logic [255:0]              port_data,
+  output logic [31:0]               port_strb
+);
+
+  localparam int COLUMNS = ENGINES / 2;
+
+  // Engine beats without their engine number
+  logic [ENGINES-1:0][310:0]   engine_beat;
+
+  // Stream leaving each column westward, and one idle stream east of the last
+  logic [COLUMNS:0]            column_valid;
+  logic [COLUMNS:0][313:0]     column_beat;
+  logic [COLUMNS:0]            column_ready;
+
+  logic                        input_open;
+  logic                        mark_sent;
+  logic [2:0]                  mark_engine;
+
+  // ------------------------------------------------------------------
+  // Engine inputs
+  // ------------------------------------------------------------------
+  // An engine may still offer a beat from before the flush until it has
+  // seen dsp_flush, so no ready is granted in the first cycles after it.
+  sge_gray_settle u_input_settle (
+    .clk   (eng_clk),
+    .rst_n (eng_fab_rst_n),
+    .open  (input_open)
+  );
+
+  for (genvar engine = 0; engine < ENGINES; engine++) begin : g_beat
+    assign engine_beat[engine] = {wr_last[engine], wr_empty[engine], wr_final[engine], wr_first[engine],
+                                  wr_addr[engine], wr_data[engine]};
+  end
+
+  // ------------------------------------------------------------------
+  // Merge chain
+  // ------------------------------------------------------------------
+  // Column 0 is the westmost. Column c joins engine 2c (north), engine
+  // 2c+1 (south) and the stream of the columns east of it.
+  assign column_valid[COLUMNS] = 1'b0;
+  assign column_beat[COLUMNS]  = '0;
+
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_column
+    sge_merge_stage #(
+      .COLUMN      (column),
+      .EAST_WEIGHT (2 * (COLUMNS - 1 - column))
+    ) u_stage (
+      .clk         (eng_clk),
+      .rst_n       (eng_fab_rst_n),
+      .open        (input_open),
+      .north_valid (wr_valid[2*column]),
+      .north_beat  (engine_beat[2*column]),
+      .north_ready (wr_ready[2*column]),
+      .south_valid (wr_valid[2*column+1]),
+      .south_beat  (engine_beat[2*column+1]),
+      .south_ready (wr_ready[2*column+1]),
+      .east_valid  (column_valid[column+1]),
+      .east_beat   (column_beat[column+1]),
+      .east_ready  (column_ready[column+1]),
+      .out_valid   (column_valid[column]),
+      .out_beat    (column_beat[column]),
+      .out_ready   (column_ready[column])
+    );
+  end
+
+  // ------------------------------------------------------------------
+  // Write FIFO and port
+  // ------------------------------------------------------------------
+  sge_write_fifo u_fifo (
+    .eng_clk         (eng_clk),
+    .eng_fab_rst_n   (eng_fab_rst_n),
+    .in_valid        (column_valid[0]),
+    .in_beat         (column_beat[0]),
+    .in_ready        (column_ready[0]),
+    .mesh_clk        (mesh_clk),
+    .mesh_rst_n      (mesh_rst_n),
+    .mesh_port_rst_n (mesh_port_rst_n),
+    .mesh_fab_rst_n  (mesh_fab_rst_n),
+    .port_valid      (port_valid),
+    .port_ready      (port_ready),
+    .port_addr       (port_addr),
+    .port_data       (port_data),
+    .port_strb       (port_strb),
+    .mark_sent       (mark_sent),
+    .mark_engine     (mark_engine)
+  );
+
+  // The last column has no east input and never grants it
+  always_ff @(posedge eng_clk) begin
+    if (eng_fab_rst_n) begin
+      assert (!column_ready[COLUMNS])
+        else $error("merge chain granted the stream east of its last column");
+    end
+  end
+
+  sge_write_marks #(.ENGINES(ENGINES)) u_marks (
+    .mesh_clk       (mesh_clk),
+    .mesh_fab_rst_n (mesh_fab_rst_n),
+    .mark_sent      (mark_sent),
+    .mark_engine    (mark_engine),
+    .eng_clk        (eng_clk),
+    .eng_fab_rst_n  (eng_fab_rst_n),
+    .done           (wr_done)
+  );
+
+endmodule
