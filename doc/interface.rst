@@ -24,7 +24,12 @@ rising clock edge at which both are high. Once ``valid`` is asserted, it
 stays asserted and the payload stays stable until the transfer. ``ready`` may
 change at any time and may depend on nothing but registers.
 
-Credit interfaces are used between the top and the partitions. The sender
+The write beats from the partitions use the same pair, with ``ready`` driven
+by a register of the top. The partition uses ``ready`` within two gate levels
+(the select of its output register and of its buffer's next state), so the
+top's merge stage can keep ``ready`` high and take one beat per cycle.
+
+The other interfaces between the top and the partitions use credits. The sender
 holds a credit count that starts at the receiver's buffer depth. A transfer is
 a one-cycle ``valid`` pulse with its payload, and costs one credit. The
 receiver returns one credit by a one-cycle pulse on the matching ``credit``
@@ -424,14 +429,14 @@ with directions seen from the partition.
    rdb_data          in   256    eng_clk   read data
    rdb_fault         in   1      eng_clk   the beat faulted
    rdb_credit        out  1      eng_clk   one landing entry freed
-   wra_valid         out  1      eng_clk   write beat, destination A (credit, 3)
+   wra_valid         out  1      eng_clk   write beat, destination A (valid/ready)
    wra_addr          out  43     eng_clk   beat address
    wra_data          out  256    eng_clk   data
    wra_first         out  5      eng_clk   first valid byte lane
    wra_final         out  5      eng_clk   last valid byte lane
    wra_empty         out  1      eng_clk   no byte valid
    wra_last          out  1      eng_clk   end-of-job mark
-   wra_credit        in   1      eng_clk   one credit returned
+   wra_ready         in   1      eng_clk   the top takes the beat (from a top register)
    wra_done          in   1      eng_clk   one end-of-job mark of this engine left port A
    wrb_*             same as wra_*, destination B and port B
    ctx_save_valid    out  1      eng_clk   context save (credit, 1)
@@ -500,9 +505,8 @@ marks have left the write ports (counted by ``wra_done`` and ``wrb_done``).
 
 ``dsp_flush`` is high while the top's read and write paths restart after a
 mesh_clk reset alone. While it is high the engine empties its landing, gather
-and output buffers, sends no write beat, returns no read or write credit, and
-sets its write credit counts back to their initial values. Descriptor,
-completion and save credits are not affected.
+and output buffers, drives ``wra_valid`` and ``wrb_valid`` low, and returns no read
+credit. Descriptor, completion and save credits are not affected.
 
 Every job that is in progress, has a record in a descriptor slot, or has a
 record arriving while ``dsp_flush`` is high is aborted. An aborted job
