@@ -278,7 +278,8 @@ and combines at the end::
 A resumed job that faults again combines before it saves, so the saved
 residue always covers every byte consumed since the original start. A resume
 is a new job for ordering. Its context is loaded when its first descriptor is
-dispatched. The content of the context for a tag that never faulted, or that
+dispatched. The resume must be the next job of its tag: a job of that tag in
+between would overwrite the context if it faulted. The content of the context for a tag that never faulted, or that
 faulted before an eng_clk reset, is undefined.
 
 4.4 Fence

@@ -1,0 +1,151 @@
+.. =====================================================================
+.. integration.rst
+.. Alee-SGE notes for chip integration
+.. =====================================================================
+
+==============================
+Alee-SGE integration notes
+==============================
+
+1. Block
+========
+
+Alee-SGE is delivered as one hard block, ``alee_sge``, placed once per
+compute die. It contains eight instances of the hardened engine partition
+``sge_engine`` and fifteen SRAM macros, and it routes on M1 to M7. The chip
+sees only the block's ports, listed in the *Alee-SGE interface description*,
+section 2. The partition's views are needed only to rebuild the block.
+
+2. Clocks and resets at the pins
+================================
+
+The block takes four clocks. Each clock pin feeds a clock mux at its root
+inside the block, which selects scan_clk when ``test_mode`` is high. The
+chip's tree must treat each clock pin as one sink with the insertion listed
+below, which the block's Liberty model carries.
+
+.. table:: Clock pins
+
+   ========  =========  ====================================  =========================================
+   Pin       Frequency  Relation                              Insertion inside the block
+   ========  =========  ====================================  =========================================
+   eng_clk   1.06 GHz   chip PLL, asynchronous to the others  about 500 ps to registers, 600 ps at most
+   mesh_clk  1.0 GHz    fabric clock, asynchronous            600 ps at most
+   ring_clk  250 MHz    register ring, asynchronous           600 ps at most
+   scan_clk  100 MHz    shift only, with test_mode high       through the same trees as each domain
+   ========  =========  ====================================  =========================================
+
+
+``eng_rst_n``, ``mesh_rst_n`` and ``ring_rst_n`` are active low and may be
+asserted at any time without a clock. The block releases each through
+two-stage synchronizers in its own clock, so the logic leaves reset two to
+three cycles after the pin rises. Each reset may be used alone, and its
+effect is given in the interface description, section 5.
+The fabric must share mesh_rst_n with the block and drop its outstanding
+reads on it, and it must not present a response for a read that it dropped.
+No port of a domain accepts a transfer while that domain is in reset. The
+chip may offer a transfer in the first cycle after it releases a reset, and
+the port takes it once its ``ready`` rises.
+
+``test_mode`` is static: 0 in function and 1 in shift. It must not change
+while any functional clock runs.
+
+3. Scan
+=======
+
+The block has 64 scan chains on ``scan_in[63:0]`` and ``scan_out[63:0]``,
+shifted by scan_clk while ``test_mode`` and ``scan_en`` are high. Chain c runs
+through the engine partition c/8 and then through registers of the top of all
+three clock domains, with a lockup latch at every change of domain, so the
+chip sees each chain as plain shift-register stages on scan_clk. The
+estimated length is 1,340 flops per chain, 13.4 us per load at 100 MHz. The
+shift mode leaves ``scan_en`` free, so a capture cycle on scan_clk falls under
+the same constraints. At-speed capture on the functional clocks is not timed.
+
+.. table:: Scan pins
+
+   ==============  =====================  ======================================
+   Pin             Budget in shift        Use
+   ==============  =====================  ======================================
+   scan_in[63:0]   3,000 ps input delay   chain inputs, east edge
+   scan_out[63:0]  3,000 ps output delay  chain outputs, east edge
+   scan_en         3,000 ps input delay   shift enable, a timed input in shift
+   test_mode       static                 1 selects scan_clk at every clock root
+   ==============  =====================  ======================================
+
+
+4. Port budgets
+===============
+
+Budgets count from the mean clock arrival at the block's registers. The
+input delay is the time after the clock at which the chip must present an
+input at the pin, and the output delay is the time that the chip's path from
+the pin to its capturing register may take. The minimum delay is 0 ps for
+every budget, so the block is hold-clean against a path of zero delay and the
+chip owns the hold of its own side. Inputs are modelled as driven by
+BUFx4_ASAP7_75t_R and outputs as loaded by 4 fF.
+
+.. table:: Port budgets
+
+   =====================  =====================  ========  ==============  =============================
+   Interface              Edge                   Clock     Delay (ps)      Remark
+   =====================  =====================  ========  ==============  =============================
+   desc_*, cpl_*          west                   eng_clk   400             registered at the pin
+   fr_req_*, fr_rsp_*     west                   mesh_clk  450             128 reads outstanding at most
+   wa_*, wb_*             west                   mesh_clk  450             one port per destination
+   pt_in_*                south, middle columns  mesh_clk  500             two register stages to pt_out
+   pt_out_*               north, middle columns  mesh_clk  500
+   ring_in_*, ring_out_*  east                   ring_clk  1,600           one request outstanding
+   scan_*                 east                   scan_clk  3,000 in shift
+   =====================  =====================  ========  ==============  =============================
+
+
+The pass-through delays ``pt_in`` by exactly two mesh_clk cycles, the budget
+of the I/O stack that drives it. Its control stages reset on mesh_rst_n, and
+its data stages have no reset.
+
+5. Hand-off views
+=================
+
+Every view is built from the repository by its Makefile. The views of each
+level are listed below, by mode and corner. The corners are SS (0.63 V,
+100 C, with 5% OCV) and FF. The SRAM macros have a typical Liberty view
+only, so the timing of every path through a macro carries a 10% derate and
+is an estimate.
+
+.. table:: Views
+
+   ============  =======================================  ==========================  ==========================================
+   View          alee_sge                                 sge_engine                  Use
+   ============  =======================================  ==========================  ==========================================
+   GDS           merged with the partitions and macros    own                         tape-out, DRC and LVS
+   LEF abstract  pins, M1 to M7 obstruction, supply pins  pins, M1 to M5 obstruction  chip floorplan and routing
+   Liberty       SS and FF, func and shift                SS and FF, func and shift   chip timing with the insertion inside
+   netlist       with the partitions as cells             flat                        chip netlist, equivalence
+   SPEF          SS and FF                                SS and FF                   timing of the block's own paths
+   SDC           func and shift                           func and shift              the block's constraints, one file per mode
+   ============  =======================================  ==========================  ==========================================
+
+
+The block's abstract blocks M1 to M7 over its whole area, so the chip routes
+over it on M8 and above only. Its pins stand on the edges of the port table,
+and the pass-through pins over the middle columns of partitions. The
+partition's abstract is used inside the block only.
+
+In func, ``test_mode`` and ``scan_en`` are held at 0. In shift, scan_clk
+reaches every register through the clock muxes, ``test_mode`` is held at 1 and
+``scan_en`` is a timed input. The crossings between the functional clocks
+carry maximum-delay exceptions in both modes. The chip must keep its own
+paths to and from the block synchronous to the clock of each port, as listed
+above.
+
+6. Supplies and IR drop
+=======================
+
+The block has one supply pair (VDD, VSS). Its supply pins are M7 strap
+segments at a regular pitch across the whole block, and each of them must be
+connected to the chip's grid. They are the sources of the block's static IR
+analysis, which assumes them ideal. The block holds 3% of the rail inside
+itself, 2.0% at the top level and 1.0% in a partition, so the chip's grid
+above the pins is budgeted separately. Each of the fifteen macros is taken at
+3 mW, 71 mA for the fifteen at 0.63 V, all in the west band.
