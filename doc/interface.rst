@@ -80,39 +80,39 @@ block.
    mesh_clk                in   1                 fabric clock, 1.0 GHz
    ring_clk                in   1                 ring clock, 250 MHz
    scan_clk                in   1                 shift clock, 100 MHz
-   eng_rst_n               in   1     async      eng_clk domain reset
-   mesh_rst_n              in   1     async      mesh_clk domain reset
-   ring_rst_n              in   1     async      ring_clk domain reset
-   test_mode               in   1     static     1 selects scan_clk at every root
-   scan_en                 in   1     scan_clk   shift enable
-   scan_in                 in   64    scan_clk   chain inputs
-   scan_out                out  64    scan_clk   chain outputs
-   desc_valid              in   1     eng_clk    descriptor offered
-   desc_ready              out  1     eng_clk    descriptor accepted
-   desc_data               in   256   eng_clk    descriptor (section 3.1)
-   cpl_valid               out  1     eng_clk    completion offered
-   cpl_ready               in   1     eng_clk    completion taken
-   cpl_data                out  80    eng_clk    completion (section 3.2)
-   fr_req_valid            out  1     mesh_clk   read request offered
-   fr_req_ready            in   1     mesh_clk   read request taken
-   fr_req_addr             out  43    mesh_clk   beat address, byte address bits 47:5
-   fr_rsp_valid            in   1     mesh_clk   read response offered
-   fr_rsp_ready            out  1     mesh_clk   read response taken
-   fr_rsp_data             in   256   mesh_clk   read data
-   fr_rsp_fault            in   1     mesh_clk   page fault on this beat
-   wa_valid, wb_valid      out  1     mesh_clk   write beat offered
-   wa_ready, wb_ready      in   1     mesh_clk   write beat taken
-   wa_addr, wb_addr        out  43    mesh_clk   beat address, byte address bits 47:5
-   wa_data, wb_data        out  256   mesh_clk   write data
-   wa_strb, wb_strb        out  32    mesh_clk   byte strobes
-   pt_in_data              in   512   mesh_clk   pass-through data in (south)
-   pt_in_ctrl              in   32    mesh_clk   pass-through control in (south)
-   pt_out_data             out  512   mesh_clk   pass-through data out (north)
-   pt_out_ctrl             out  32    mesh_clk   pass-through control out (north)
-   ring_in_valid           in   1     ring_clk   ring word in
-   ring_in_data            in   32    ring_clk   ring word (section 6)
-   ring_out_valid          out  1     ring_clk   ring word out
-   ring_out_data           out  32    ring_clk   ring word
+   eng_rst_n               in   1      async      eng_clk domain reset
+   mesh_rst_n              in   1      async      mesh_clk domain reset
+   ring_rst_n              in   1      async      ring_clk domain reset
+   test_mode               in   1      static     1 selects scan_clk at every root
+   scan_en                 in   1      scan_clk   shift enable
+   scan_in                 in   64     scan_clk   chain inputs
+   scan_out                out  64     scan_clk   chain outputs
+   desc_valid              in   1      eng_clk    descriptor offered
+   desc_ready              out  1      eng_clk    descriptor accepted
+   desc_data               in   256    eng_clk    descriptor (section 3.1)
+   cpl_valid               out  1      eng_clk    completion offered
+   cpl_ready               in   1      eng_clk    completion taken
+   cpl_data                out  80     eng_clk    completion (section 3.2)
+   fr_req_valid            out  1      mesh_clk   read request offered
+   fr_req_ready            in   1      mesh_clk   read request taken
+   fr_req_addr             out  43     mesh_clk   beat address, byte address bits 47:5
+   fr_rsp_valid            in   1      mesh_clk   read response offered
+   fr_rsp_ready            out  1      mesh_clk   read response taken
+   fr_rsp_data             in   256    mesh_clk   read data
+   fr_rsp_fault            in   1      mesh_clk   page fault on this beat
+   wa_valid, wb_valid      out  1      mesh_clk   write beat offered
+   wa_ready, wb_ready      in   1      mesh_clk   write beat taken
+   wa_addr, wb_addr        out  43     mesh_clk   beat address, byte address bits 47:5
+   wa_data, wb_data        out  256    mesh_clk   write data
+   wa_strb, wb_strb        out  32     mesh_clk   byte strobes
+   pt_in_data              in   512    mesh_clk   pass-through data in (south)
+   pt_in_ctrl              in   32     mesh_clk   pass-through control in (south)
+   pt_out_data             out  512    mesh_clk   pass-through data out (north)
+   pt_out_ctrl             out  32     mesh_clk   pass-through control out (north)
+   ring_in_valid           in   1      ring_clk   ring word in
+   ring_in_data            in   32     ring_clk   ring word (section 6)
+   ring_out_valid          out  1      ring_clk   ring word out
+   ring_out_data           out  32     ring_clk   ring word
    ======================  ===  =====  =========  ====================================
 
 2.1 Descriptor port
@@ -439,7 +439,7 @@ with directions seen from the partition.
    wra_last          out  1      eng_clk   end-of-job mark
    wra_ready         in   1      eng_clk   the top takes the beat (from a top register)
    wra_done          in   1      eng_clk   one end-of-job mark of this engine left port A
-   wrb_*             same as wra_*, destination B and port B
+   wrb_*             -    -      eng_clk   as wra_*, for destination B and port B
    ctx_save_valid    out  1      eng_clk   context save (credit, 1)
    ctx_save_tag      out  8      eng_clk   tag
    ctx_save_data     out  128    eng_clk   context (section 3.3)
@@ -522,3 +522,4 @@ The top sends no record and no beat while it flushes, and none until the
 third cycle after it drops ``dsp_flush``. It then rewinds its read scheduler to
 the first record not yet sent to each engine, so the reads of every record
 sent later are issued again.
+
