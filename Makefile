@@ -1,0 +1,194 @@
+# =====================================================================
+# Makefile
+# Alee-SGE build: synthesis, layout, checks and sign-off
+# =====================================================================
+
+BUILD   ?= build
+LEVEL   ?= sge_engine
+THREADS ?= 8
+
+# Module stubs that stand in for RTL still missing (outside the tree)
+RTL_STUBS ?=
+
+B := $(BUILD)/$(LEVEL)
+
+MEMORIES := fakeram7_64x256 fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64
+
+include tools/tools.mk
+
+# ---------------------------------------------------------------------
+# Levels
+# ---------------------------------------------------------------------
+COMMON_RTL := rtl/common/sge_pkg.sv $(filter-out rtl/common/sge_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+ENGINE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/engine/*.sv))
+TOP_RTL    := $(ENGINE_RTL) $(sort $(wildcard rtl/top/*.sv))
+
+ifeq ($(LEVEL),sge_engine)
+LEVEL_RTL        := $(ENGINE_RTL)
+LEVEL_CLOCKS     := eng_clk ring_clk
+LEVEL_MACRO_LIBS :=
+LEVEL_BLACKBOXES :=
+LEVEL_VIEWS      :=
+else
+LEVEL_RTL        := $(TOP_RTL)
+LEVEL_CLOCKS     := eng_clk mesh_clk ring_clk scan_clk
+LEVEL_MACRO_LIBS := $(MEMORY_LIBS) $(BUILD)/sge_engine/sge_engine_slow.lib
+LEVEL_BLACKBOXES := sge_engine
+LEVEL_VIEWS      := partition-views
+endif
+LEVEL_SDC := sdc/$(LEVEL).func.sdc
+
+LAYOUT_VARIABLES = PARTITION_VIEWS=$(abspath $(BUILD)/sge_engine)
+
+# ---------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------
+# A stamp is rewritten only when the content of its inputs changes, so
+# a stage is redone for a change of content and never for a date alone.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@{ cat $(sort $(1)) | sha256sum; echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+FORCE:
+.PHONY: FORCE
+
+$(B)/stamps/netlist: FORCE $(LEVEL_VIEWS)
+	$(call content_stamp,$(LEVEL_RTL) $(RTL_STUBS) tools/synth.tcl $(LEVEL_SDC) $(LEVEL_MACRO_LIBS),$(LEVEL) $(SYNTH_DONT_USE))
+
+$(B)/stamps/floorplan: $(B)/stamps/netlist FORCE
+	$(call content_stamp,$< $(wildcard flow/$(LEVEL)/*) flow/scripts/scan_swap.tcl $(if $(LEVEL_VIEWS),$(BUILD)/sge_engine/sge_engine.lef))
+
+$(B)/stamps/place: $(B)/stamps/floorplan FORCE
+	$(call content_stamp,$< flow/scripts/scan_stitch.tcl)
+
+$(B)/stamps/cts: $(B)/stamps/place FORCE
+	$(call content_stamp,$< flow/scripts/post_cts.tcl)
+
+# ---------------------------------------------------------------------
+# Stages
+# ---------------------------------------------------------------------
+.PHONY: synth floorplan place cts grt
+
+synth: $(B)/stamps/synth.done
+floorplan: $(B)/2_floorplan.odb
+place: $(B)/3_place.odb
+cts: $(B)/4_cts.odb
+grt: $(B)/5_1_grt.odb
+
+$(B)/stamps/synth.done: $(B)/stamps/netlist
+	$(run_synthesis)
+
+$(B)/2_floorplan.odb: $(B)/stamps/floorplan $(B)/stamps/synth.done
+	$(LAYOUT) do-1_synth do-floorplan
+
+$(B)/3_place.odb: $(B)/stamps/place $(B)/2_floorplan.odb
+	$(LAYOUT) do-place
+
+$(B)/4_cts.odb: $(B)/stamps/cts $(B)/3_place.odb
+	$(LAYOUT) do-cts
+
+$(B)/5_1_grt.odb: $(B)/4_cts.odb
+	$(LAYOUT) do-5_1_grt
+
+$(B)/%.def: $(B)/%.odb
+	DEF_ODB=$(abspath $<) DEF_FILE=$(abspath $@) $(LAYOUT_SCRIPT) flow/scripts/write_def.tcl > $(B)/logs/$*_def.log 2>&1
+
+# ---------------------------------------------------------------------
+# Partition views for the top
+# ---------------------------------------------------------------------
+# The top sees the partition as a macro, with the LEF and the Liberty of
+# each corner written from the partition's own placed database.
+VIEW_STAGE ?= 3_place
+SLOW_VIEW_LIBS = $(SLOW_STD_LIBS)
+FAST_VIEW_LIBS = $(subst _SS_,_FF_,$(SLOW_STD_LIBS))
+TYPICAL_VIEW_LIBS = $(subst _SS_,_TT_,$(SLOW_STD_LIBS))
+
+.PHONY: views partition-views
+views: $(B)/sge_engine.lef
+
+$(B)/sge_engine.lef: $(B)/$(VIEW_STAGE).odb
+	@mkdir -p $(B)/logs
+	grep -v set_driving_cell $(LEVEL_SDC) > $(B)/views.sdc
+	for corner in slow typical fast; do \
+	  case $$corner in slow) libs="$(SLOW_VIEW_LIBS)";; fast) libs="$(FAST_VIEW_LIBS)";; *) libs="$(TYPICAL_VIEW_LIBS)";; esac; \
+	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_STAGE=$(VIEW_STAGE) VIEW_SDC=$(abspath $(B))/views.sdc \
+	  RESULTS_DIR=$(abspath $(B)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYOUT_SCRIPT) flow/scripts/write_views.tcl > $(B)/logs/views_$$corner.log 2>&1 || exit 1; \
+	done
+
+partition-views:
+	$(MAKE) --no-print-directory views LEVEL=sge_engine
+
+# ---------------------------------------------------------------------
+# Checks and reports
+# ---------------------------------------------------------------------
+.PHONY: check floorplan-check equiv report picture
+
+# Unconstrained endpoints, constraints that match nothing, illegal
+# macros and open supplies fail the placed layout
+check: $(B)/3_place.odb
+	@mkdir -p $(B)/checks
+	CHECK_ODB=$(abspath $(B))/3_place.odb CHECK_LIBS="$(SLOW_STD_LIBS) $(abspath $(LEVEL_MACRO_LIBS))" \
+	  LEVEL_SDC=$(abspath $(LEVEL_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_REPORT=$(abspath $(B))/checks/setup.rpt \
+	  $(LAYOUT_SCRIPT) flow/scripts/check_placed.tcl > $(B)/checks/placed.log 2>&1; \
+	  status=$$?; grep -E "CHECK|not found" $(B)/checks/placed.log; \
+	  if grep -q "not found" $(B)/checks/placed.log; then echo "CHECK FAIL: constraints that match nothing"; exit 1; fi; \
+	  exit $$status
+
+floorplan-check: $(B)/3_place.def
+	python3 scripts/check_floorplan.py $(B)/3_place.def --config flow/$(LEVEL)/config.mk \
+	  $(if $(LEVEL_VIEWS),--lef $(BUILD)/sge_engine/sge_engine.lef)
+
+EQUIV_STAGE ?= 3_place
+equiv: $(B)/$(EQUIV_STAGE).odb
+	$(run_equivalence)
+
+REPORT_STAGE ?= 3_place
+report: $(B)/$(REPORT_STAGE).odb
+	@mkdir -p $(B)/checks
+	REPORT_ODB=$(abspath $(B))/$(REPORT_STAGE).odb REPORT_LIBS="$(SLOW_STD_LIBS) $(abspath $(LEVEL_MACRO_LIBS))" \
+	  LEVEL_SDC=$(abspath $(LEVEL_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYOUT_SCRIPT) flow/scripts/report_timing.tcl > $(B)/checks/timing_$(REPORT_STAGE).log 2>&1
+	@grep -E "^(clock|ports|design)" $(B)/checks/timing_$(REPORT_STAGE).log
+
+picture: $(B)/3_place.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(B))/3_place.def PICTURE_FILE=$(abspath $(B))/$(LEVEL)_placed.png \
+	  PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(if $(LEVEL_VIEWS),$(foreach m,$(MEMORIES),$(PLATFORM_DIR)/lef/$(m).lef) $(abspath $(BUILD))/sge_engine/sge_engine.lef)" \
+	  openroad -no_init -no_splash -exit flow/scripts/save_picture.tcl > $(B)/logs/picture.log 2>&1
+	@ls -l $(B)/$(LEVEL)_placed.png
+
+# ---------------------------------------------------------------------
+# Model, bench, CI and sign-off
+# ---------------------------------------------------------------------
+.PHONY: model bench ci ci-checks signoff
+
+model:
+	$(MAKE) -C murphi
+
+BENCH_TOP   := alee_sge_tb
+BENCH_FILES  = $(TOP_RTL) $(RTL_STUBS) $(sort $(wildcard rtl/macros/*.sv)) tb/alee_sge_tb.sv
+BENCH_ARGS  ?= +test=workload
+bench:
+	$(run_bench)
+
+ci:
+	signoff run signoff/sge_engine.toml --only lock,design,bench
+	signoff run signoff/alee_sge.toml --only lock,design,bench
+	$(MAKE) --no-print-directory place check equiv LEVEL=sge_engine
+	$(MAKE) --no-print-directory $(BUILD)/sge_engine/3_place.def LEVEL=sge_engine
+	signoff run signoff/sge_engine.toml --early $(BUILD)/sge_engine/3_place.def
+	python3 scripts/check_floorplan.py $(BUILD)/sge_engine/3_place.def --config flow/sge_engine/config.mk
+	$(MAKE) --no-print-directory synth LEVEL=alee_sge
+	signoff run signoff/alee_sge.toml --early $(BUILD)/alee_sge/1_2_yosys.v
+
+# The whole flow of both levels, then the sign-off command on each. The
+# flow reaches global routing so far, so sign-off fails on the files
+# that later stages write.
+signoff:
+	$(MAKE) --no-print-directory grt views LEVEL=sge_engine
+	$(MAKE) --no-print-directory grt LEVEL=alee_sge
+	signoff run signoff/sge_engine.toml
+	signoff run signoff/alee_sge.toml

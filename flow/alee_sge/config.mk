@@ -1,0 +1,80 @@
+# =====================================================================
+# config.mk
+# Block top layout settings
+# =====================================================================
+
+export DESIGN_NAME     = alee_sge
+export DESIGN_NICKNAME = alee_sge
+export PLATFORM        = asap7
+
+FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))..
+PROJECT  := $(abspath $(FLOW_DIR)/..)
+
+export FLOW_SCRIPTS = $(FLOW_DIR)/scripts
+
+# ---------------------------------------------------------------------
+# Netlist and constraints
+# ---------------------------------------------------------------------
+export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
+export SDC_FILE      = $(PROJECT)/sdc/alee_sge.func.sdc
+export LEVEL_SDC     = $(SDC_FILE)
+
+# ---------------------------------------------------------------------
+# Libraries, memories and the partition
+# ---------------------------------------------------------------------
+# The partition's views come from its own placed database
+MEMORIES        = fakeram7_64x256 fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64
+PARTITION_VIEWS ?= $(PROJECT)/build/sge_engine
+
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/lef/$(m).lef) $(PARTITION_VIEWS)/sge_engine.lef
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(PARTITION_VIEWS)/sge_engine_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(PARTITION_VIEWS)/sge_engine_fast.lib
+export ADDITIONAL_LIBS = $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(PARTITION_VIEWS)/sge_engine_slow.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+export HOLD_CELLS     = HB1xp67* HB2xp67* HB3xp67* HB4xp67*
+
+# ---------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------
+# West band of 93 um, four columns of 91.8 um partitions with 6 um
+# channels, two rows of 139.32 um around a 20.5 um spine
+export DIE_AREA  = 0 0 480.6 303.48
+export CORE_AREA = 1.08 1.08 479.52 302.4
+
+export FOOTPRINT_TCL      = $(FLOW_DIR)/alee_sge/floorplan.tcl
+export KEEP_VARS          = 1
+export PDN_TCL            = $(FLOW_DIR)/alee_sge/pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/alee_sge/post_floorplan.tcl
+
+export MACRO_PLACE_HALO  = 2.16 2.16
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# ---------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export SCAN_CHAINS           = 64
+export SCAN_EN_TILE          = 8
+
+# ---------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 15
+
+# ---------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,42 @@
+# =====================================================================
+# pdn.tcl
+# Top power grid
+# =====================================================================
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ---------------------------------------------------------------------
+# Core grid
+# ---------------------------------------------------------------------
+# Rails and M5 straps feed the top's own cells; M6 and M7 straps cross
+# the whole die. The M7 straps are the block's supply pins, standing
+# for the chip grid's connections.
+define_pdn_grid -name top -voltage_domains CORE -pins M7
+
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54  -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54  -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 1.5
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset 3.0
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# ---------------------------------------------------------------------
+# Partitions and memories
+# ---------------------------------------------------------------------
+# The partitions' supply pins are their M5 straps, reached from M6; the
+# memories' are on M4, reached from M5.
+define_pdn_grid -name partitions -macro -cells sge_engine -voltage_domains CORE \
+  -halo {2.16 2.16 2.16 2.16}
+add_pdn_connect -grid partitions -layers {M5 M6}
+
+define_pdn_grid -name memories -macro -cells {fakeram7_64x256 fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} \
+  -voltage_domains CORE -halo {2.16 2.16 2.16 2.16}
+add_pdn_connect -grid memories -layers {M4 M5}

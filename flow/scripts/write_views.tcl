@@ -1,0 +1,23 @@
+# =====================================================================
+# write_views.tcl
+# Partition abstract and timing view of one corner
+# =====================================================================
+
+# One corner a session, because with several loaded the fast view takes
+# the slow clock-to-output. The constraints come without the driving
+# cell, which would count into every arc of the view.
+set corner  $::env(VIEW_CORNER)
+set results $::env(RESULTS_DIR)
+
+foreach lib $::env(VIEW_LIBS) {
+  read_liberty $lib
+}
+read_db $results/$::env(VIEW_STAGE).odb
+read_sdc $::env(VIEW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name sge_engine_$corner $results/sge_engine_$corner.lib
+if {$corner == "slow"} {
+  write_abstract_lef -bloat_occupied_layers $results/sge_engine.lef
+}
