@@ -1,0 +1,176 @@
+.. =====================================================================
+.. verification.rst
+.. Alee-SGE testbench, reference model and runs
+.. =====================================================================
+
+=========================
+Alee-SGE verification
+=========================
+
+1. Testbench
+============
+
+The block is verified at its ports by one self-checking testbench,
+``alee_sge_tb``, written from the interface description and the reference
+model alone. The design stands once in it as ``dut``, with no parameter
+override and no reference to its internals. The testbench drives eng_clk at
+0.943 ns, mesh_clk at 1.0 ns and ring_clk at 4.0 ns from unrelated phases,
+holds scan_clk low and keeps test_mode and scan_en at 0. Every input is
+driven 100 ps after the clock edge of its domain, and every output is sampled
+at the edge.
+
+The testbench models the block's surroundings as listed below.
+
+.. table:: Models around the design
+
+   ===================  ==========  =================================================
+   Model                Clock       Function
+   ===================  ==========  =================================================
+   descriptor driver    eng_clk     offers the descriptors of the case back to back
+   completion sink      eng_clk     takes completions, with ``cpl_ready`` throttled
+                                    where the case asks for it
+   fabric               mesh_clk    accepts reads with fixed or random
+                                    ``fr_req_ready``, answers in order after a set
+                                    latency in mesh_clk cycles, faults armed beats,
+                                    drops its outstanding reads on mesh_rst_n
+   write sinks A and B  mesh_clk    take beats with random ``wa_ready`` and
+                                    ``wb_ready`` and build both destination images
+   ring master          ring_clk    one request at a time, waits for its response
+   pass-through         mesh_clk    drives random words every cycle
+   ===================  ==========  =================================================
+
+The source memory is a hash of the byte address and a seed of the case, so
+the fabric needs no image and each byte written can be checked on its own.
+
+2. Reference model and cases
+============================
+
+The reference model computes CRC32C, the destination images and every
+completion, including faults at any beat, resumes with the combine of the
+saved residue, second faults and fences. Its self-tests hold the CRC32C check
+value of ``123456789`` (0xE3069283), the four 32-byte patterns of the iSCSI
+specification (RFC 3720, appendix B.4) and the combine identity, and are run
+with ``python3 -m unittest discover -s model``.
+
+A generator turns each run into a case file of commands under tests/cases,
+which the testbench loads with ``$readmemh`` from the plusarg ``+test=NAME``
+(or ``+case=FILE``). The files are regenerated with
+``python3 model/gen_cases.py``. Each command is a 320-bit word, with its
+operation in bits 7:0, an argument in bits 63:8 and data in bits 319:64.
+
+.. table:: Case file operations
+
+   ====  =======  ==============================================================
+   Code  Name     Action
+   ====  =======  ==============================================================
+   0     END      wait for every job, run the final checks, end the run
+   1     SET      fabric latency, ready percentages of each port, source seed
+   2     JOB      the next job's expected completion, start offset, length, and
+                  whether it must run normally across a mesh_clk reset
+   3     DESC     queue one descriptor of the job
+   4     WAIT     for every job, for a tag, for cycles, for a number of read
+                  responses, or for cycles in which no completion may come
+   5     ARM      fault the next read of one beat address
+   6     RESET    pulse one domain's reset after the descriptor queue drains
+   7     RING     send a ring request and compare its response
+   8     MEASURE  open the read rate window, or mark a job for the engine rate
+   9     STALL    the next descriptor must not be accepted for a number of cycles
+   ====  =======  ==============================================================
+
+3. Checks
+=========
+
+Each byte written on either port is compared with the source byte that the
+job's fragments place at that destination offset. A beat must lie inside the
+destination range of a job still open, each job's beats must rise in address
+on each port, and a beat with no strobe is allowed only as many times as jobs
+ended with FAULT or ABORT or were lost to an eng_clk reset. Each completion is
+compared with the model. Before a completion is taken, the job's bytes up to
+its end (OK) or up to the fault (FAULT) must all have been taken on both
+ports, without a gap.
+
+A fenced job's first read request and first write beat must both come after
+the completion of every job accepted before it. Every ``valid`` must hold
+with a stable payload until its transfer, the fabric never sees more than 128
+reads outstanding, and ``fr_rsp_ready`` must be high whenever a response is
+offered out of reset. In the cycle after a reset has been seen at a clock
+edge, ``desc_ready``, ``cpl_valid``, ``fr_req_valid``, ``fr_rsp_ready``,
+``wa_valid``, ``wb_valid`` and ``ring_out_valid`` of that domain must be low,
+and ``pt_out_ctrl`` must be zero. ``pt_out_data`` and ``pt_out_ctrl`` must
+equal the inputs of two mesh_clk cycles earlier at every other time.
+
+A check that fails prints ``BENCH FAIL`` with the run, the time, the value seen
+and the value expected, and calls ``$error``. A run ends with ``BENCH PASS``
+only when every job has completed and no armed fault is left unread. A
+watchdog fails the run after 20,000 eng_clk cycles without progress, or at
+400 us.
+
+4. Runs
+=======
+
+The runs are listed below with the review findings that they cover. R1 to R17
+are the findings of the plan review, and C1 to C5 the cases of the second
+review. The fabric latency is 100 mesh_clk cycles in the runs that measure a
+rate.
+
+.. table:: Runs
+
+   ==================  ===============================================================  ============
+   Run                 Coverage                                                         Findings
+   ==================  ===============================================================  ============
+   workload            130 jobs of one to four fragments, lengths in multiples of 32    R1, R11
+                       bytes at non-zero offsets on both sides, full read rate, fields
+                       of non-first descriptors filled with noise
+   engine              one engine, jobs of 96 fragments of 64, 65 and 100 bytes and     R2, R5, C5,
+                       68 bytes at offset 29                                            R17
+   long_job_first      a job of four 4 KB fragments ahead of 60 short jobs              R3
+   fault_single        faults on the first, a middle and the last beat, each resumed    C2
+   fault_double        a resumed job faulting again on its first, a middle and its     R8
+                       last beat, then resumed again
+   fence               a fenced job behind a faulting job and the fenced resume; a     R7, C1, C4
+                       fenced job of 80 beats beside a long job; a fenced job behind
+                       a job queued behind a long job, steered by ENABLE and by
+                       assignment
+   write_backpressure  port B taking 25% of cycles; a fault and a fenced job while     R4, C3
+                       port B is stalled, with no completion allowed
+   eng_reset           eng_rst_n alone with about 100 reads outstanding, a            R6
+                       descriptor in the first cycle after release, lost jobs, no
+                       stale data, ENABLE back at its reset value
+   mesh_reset          mesh_rst_n alone with reads outstanding, a descriptor in the    R6
+                       first cycle after release, ABORT or normal end for jobs in
+                       flight, normal end for jobs that had no read
+   ring_reset          ring_rst_n alone with a ring request outstanding and traffic    R9
+                       running, a ring request in the first cycle after release,
+                       configuration and traffic unchanged
+   ring_registers      every register of every node, absent registers and nodes,      R9
+                       ENABLE steering and stalling, CONTROL.hold, FAULTS
+   ==================  ===============================================================  ============
+
+The pass-through check runs in every run. Findings R10 and R12 to R16 concern
+timing, floorplan and power, and no simulation covers them.
+
+5. Figures
+==========
+
+The workload run prints ``FIGURE read_beats_pct``, the read responses taken
+per 100 mesh_clk cycles in a window of 2,000 cycles that opens 400 cycles after
+the first response. It also prints the window's start and end times
+(``steady_start_ns``, ``steady_end_ns``), which bound the activity used for
+power. The long_job_first run prints ``long_job_read_beats_pct`` over 1,000
+cycles in the same way. The engine run prints ``engine_bytes_per_cycle``, the
+bytes taken on port A per eng_clk cycle between the points where a job has
+written a quarter and three quarters of its bytes, as the lowest of its four
+jobs. The testbench reports the figures and does not judge them.
+
+6. Limits
+=========
+
+The testbench cannot tell from the ports whether a read was issued for a job
+at a mesh_clk reset, so a job in flight at that reset may end either with
+ABORT or normally with every byte correct. Only jobs placed so far behind on
+one engine that no read can have been issued must end normally. A write beat
+of a job lost to an eng_clk reset is accepted for 16 mesh_clk cycles after the
+reset, and one more beat per port after that. A ring request in the first
+cycle after a ring_clk reset may go unanswered, because no outcome is given
+for it. Completion order within one engine is not checked, because the
+engine that takes a job is not visible at the ports.

@@ -1,0 +1,1304 @@
+// =============================================================================
+// alee_sge_tb.sv
+// Self-checking top-level testbench of Alee-SGE
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module alee_sge_tb;
+
+  // ===========================================================================
+  // Sizes, timing and case file codes
+  // ===========================================================================
+
+  localparam int  COMMANDS       = 4096;
+  localparam int  JOBS           = 1024;
+  localparam int  FRAGMENTS      = 8192;
+  localparam int  MEASURES       = 16;
+  localparam int  MAX_ERRORS     = 20;
+  localparam int  MAX_OUTSTANDING = 128;
+
+  localparam real ENG_HIGH_NS    = 0.472;
+  localparam real ENG_LOW_NS     = 0.471;
+  localparam real MESH_HALF_NS   = 0.500;
+  localparam real RING_HALF_NS   = 2.000;
+  localparam real DRIVE_NS       = 0.100;
+  localparam real RELEASE_NS     = 0.050;
+
+  localparam int  PROGRESS_LIMIT = 20000;
+  localparam int  RING_LIMIT     = 400;
+  localparam int  LOST_GRACE     = 16;
+
+  localparam logic [7:0] OP_END     = 8'd0;
+  localparam logic [7:0] OP_SET     = 8'd1;
+  localparam logic [7:0] OP_JOB     = 8'd2;
+  localparam logic [7:0] OP_DESC    = 8'd3;
+  localparam logic [7:0] OP_WAIT    = 8'd4;
+  localparam logic [7:0] OP_ARM     = 8'd5;
+  localparam logic [7:0] OP_RESET   = 8'd6;
+  localparam logic [7:0] OP_RING    = 8'd7;
+  localparam logic [7:0] OP_MEASURE = 8'd8;
+  localparam logic [7:0] OP_STALL   = 8'd9;
+
+  localparam int SET_LATENCY   = 1;
+  localparam int SET_REQ_READY = 2;
+  localparam int SET_WA_READY  = 3;
+  localparam int SET_WB_READY  = 4;
+  localparam int SET_CPL_READY = 5;
+  localparam int SET_SEED      = 6;
+
+  localparam int WAIT_ALL       = 0;
+  localparam int WAIT_TAG       = 1;
+  localparam int WAIT_CYCLES    = 2;
+  localparam int WAIT_RESPONSES = 3;
+  localparam int WAIT_QUIET     = 4;
+
+  localparam int STATE_FREE     = 0;
+  localparam int STATE_QUEUED   = 1;
+  localparam int STATE_ACCEPTED = 2;
+  localparam int STATE_DONE     = 3;
+  localparam int STATE_LOST     = 4;
+
+  localparam logic [1:0] STATUS_OK    = 2'd0;
+  localparam logic [1:0] STATUS_FAULT = 2'd1;
+  localparam logic [1:0] STATUS_ABORT = 2'd2;
+
+  // ===========================================================================
+  // Design under test
+  // ===========================================================================
+
+  logic           eng_clk        = 1'b0;
+  logic           mesh_clk       = 1'b0;
+  logic           ring_clk       = 1'b0;
+  logic           scan_clk       = 1'b0;
+  logic           eng_rst_n      = 1'b0;
+  logic           mesh_rst_n     = 1'b0;
+  logic           ring_rst_n     = 1'b0;
+  logic           test_mode      = 1'b0;
+  logic           scan_en        = 1'b0;
+  logic [63:0]    scan_in        = '0;
+  logic [63:0]    scan_out;
+
+  logic           desc_valid     = 1'b0;
+  logic           desc_ready;
+  logic [255:0]   desc_data      = '0;
+  logic           cpl_valid;
+  logic           cpl_ready      = 1'b0;
+  logic [79:0]    cpl_data;
+
+  logic           fr_req_valid;
+  logic           fr_req_ready   = 1'b0;
+  logic [42:0]    fr_req_addr;
+  logic           fr_rsp_valid   = 1'b0;
+  logic           fr_rsp_ready;
+  logic [255:0]   fr_rsp_data    = '0;
+  logic           fr_rsp_fault   = 1'b0;
+
+  logic           wa_valid;
+  logic           wa_ready       = 1'b0;
+  logic [42:0]    wa_addr;
+  logic [255:0]   wa_data;
+  logic [31:0]    wa_strb;
+  logic           wb_valid;
+  logic           wb_ready       = 1'b0;
+  logic [42:0]    wb_addr;
+  logic [255:0]   wb_data;
+  logic [31:0]    wb_strb;
+
+  logic [511:0]   pt_in_data     = '0;
+  logic [31:0]    pt_in_ctrl     = '0;
+  logic [511:0]   pt_out_data;
+  logic [31:0]    pt_out_ctrl;
+
+  logic           ring_in_valid  = 1'b0;
+  logic [31:0]    ring_in_data   = '0;
+  logic           ring_out_valid;
+  logic [31:0]    ring_out_data;
+
+  alee_sge dut (
+    .eng_clk        (eng_clk),
+    .mesh_clk       (mesh_clk),
+    .ring_clk       (ring_clk),
+    .scan_clk       (scan_clk),
+    .eng_rst_n      (eng_rst_n),
+    .mesh_rst_n     (mesh_rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .desc_valid     (desc_valid),
+    .desc_ready     (desc_ready),
+    .desc_data      (desc_data),
+    .cpl_valid      (cpl_valid),
+    .cpl_ready      (cpl_ready),
+    .cpl_data       (cpl_data),
+    .fr_req_valid   (fr_req_valid),
+    .fr_req_ready   (fr_req_ready),
+    .fr_req_addr    (fr_req_addr),
+    .fr_rsp_valid   (fr_rsp_valid),
+    .fr_rsp_ready   (fr_rsp_ready),
+    .fr_rsp_data    (fr_rsp_data),
+    .fr_rsp_fault   (fr_rsp_fault),
+    .wa_valid       (wa_valid),
+    .wa_ready       (wa_ready),
+    .wa_addr        (wa_addr),
+    .wa_data        (wa_data),
+    .wa_strb        (wa_strb),
+    .wb_valid       (wb_valid),
+    .wb_ready       (wb_ready),
+    .wb_addr        (wb_addr),
+    .wb_data        (wb_data),
+    .wb_strb        (wb_strb),
+    .pt_in_data     (pt_in_data),
+    .pt_in_ctrl     (pt_in_ctrl),
+    .pt_out_data    (pt_out_data),
+    .pt_out_ctrl    (pt_out_ctrl),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // ===========================================================================
+  // Clocks
+  // ===========================================================================
+  // The three functional clocks start at unrelated phases, and scan_clk is
+  // held low because test_mode stays 0.
+
+  initial begin
+    #0.13;
+    forever begin
+      eng_clk = 1'b1;
+      #(ENG_HIGH_NS);
+      eng_clk = 1'b0;
+      #(ENG_LOW_NS);
+    end
+  end
+
+  initial begin
+    #0.37;
+    forever begin
+      mesh_clk = 1'b1;
+      #(MESH_HALF_NS);
+      mesh_clk = 1'b0;
+      #(MESH_HALF_NS);
+    end
+  end
+
+  initial begin
+    #1.21;
+    forever begin
+      ring_clk = 1'b1;
+      #(RING_HALF_NS);
+      ring_clk = 1'b0;
+      #(RING_HALF_NS);
+    end
+  end
+
+  // ===========================================================================
+  // Run state
+  // ===========================================================================
+
+  string        test_name        = "";
+  string        case_path        = "";
+  logic [319:0] commands [COMMANDS];
+  int           errors           = 0;
+  bit           finished         = 1'b0;
+
+  int unsigned  fabric_latency   = 20;
+  int unsigned  req_ready_pct    = 100;
+  int unsigned  wa_ready_pct     = 100;
+  int unsigned  wb_ready_pct     = 100;
+  int unsigned  cpl_ready_pct    = 100;
+  logic [31:0]  data_seed        = 32'h0;
+
+  longint       eng_cycle        = 0;
+  longint       mesh_cycle       = 0;
+  longint       ring_cycle       = 0;
+  longint       last_progress    = 0;
+
+  // Jobs and their fragments
+  int           job_count        = 0;
+  int           job_state        [JOBS];
+  logic [79:0]  job_expected     [JOBS];
+  int unsigned  job_start        [JOBS];
+  int unsigned  job_length       [JOBS];
+  bit           job_must_run     [JOBS];
+  bit           job_may_abort    [JOBS];
+  logic [7:0]   job_tag          [JOBS];
+  logic [47:0]  job_base         [2][JOBS];
+  bit           job_fence        [JOBS];
+  bit           job_fence_seen   [JOBS];
+  int           job_order        [JOBS];
+  int           job_first_frag   [JOBS];
+  int           job_frags        [JOBS];
+  int unsigned  job_written      [2][JOBS];
+  int           job_top_offset   [2][JOBS];
+  logic [42:0]  job_last_beat    [2][JOBS];
+  bit           job_wrote        [2][JOBS];
+  int           job_cursor       [2][JOBS];
+  int           job_measure      [JOBS];
+  int           job_engine       [JOBS];
+
+  int           frag_count       = 0;
+  logic [47:0]  frag_source      [FRAGMENTS];
+  int unsigned  frag_length      [FRAGMENTS];
+  int unsigned  frag_offset      [FRAGMENTS];
+
+  logic [15:0]  enable_mask      = 16'h00FF;
+
+  int           active_jobs [$];
+  int           lost_jobs   [$];
+  int           accept_count     = 0;
+  int           completions      = 0;
+  int           ended_abnormally = 0;
+
+  // Descriptor stream
+  typedef struct {
+    int           job;
+    logic [255:0] word;
+    int unsigned  stall;
+  } descriptor_t;
+
+  descriptor_t  desc_queue [$];
+  int           open_job         = -1;
+  int unsigned  stall_next       = 0;
+  bit           stall_done       = 1'b0;
+  int unsigned  presented_cycles = 0;
+
+  // Fabric
+  typedef struct {
+    logic [42:0]  addr;
+    bit           fault;
+    longint       due;
+  } read_t;
+
+  read_t        read_queue [$];
+  bit           armed [logic [42:0]];
+  longint       responses        = 0;
+  longint       requests         = 0;
+  int           fenced_active    = 0;
+
+  // Write ports
+  int           empty_beats      [2];
+  longint       lost_since       = -1;
+  int           lost_late_beats  [2];
+
+  // Resets as the bench saw them at the last edge of each domain
+  bit           eng_reset_seen   = 1'b0;
+  bit           mesh_reset_seen  = 1'b0;
+  bit           ring_reset_seen  = 1'b0;
+  longint       mesh_reset_edge  = -100;
+
+  // Ring
+  logic [31:0]  ring_words [$];
+  bit           ring_waiting     = 1'b0;
+  bit           ring_ignore      = 1'b0;
+  bit           ring_released    = 1'b0;
+
+  // Measurements
+  int           read_measure_state   = 0;
+  int unsigned  read_measure_delay   = 0;
+  int unsigned  read_measure_window  = 0;
+  int           read_measure_figure  = 0;
+  longint       read_measure_mark    = 0;
+  longint       read_measure_count   = 0;
+  real          read_measure_start   = 0.0;
+
+  int           engine_measures      = 0;
+  logic [7:0]   engine_tag           [MEASURES];
+  int unsigned  engine_low           [MEASURES];
+  int unsigned  engine_high          [MEASURES];
+  int           engine_job           [MEASURES];
+  longint       engine_cycle_low     [MEASURES];
+  longint       engine_cycle_high    [MEASURES];
+  int unsigned  engine_bytes_low     [MEASURES];
+  int unsigned  engine_bytes_high    [MEASURES];
+  int           engine_phase         [MEASURES];
+
+  // Pass-through history, indexed by mesh cycle
+  logic [511:0] pt_data_history [4];
+  logic [31:0]  pt_ctrl_history [4];
+  bit           pt_history_valid [4];
+
+  // ===========================================================================
+  // Reporting
+  // ===========================================================================
+
+  task automatic fail(input string message);
+    errors++;
+    $display("BENCH FAIL %s: %s (time %0.3f ns)", test_name, message, $realtime);
+    $error("%s", message);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL %s: stopped after %0d errors", test_name, errors);
+      $finish(0);
+    end
+  endtask
+
+  // ===========================================================================
+  // Source memory and expected bytes
+  // ===========================================================================
+
+  function automatic logic [7:0] source_byte(input logic [47:0] address);
+    logic [31:0] value;
+    value = address[31:0] ^ {16'h0, address[47:32]} ^ data_seed;
+    value = value * 32'h9E37_79B1;
+    value = value ^ (value >> 16);
+    value = value * 32'h85EB_CA6B;
+    value = value ^ (value >> 13);
+    return value[7:0];
+  endfunction
+
+  function automatic logic [255:0] source_beat(input logic [42:0] beat);
+    logic [255:0] data;
+    for (int lane = 0; lane < 32; lane++) begin
+      data[8*lane +: 8] = source_byte({beat, lane[4:0]});
+    end
+    return data;
+  endfunction
+
+  // Fragment walk from the port's cursor; writes of one job come in order
+  function automatic logic [47:0] stream_source(input int port, input int job,
+                                                input int unsigned offset);
+    int index;
+    index = job_cursor[port][job];
+    if (index >= job_frags[job] || frag_offset[job_first_frag[job] + index] > offset) begin
+      index = 0;
+    end
+    while (index < job_frags[job]) begin
+      int fragment;
+      fragment = job_first_frag[job] + index;
+      if (offset < frag_offset[fragment] + frag_length[fragment]) begin
+        job_cursor[port][job] = index;
+        return frag_source[fragment] + 48'(offset - frag_offset[fragment]);
+      end
+      index++;
+    end
+    return '1;
+  endfunction
+
+  function automatic bit job_reads_beat(input int job, input logic [42:0] beat);
+    for (int index = 0; index < job_frags[job]; index++) begin
+      int fragment;
+      logic [47:0] last;
+      fragment = job_first_frag[job] + index;
+      last = frag_source[fragment] + 48'(frag_length[fragment] - 1);
+      if (beat >= frag_source[fragment][47:5] && beat <= last[47:5]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // ===========================================================================
+  // Job bookkeeping
+  // ===========================================================================
+
+  function automatic bit job_open(input int job);
+    return job_state[job] == STATE_QUEUED || job_state[job] == STATE_ACCEPTED;
+  endfunction
+
+  task automatic remove_active(input int job);
+    foreach (active_jobs[index]) begin
+      if (active_jobs[index] == job) begin
+        active_jobs.delete(index);
+        return;
+      end
+    end
+  endtask
+
+  task automatic register_job(input logic [255:0] data);
+    int job;
+    if (job_count >= JOBS) begin
+      fail("job table full");
+      return;
+    end
+    job = job_count;
+    job_count++;
+    job_state[job]      = STATE_QUEUED;
+    job_expected[job]   = data[79:0];
+    job_start[job]      = data[111:80];
+    job_length[job]     = data[143:112];
+    job_must_run[job]   = data[144];
+    job_may_abort[job]  = 1'b0;
+    job_tag[job]        = data[7:0];
+    job_fence[job]      = 1'b0;
+    job_fence_seen[job] = 1'b0;
+    job_order[job]      = -1;
+    job_first_frag[job] = frag_count;
+    job_frags[job]      = 0;
+    job_measure[job]    = -1;
+    job_engine[job]     = -1;
+    for (int port = 0; port < 2; port++) begin
+      job_written[port][job]    = 0;
+      job_top_offset[port][job] = -1;
+      job_last_beat[port][job]  = '0;
+      job_wrote[port][job]      = 1'b0;
+      job_cursor[port][job]     = 0;
+    end
+    for (int index = 0; index < engine_measures; index++) begin
+      if (engine_job[index] < 0 && engine_tag[index] == data[7:0]) begin
+        engine_job[index] = job;
+        job_measure[job]  = index;
+        break;
+      end
+    end
+    active_jobs.push_back(job);
+    open_job = job;
+  endtask
+
+  task automatic add_descriptor(input logic [255:0] word);
+    int job;
+    descriptor_t entry;
+    job = open_job;
+    if (job < 0 || frag_count >= FRAGMENTS) begin
+      fail("case file: descriptor outside a job");
+      return;
+    end
+    if (word[168]) begin
+      job_base[0][job] = word[111:64];
+      job_base[1][job] = word[159:112];
+      job_fence[job]   = word[170];
+      if (word[170]) fenced_active++;
+    end
+    frag_source[frag_count] = word[47:0];
+    frag_length[frag_count] = word[63:48];
+    frag_offset[frag_count] = 0;
+    if (job_frags[job] > 0) begin
+      frag_offset[frag_count] = frag_offset[frag_count - 1] + frag_length[frag_count - 1];
+    end
+    frag_count++;
+    job_frags[job]++;
+    entry.job   = job;
+    entry.word  = word;
+    entry.stall = stall_next;
+    stall_next  = 0;
+    desc_queue.push_back(entry);
+    if (word[169]) open_job = -1;
+  endtask
+
+  task automatic close_job(input int job, input int state);
+    if (job_fence[job] && job_open(job)) fenced_active--;
+    job_state[job] = state;
+    remove_active(job);
+  endtask
+
+  // Every job accepted before a fenced job must have completed before the
+  // fenced job's first read or write is seen.
+  task automatic check_fence(input int job, input string what);
+    if (!job_fence[job] || job_fence_seen[job]) return;
+    job_fence_seen[job] = 1'b1;
+    for (int other = 0; other < job_count; other++) begin
+      if (job_order[other] >= 0 && job_order[other] < job_order[job] && job_open(other)) begin
+        fail($sformatf("fenced job tag %02x: %s before job tag %02x, accepted earlier, completed",
+                       job_tag[job], what, job_tag[other]));
+      end
+    end
+  endtask
+
+  // ===========================================================================
+  // Descriptor port and completion sink (eng_clk)
+  // ===========================================================================
+
+  task automatic accept_descriptor();
+    descriptor_t entry;
+    if (desc_queue.size() == 0) begin
+      fail("descriptor accepted while the bench offered none");
+      return;
+    end
+    entry = desc_queue.pop_front();
+    if (entry.stall != 0 && presented_cycles < entry.stall) begin
+      fail($sformatf("descriptor accepted after %0d cycles, expected no acceptance within %0d",
+                     presented_cycles, entry.stall));
+    end
+    if (entry.word[168]) begin
+      job_state[entry.job] = STATE_ACCEPTED;
+      job_order[entry.job] = accept_count;
+      accept_count++;
+
+      // With one engine enabled the job's engine is known
+      if (enable_mask[7:0] != 0 && (enable_mask[7:0] & (enable_mask[7:0] - 8'd1)) == 0) begin
+        for (int engine = 0; engine < 8; engine++) begin
+          if (enable_mask[engine]) job_engine[entry.job] = engine;
+        end
+      end
+    end
+    presented_cycles = 0;
+    last_progress = eng_cycle;
+  endtask
+
+  task automatic take_completion(input logic [79:0] data);
+    int job;
+    logic [79:0] expected;
+    int unsigned done_bytes;
+    job = -1;
+    foreach (active_jobs[index]) begin
+      if (job_state[active_jobs[index]] == STATE_ACCEPTED && job_tag[active_jobs[index]] == data[7:0]) begin
+        job = active_jobs[index];
+        break;
+      end
+    end
+    completions++;
+    last_progress = eng_cycle;
+    if (job < 0) begin
+      fail($sformatf("completion %020x for tag %02x with no job outstanding", data, data[7:0]));
+      return;
+    end
+
+    // Jobs of one engine complete in their order
+    if (job_engine[job] >= 0) begin
+      foreach (active_jobs[index]) begin
+        int other;
+        other = active_jobs[index];
+        if (job_engine[other] == job_engine[job] && job_state[other] == STATE_ACCEPTED &&
+            job_order[other] < job_order[job]) begin
+          fail($sformatf("completion tag %02x on engine %0d before tag %02x, accepted earlier on that engine",
+                         data[7:0], job_engine[job], job_tag[other]));
+        end
+      end
+    end
+
+    expected = job_expected[job];
+    if (data[15:10] != 6'd0) begin
+      fail($sformatf("completion tag %02x: bits 15:10 are %02x", data[7:0], data[15:10]));
+    end
+    if (data[9:8] == STATUS_ABORT && expected[9:8] != STATUS_ABORT) begin
+      if (!job_may_abort[job]) begin
+        fail($sformatf("completion tag %02x: ABORT, no reset could have aborted it", data[7:0]));
+      end else if (job_must_run[job]) begin
+        fail($sformatf("completion tag %02x: ABORT, but the job had no read issued and must run",
+                       data[7:0]));
+      end else if (data[79:16] != '0) begin
+        fail($sformatf("completion tag %02x: ABORT with crc %08x bytes %0d, expected zero",
+                       data[7:0], data[47:16], data[79:48]));
+      end
+      ended_abnormally++;
+      close_job(job, STATE_DONE);
+      return;
+    end
+
+    if (data !== expected) begin
+      fail($sformatf("completion tag %02x: status %0d crc %08x bytes %0d, expected status %0d crc %08x bytes %0d",
+                     data[7:0], data[9:8], data[47:16], data[79:48],
+                     expected[9:8], expected[47:16], expected[79:48]));
+    end
+
+    // Every byte of the job must have left both ports before the completion
+    done_bytes = (expected[9:8] == STATUS_OK) ? job_length[job] : expected[79:48] - job_start[job];
+    for (int port = 0; port < 2; port++) begin
+      if (job_written[port][job] != done_bytes || job_top_offset[port][job] + 1 != int'(done_bytes)) begin
+        fail($sformatf("completion tag %02x: port %s had taken %0d bytes up to offset %0d, expected %0d before the completion",
+                       data[7:0], port ? "B" : "A", job_written[port][job],
+                       job_top_offset[port][job], done_bytes));
+      end
+    end
+    if (expected[9:8] != STATUS_OK) ended_abnormally++;
+    close_job(job, STATE_DONE);
+  endtask
+
+  logic         cpl_valid_before = 1'b0;
+  logic [79:0]  cpl_data_before  = '0;
+  bit           cpl_taken_before = 1'b0;
+
+  initial begin
+    forever begin
+      @(posedge eng_clk);
+      eng_cycle++;
+
+      // Outputs are judged only once reset has acted at an edge
+      if (eng_cycle == 1) begin
+        eng_reset_seen = !eng_rst_n;
+        continue;
+      end
+
+      // Nothing is accepted or offered while eng_clk was in reset at the last edge
+      if (eng_reset_seen) begin
+        if (desc_ready !== 1'b0) fail("desc_ready not low in eng_clk reset");
+        if (cpl_valid !== 1'b0) fail("cpl_valid not low in eng_clk reset");
+      end else begin
+        if (desc_valid && desc_ready === 1'b1) accept_descriptor();
+        if (cpl_valid_before && !cpl_taken_before &&
+            (cpl_valid !== 1'b1 || cpl_data !== cpl_data_before)) begin
+          fail("cpl_valid or cpl_data changed before the transfer");
+        end
+        if (cpl_valid === 1'b1 && cpl_ready) take_completion(cpl_data);
+      end
+
+      cpl_valid_before = !eng_reset_seen && cpl_valid === 1'b1;
+      cpl_data_before  = cpl_data;
+      cpl_taken_before = cpl_ready;
+      eng_reset_seen   = !eng_rst_n;
+
+      #(DRIVE_NS);
+      cpl_ready = ($urandom_range(99) < cpl_ready_pct);
+      if (desc_queue.size() != 0) begin
+        desc_valid = 1'b1;
+        desc_data  = desc_queue[0].word;
+        presented_cycles++;
+        if (desc_queue[0].stall != 0 && presented_cycles >= desc_queue[0].stall) stall_done = 1'b1;
+      end else begin
+        desc_valid = 1'b0;
+        desc_data  = '0;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Fabric: read port, write sinks and pass-through (mesh_clk)
+  // ===========================================================================
+
+  task automatic accept_request(input logic [42:0] addr);
+    read_t entry;
+    requests++;
+    last_progress = eng_cycle;
+    entry.addr  = addr;
+    entry.fault = armed.exists(addr);
+    entry.due   = mesh_cycle + fabric_latency;
+    if (entry.fault) armed.delete(addr);
+    read_queue.push_back(entry);
+    if (read_queue.size() > MAX_OUTSTANDING) begin
+      fail($sformatf("%0d reads outstanding, more than %0d", read_queue.size(), MAX_OUTSTANDING));
+    end
+    if (fenced_active > 0) begin
+      for (int index = active_jobs.size() - 1; index >= 0; index--) begin
+        if (job_reads_beat(active_jobs[index], addr)) begin
+          check_fence(active_jobs[index], "read issued");
+          break;
+        end
+      end
+    end
+  endtask
+
+  task automatic write_beat(input int port, input logic [42:0] addr, input logic [255:0] data,
+                            input logic [31:0] strb);
+    int job;
+    int lane;
+    bit lost;
+    logic [47:0] first_byte;
+    string name;
+    name = port ? "B" : "A";
+    last_progress = eng_cycle;
+
+    if (strb == '0) begin
+      empty_beats[port]++;
+      return;
+    end
+    lane = 0;
+    while (!strb[lane]) lane++;
+    first_byte = {addr, lane[4:0]};
+
+    // Owner: the open job, or a job lost to an eng_clk reset, whose range holds the first byte
+    job = -1;
+    lost = 1'b0;
+    foreach (active_jobs[index]) begin
+      int candidate;
+      candidate = active_jobs[index];
+      if (first_byte >= job_base[port][candidate] + 48'(job_start[candidate]) &&
+          first_byte <  job_base[port][candidate] + 48'(job_start[candidate] + job_length[candidate])) begin
+        job = candidate;
+        break;
+      end
+    end
+    if (job < 0) begin
+      foreach (lost_jobs[index]) begin
+        int candidate;
+        candidate = lost_jobs[index];
+        if (first_byte >= job_base[port][candidate] + 48'(job_start[candidate]) &&
+            first_byte <  job_base[port][candidate] + 48'(job_start[candidate] + job_length[candidate])) begin
+          job = candidate;
+          lost = 1'b1;
+          break;
+        end
+      end
+    end
+    if (job < 0) begin
+      fail($sformatf("port %s beat %011x strobes %08x: no open job's destination holds byte %012x",
+                     name, addr, strb, first_byte));
+      return;
+    end
+    if (lost && mesh_cycle > lost_since + LOST_GRACE) begin
+      lost_late_beats[port]++;
+      if (lost_late_beats[port] > 1) begin
+        fail($sformatf("port %s: beat %011x of a job lost to the eng_clk reset, after the flush",
+                       name, addr));
+      end
+    end
+    if (!lost) check_fence(job, "write issued");
+
+    if (job_wrote[port][job] && addr <= job_last_beat[port][job]) begin
+      fail($sformatf("port %s tag %02x: beat %011x after beat %011x", name, job_tag[job], addr,
+                     job_last_beat[port][job]));
+    end
+    job_wrote[port][job]     = 1'b1;
+    job_last_beat[port][job] = addr;
+
+    for (int index = 0; index < 32; index++) begin
+      logic [47:0] byte_address;
+      logic [47:0] offset;
+      logic [47:0] source;
+      if (!strb[index]) continue;
+      byte_address = {addr, index[4:0]};
+      offset = byte_address - job_base[port][job] - 48'(job_start[job]);
+      if (byte_address < job_base[port][job] + 48'(job_start[job]) || offset >= 48'(job_length[job])) begin
+        fail($sformatf("port %s tag %02x: strobe on byte %012x outside the job's destination",
+                       name, job_tag[job], byte_address));
+        continue;
+      end
+      source = stream_source(port, job, int'(offset));
+      if (data[8*index +: 8] !== source_byte(source)) begin
+        fail($sformatf("port %s tag %02x: byte %012x (stream byte %0d, source %012x) is %02x, expected %02x",
+                       name, job_tag[job], byte_address, job_start[job] + offset, source,
+                       data[8*index +: 8], source_byte(source)));
+      end
+      job_written[port][job]++;
+      if (int'(offset) > job_top_offset[port][job]) job_top_offset[port][job] = int'(offset);
+    end
+
+    if (port == 0 && job_measure[job] >= 0) measure_engine_step(job);
+  endtask
+
+  task automatic measure_engine_step(input int job);
+    int index;
+    index = job_measure[job];
+    if (engine_phase[index] == 0 && job_written[0][job] >= engine_low[index]) begin
+      engine_phase[index]      = 1;
+      engine_cycle_low[index]  = eng_cycle;
+      engine_bytes_low[index]  = job_written[0][job];
+    end else if (engine_phase[index] == 1 && job_written[0][job] >= engine_high[index]) begin
+      engine_phase[index]      = 2;
+      engine_cycle_high[index] = eng_cycle;
+      engine_bytes_high[index] = job_written[0][job];
+    end
+  endtask
+
+  task automatic read_measure_step(input bit response);
+    case (read_measure_state)
+      1: if (response) begin
+           read_measure_state = 2;
+           read_measure_mark  = mesh_cycle + read_measure_delay;
+         end
+      2: if (mesh_cycle >= read_measure_mark) begin
+           read_measure_state = 3;
+           read_measure_mark  = mesh_cycle + read_measure_window;
+           read_measure_count = 0;
+           read_measure_start = $realtime;
+         end
+      3: begin
+           if (mesh_cycle >= read_measure_mark) begin
+             real percent;
+             percent = 100.0 * real'(read_measure_count) / real'(read_measure_window);
+             read_measure_state = 4;
+             if (read_measure_figure == 0) begin
+               $display("FIGURE read_beats_pct %0.1f", percent);
+               $display("FIGURE steady_start_ns %0.0f", read_measure_start);
+               $display("FIGURE steady_end_ns %0.0f", $realtime);
+             end else begin
+               $display("FIGURE long_job_read_beats_pct %0.1f", percent);
+             end
+           end else if (response) begin
+             read_measure_count++;
+           end
+         end
+      default: ;
+    endcase
+  endtask
+
+  logic         req_valid_before  = 1'b0;
+  logic [42:0]  req_addr_before   = '0;
+  bit           req_taken_before  = 1'b0;
+  logic         wa_valid_before   = 1'b0;
+  logic [330:0] wa_beat_before    = '0;
+  bit           wa_taken_before   = 1'b0;
+  logic         wb_valid_before   = 1'b0;
+  logic [330:0] wb_beat_before    = '0;
+  bit           wb_taken_before   = 1'b0;
+
+  initial begin
+    for (int index = 0; index < 4; index++) pt_history_valid[index] = 1'b0;
+    empty_beats[0] = 0;
+    empty_beats[1] = 0;
+    lost_late_beats[0] = 0;
+    lost_late_beats[1] = 0;
+
+    forever begin
+      bit response;
+      @(posedge mesh_clk);
+      mesh_cycle++;
+      response = 1'b0;
+      if (mesh_cycle == 1) begin
+        mesh_reset_seen = !mesh_rst_n;
+        continue;
+      end
+
+      // Pass-through: two stages, control cleared in reset
+      if (mesh_cycle >= 4 && pt_history_valid[int'((mesh_cycle - 3) % 4)]) begin
+        logic [511:0] data;
+        logic [31:0]  ctrl;
+        data = pt_data_history[int'((mesh_cycle - 3) % 4)];
+        ctrl = pt_ctrl_history[int'((mesh_cycle - 3) % 4)];
+        if (pt_out_data !== data) begin
+          fail($sformatf("pt_out_data is not pt_in_data of two cycles before"));
+        end
+        if (mesh_reset_seen) begin
+          if (pt_out_ctrl !== 32'h0) fail($sformatf("pt_out_ctrl %08x in mesh_clk reset", pt_out_ctrl));
+        end else if (mesh_cycle - mesh_reset_edge <= 8) begin
+          if (pt_out_ctrl !== ctrl && pt_out_ctrl !== 32'h0) begin
+            fail($sformatf("pt_out_ctrl %08x after mesh_clk reset, expected %08x or zero",
+                           pt_out_ctrl, ctrl));
+          end
+        end else if (pt_out_ctrl !== ctrl) begin
+          fail($sformatf("pt_out_ctrl %08x, expected %08x", pt_out_ctrl, ctrl));
+        end
+      end
+
+      if (mesh_reset_seen) begin
+        if (fr_req_valid !== 1'b0) fail("fr_req_valid not low in mesh_clk reset");
+        if (fr_rsp_ready !== 1'b0) fail("fr_rsp_ready not low in mesh_clk reset");
+        if (wa_valid !== 1'b0) fail("wa_valid not low in mesh_clk reset");
+        if (wb_valid !== 1'b0) fail("wb_valid not low in mesh_clk reset");
+        mesh_reset_edge = mesh_cycle;
+      end else begin
+
+        // Read responses: the block must take every response it asked for
+        if (fr_rsp_valid) begin
+          if (fr_rsp_ready === 1'b1) begin
+            void'(read_queue.pop_front());
+            responses++;
+            response = 1'b1;
+            last_progress = eng_cycle;
+          end else if (mesh_cycle - mesh_reset_edge > 4) begin
+            fail("fr_rsp_ready low with a response outstanding");
+          end
+        end
+
+        if (req_valid_before && !req_taken_before &&
+            (fr_req_valid !== 1'b1 || fr_req_addr !== req_addr_before)) begin
+          fail("fr_req_valid or fr_req_addr changed before the transfer");
+        end
+        if (fr_req_valid === 1'b1 && fr_req_ready) accept_request(fr_req_addr);
+
+        if (wa_valid_before && !wa_taken_before &&
+            (wa_valid !== 1'b1 || {wa_addr, wa_data, wa_strb} !== wa_beat_before)) begin
+          fail("port A beat changed before the transfer");
+        end
+        if (wb_valid_before && !wb_taken_before &&
+            (wb_valid !== 1'b1 || {wb_addr, wb_data, wb_strb} !== wb_beat_before)) begin
+          fail("port B beat changed before the transfer");
+        end
+        if (wa_valid === 1'b1 && wa_ready) write_beat(0, wa_addr, wa_data, wa_strb);
+        if (wb_valid === 1'b1 && wb_ready) write_beat(1, wb_addr, wb_data, wb_strb);
+      end
+
+      read_measure_step(response);
+
+      req_valid_before = !mesh_reset_seen && fr_req_valid === 1'b1;
+      req_addr_before  = fr_req_addr;
+      req_taken_before = fr_req_ready;
+      wa_valid_before  = !mesh_reset_seen && wa_valid === 1'b1;
+      wa_beat_before   = {wa_addr, wa_data, wa_strb};
+      wa_taken_before  = wa_ready;
+      wb_valid_before  = !mesh_reset_seen && wb_valid === 1'b1;
+      wb_beat_before   = {wb_addr, wb_data, wb_strb};
+      wb_taken_before  = wb_ready;
+      mesh_reset_seen  = !mesh_rst_n;
+
+      // The fabric shares mesh_rst_n and drops its outstanding reads
+      if (!mesh_rst_n) read_queue.delete();
+
+      #(DRIVE_NS);
+      for (int word = 0; word < 16; word++) pt_in_data[32*word +: 32] = $urandom;
+      pt_in_ctrl = $urandom;
+      pt_data_history[int'(mesh_cycle % 4)]  = pt_in_data;
+      pt_ctrl_history[int'(mesh_cycle % 4)]  = pt_in_ctrl;
+      pt_history_valid[int'(mesh_cycle % 4)] = 1'b1;
+
+      if (!mesh_rst_n) begin
+        fr_req_ready = 1'b0;
+        wa_ready     = 1'b0;
+        wb_ready     = 1'b0;
+        fr_rsp_valid = 1'b0;
+        fr_rsp_fault = 1'b0;
+      end else begin
+        fr_req_ready = ($urandom_range(99) < req_ready_pct);
+        wa_ready     = ($urandom_range(99) < wa_ready_pct);
+        wb_ready     = ($urandom_range(99) < wb_ready_pct);
+        if (read_queue.size() != 0 && read_queue[0].due <= mesh_cycle) begin
+          if (!fr_rsp_valid || response) begin
+            fr_rsp_valid = 1'b1;
+            fr_rsp_fault = read_queue[0].fault;
+            fr_rsp_data  = read_queue[0].fault ? {8{32'hDEAD_BEEF}} : source_beat(read_queue[0].addr);
+          end
+        end else begin
+          fr_rsp_valid = 1'b0;
+          fr_rsp_fault = 1'b0;
+        end
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Register ring (ring_clk)
+  // ===========================================================================
+
+  initial begin
+    forever begin
+      @(posedge ring_clk);
+      ring_cycle++;
+      if (ring_cycle == 1) begin
+        ring_reset_seen = !ring_rst_n;
+        continue;
+      end
+      if (ring_reset_seen) begin
+        if (ring_out_valid !== 1'b0) fail("ring_out_valid not low in ring_clk reset");
+      end else if (ring_out_valid === 1'b1) begin
+        if (ring_waiting) begin
+          ring_words.push_back(ring_out_data);
+        end else if (!ring_ignore) begin
+          fail($sformatf("ring word %08x with no request outstanding", ring_out_data));
+        end
+      end
+      ring_reset_seen = !ring_rst_n;
+    end
+  end
+
+  task automatic ring_transaction(input logic [31:0] request, input logic [31:0] expected,
+                                  input logic [55:0] flags, input logic [31:0] alternate);
+    longint deadline;
+    if (ring_released) begin
+      #(DRIVE_NS - RELEASE_NS);
+      ring_released = 1'b0;
+    end else begin
+      @(posedge ring_clk);
+      #(DRIVE_NS);
+    end
+    ring_ignore   = 1'b0;
+    ring_words.delete();
+    ring_waiting  = !flags[0];
+    ring_in_valid = 1'b1;
+    ring_in_data  = request;
+    @(posedge ring_clk);
+    #(DRIVE_NS);
+    ring_in_valid = 1'b0;
+    ring_in_data  = '0;
+    if (flags[0]) begin
+      ring_ignore = 1'b1;
+      return;
+    end
+
+    deadline = ring_cycle + RING_LIMIT;
+    while (ring_words.size() == 0 && ring_cycle < deadline) @(posedge ring_clk);
+    #(DRIVE_NS);
+    ring_waiting = 1'b0;
+    if (ring_words.size() == 0) begin
+      if (flags[1]) begin
+        $display("NOTE %s: ring request %08x in the first cycle after the ring reset got no response",
+                 test_name, request);
+      end else begin
+        fail($sformatf("ring request %08x: no response in %0d ring cycles", request, RING_LIMIT));
+      end
+      return;
+    end
+    if (ring_words[0] !== expected && !(flags[2] && ring_words[0] === alternate)) begin
+      fail($sformatf("ring request %08x: response %08x, expected %08x", request, ring_words[0],
+                     expected));
+    end else if (request[31:20] == {2'd1, 4'd0, 6'd0}) begin
+      enable_mask = request[15:0];
+    end
+    if (ring_words.size() > 1) fail($sformatf("ring request %08x: %0d words came back", request,
+                                              ring_words.size()));
+  endtask
+
+  // ===========================================================================
+  // Resets
+  // ===========================================================================
+
+  task automatic pulse_reset(input int domain, input int unsigned cycles);
+    case (domain)
+      0: begin
+           @(posedge eng_clk);
+           #(RELEASE_NS);
+           eng_rst_n = 1'b0;
+
+           // Every open job is lost and gives no completion
+           foreach (active_jobs[index]) begin
+             int job;
+             job = active_jobs[index];
+             if (job_fence[job]) fenced_active--;
+             job_state[job] = STATE_LOST;
+             lost_jobs.push_back(job);
+             ended_abnormally++;
+           end
+           active_jobs.delete();
+           lost_since = mesh_cycle;
+           lost_late_beats[0] = 0;
+           lost_late_beats[1] = 0;
+           accept_count = 0;
+           enable_mask  = 16'h00FF;
+           repeat (cycles) @(posedge eng_clk);
+           #(RELEASE_NS);
+           eng_rst_n = 1'b1;
+         end
+      1: begin
+           @(posedge mesh_clk);
+           #(RELEASE_NS);
+           mesh_rst_n = 1'b0;
+           foreach (active_jobs[index]) job_may_abort[active_jobs[index]] = 1'b1;
+           repeat (cycles) @(posedge mesh_clk);
+           #(RELEASE_NS);
+           mesh_rst_n = 1'b1;
+         end
+      default: begin
+           @(posedge ring_clk);
+           #(RELEASE_NS);
+           ring_rst_n = 1'b0;
+           repeat (cycles) @(posedge ring_clk);
+           #(RELEASE_NS);
+           ring_rst_n    = 1'b1;
+           ring_released = 1'b1;
+         end
+    endcase
+  endtask
+
+  // ===========================================================================
+  // Case file
+  // ===========================================================================
+
+  task automatic wait_eng(input int unsigned cycles);
+    repeat (cycles) @(posedge eng_clk);
+  endtask
+
+  function automatic bit all_done();
+    return desc_queue.size() == 0 && active_jobs.size() == 0;
+  endfunction
+
+  task automatic wait_tag(input logic [7:0] tag);
+    int job;
+    job = -1;
+    for (int index = job_count - 1; index >= 0; index--) begin
+      if (job_tag[index] == tag) begin
+        job = index;
+        break;
+      end
+    end
+    if (job < 0) begin
+      fail($sformatf("case file: wait for tag %02x, which no job has", tag));
+      return;
+    end
+    while (job_open(job)) @(posedge eng_clk);
+  endtask
+
+  task automatic run_commands();
+    int pc;
+    pc = 0;
+    forever begin
+      logic [319:0] word;
+      logic [7:0]   op;
+      logic [55:0]  arg;
+      logic [255:0] data;
+      if (pc >= COMMANDS) begin
+        fail("case file has no end");
+        return;
+      end
+      word = commands[pc];
+      pc++;
+      if ($isunknown(word)) begin
+        fail($sformatf("case file word %0d is unknown", pc));
+        return;
+      end
+      op   = word[7:0];
+      arg  = word[63:8];
+      data = word[319:64];
+
+      case (op)
+        OP_END: return;
+
+        OP_SET: begin
+          case (int'(arg))
+            SET_LATENCY:   fabric_latency = data[31:0];
+            SET_REQ_READY: req_ready_pct  = data[31:0];
+            SET_WA_READY:  wa_ready_pct   = data[31:0];
+            SET_WB_READY:  wb_ready_pct   = data[31:0];
+            SET_CPL_READY: cpl_ready_pct  = data[31:0];
+            SET_SEED:      data_seed      = data[31:0];
+            default:       fail($sformatf("case file: unknown setting %0d", arg));
+          endcase
+        end
+
+        OP_JOB: register_job(data);
+
+        OP_DESC: begin
+          bit stalled;
+          stalled = stall_next != 0;
+          add_descriptor(data);
+          if (stalled) begin
+            stall_done = 1'b0;
+            while (!stall_done && errors == 0) @(posedge eng_clk);
+          end
+        end
+
+        OP_STALL: stall_next = data[31:0];
+
+        OP_WAIT: begin
+          case (int'(arg))
+            WAIT_ALL:       while (!all_done()) @(posedge eng_clk);
+            WAIT_TAG:       wait_tag(data[7:0]);
+            WAIT_CYCLES:    wait_eng(data[31:0]);
+            WAIT_RESPONSES: while (responses < longint'(data[31:0])) @(posedge mesh_clk);
+            WAIT_QUIET: begin
+              int earlier;
+              earlier = completions;
+              wait_eng(data[31:0]);
+              if (completions != earlier) begin
+                fail($sformatf("%0d completions came while none could", completions - earlier));
+              end
+            end
+            default: fail($sformatf("case file: unknown wait %0d", arg));
+          endcase
+        end
+
+        OP_ARM: armed[data[42:0]] = 1'b1;
+
+        OP_RESET: begin
+          while (desc_queue.size() != 0) @(posedge eng_clk);
+          pulse_reset(int'(arg), data[31:0]);
+        end
+
+        OP_RING: ring_transaction(data[31:0], data[63:32], arg, data[95:64]);
+
+        OP_MEASURE: begin
+          if (arg == 0) begin
+            read_measure_delay  = data[31:0];
+            read_measure_window = data[63:32];
+            read_measure_figure = data[71:64];
+            read_measure_state  = 1;
+          end else if (engine_measures < MEASURES) begin
+            engine_tag[engine_measures]   = data[7:0];
+            engine_low[engine_measures]   = data[63:32];
+            engine_high[engine_measures]  = data[95:64];
+            engine_job[engine_measures]   = -1;
+            engine_phase[engine_measures] = 0;
+            engine_measures++;
+          end
+        end
+
+        default: begin
+          fail($sformatf("case file word %0d: unknown operation %0d", pc, op));
+          return;
+        end
+      endcase
+    end
+  endtask
+
+  task automatic report_figures();
+    real lowest;
+    lowest = -1.0;
+    for (int index = 0; index < engine_measures; index++) begin
+      real rate;
+      if (engine_phase[index] != 2) begin
+        fail($sformatf("engine measurement of tag %02x did not finish", engine_tag[index]));
+        continue;
+      end
+      rate = real'(engine_bytes_high[index] - engine_bytes_low[index]) /
+             real'(engine_cycle_high[index] - engine_cycle_low[index]);
+      $display("NOTE %s: tag %02x fragments of %0d bytes: %0d bytes in %0d eng_clk cycles, %0.2f bytes per cycle",
+               test_name, engine_tag[index], frag_length[job_first_frag[engine_job[index]]],
+               engine_bytes_high[index] - engine_bytes_low[index],
+               engine_cycle_high[index] - engine_cycle_low[index], rate);
+      if (lowest < 0.0 || rate < lowest) lowest = rate;
+    end
+    if (lowest >= 0.0) $display("FIGURE engine_bytes_per_cycle %0.2f", lowest);
+    if (read_measure_state != 0 && read_measure_state != 4) begin
+      fail("read rate window did not finish inside the run");
+    end
+  endtask
+
+  task automatic final_checks();
+    foreach (armed[addr]) begin
+      fail($sformatf("armed fault on beat %011x was never read", addr));
+    end
+    for (int port = 0; port < 2; port++) begin
+      if (empty_beats[port] > ended_abnormally) begin
+        fail($sformatf("port %s: %0d empty beats for %0d jobs that ended without OK",
+                       port ? "B" : "A", empty_beats[port], ended_abnormally));
+      end
+    end
+    if (read_queue.size() != 0) fail($sformatf("%0d reads still outstanding at the end", read_queue.size()));
+    report_figures();
+  endtask
+
+  // ===========================================================================
+  // Run
+  // ===========================================================================
+
+  initial begin
+    for (int job = 0; job < JOBS; job++) job_state[job] = STATE_FREE;
+    for (int index = 0; index < COMMANDS; index++) commands[index] = '0;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("case=%s", case_path)) case_path = {"tests/cases/", test_name, ".hex"};
+    $readmemh(case_path, commands);
+    if (commands[0] == '0) begin
+      fail($sformatf("case file %s is missing or empty", case_path));
+    end
+    $display("NOTE %s: case file %s", test_name, case_path);
+
+    // All three domains start in reset and leave it one after another
+    repeat (12) @(posedge ring_clk);
+    @(posedge eng_clk);
+    #(RELEASE_NS);
+    eng_rst_n = 1'b1;
+    @(posedge mesh_clk);
+    #(RELEASE_NS);
+    mesh_rst_n = 1'b1;
+    @(posedge ring_clk);
+    #(RELEASE_NS);
+    ring_rst_n = 1'b1;
+    wait_eng(20);
+
+    run_commands();
+    while (!all_done()) @(posedge eng_clk);
+    wait_eng(200);
+    final_checks();
+    finished = 1'b1;
+    if (errors == 0) begin
+      $display("NOTE %s: %0d jobs, %0d completions, %0d read beats, %0d eng_clk cycles",
+               test_name, job_count, completions, responses, eng_cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    end
+    $finish(0);
+  end
+
+  // ===========================================================================
+  // Watchdog
+  // ===========================================================================
+
+  real timeout_ns = 400000.0;
+
+  initial begin
+    if ($value$plusargs("timeout_ns=%f", timeout_ns)) ;
+    forever begin
+      @(posedge eng_clk);
+      if (!finished && $realtime > timeout_ns) begin
+        fail($sformatf("watchdog: the run passed %0.0f ns", timeout_ns));
+        $display("BENCH FAIL %s: watchdog", test_name);
+        $finish(0);
+      end
+      if (!finished && eng_cycle - last_progress > PROGRESS_LIMIT && active_jobs.size() != 0) begin
+        foreach (active_jobs[index]) begin
+          int job;
+          job = active_jobs[index];
+          $display("NOTE %s: open job tag %02x state %0d, %0d of %0d bytes on A, %0d on B",
+                   test_name, job_tag[job], job_state[job], job_written[0][job], job_length[job],
+                   job_written[1][job]);
+        end
+        fail($sformatf("watchdog: no progress for %0d eng_clk cycles", PROGRESS_LIMIT));
+        $display("BENCH FAIL %s: watchdog", test_name);
+        $finish(0);
+      end
+    end
+  end
+
+endmodule
