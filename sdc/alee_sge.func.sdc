@@ -53,15 +53,6 @@ set_case_analysis 0 [get_ports scan_clk]
 # Chain inputs are held low outside test, so they start no timed path
 set_case_analysis 0 [get_ports scan_in*]
 
-# Chain outputs are tied low until the chains are stitched in the layout
-set chain_ends {}
-foreach pin [get_fanin -to [get_ports scan_out*] -flat -startpoints_only] {
-  if {[get_property $pin is_register_clock]} { lappend chain_ends $pin }
-}
-
-# Stitched chain outputs carry the last register's state, which nothing reads outside test
-if {[llength $chain_ends]} { set_false_path -to [get_ports scan_out*] }
-
 # ---------------------------------------------------------------------
 # Port environment
 # ---------------------------------------------------------------------
@@ -118,11 +109,25 @@ set_output_delay {*}$ring_outside -min 0.0    [get_ports {ring_out_valid ring_ou
 # ---------------------------------------------------------------------
 # Asynchronous resets
 # ---------------------------------------------------------------------
-# The resets enter only reset synchronizers, here and in the partitions.
-# The bound keeps the release within one eng_clk period of the pin, and
-# hold is meaningless for an input with no clock.
+# The resets enter only reset synchronizers, here and in the partitions,
+# and are asserted asynchronously. Their release is checked for recovery
+# against each synchronizer's own clock, within one eng_clk period of the
+# pin, which is also the longest bound the specification allows. The
+# pins are asynchronous to every clock, so hold (removal) is not checked.
+# The fabric reset synchronizers must therefore stand by the reset pins.
 set_max_delay 900.0 -ignore_clock_latency -from [get_ports {eng_rst_n mesh_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {eng_rst_n mesh_rst_n ring_rst_n}]
+
+# The partitions' views model the release at their reset pins as a setup
+# check against their own clock, and the assert as nothing. Each reset
+# takes its own domain's clock at the pin, so that those checks have a clock, while
+# the bound and the hold waiver above still decide. The bound to the
+# partitions' pins holds up to there, and each partition bounds the rest.
+set_input_delay {*}$eng_outside 0.0  [get_ports eng_rst_n]
+set_input_delay {*}$mesh_outside 0.0 [get_ports mesh_rst_n]
+set_input_delay {*}$ring_outside 0.0 [get_ports ring_rst_n]
+set partition_resets [get_pins {u_engine_*/eng_rst_n u_engine_*/ring_rst_n}]
+set_max_delay 900.0 -ignore_clock_latency -to $partition_resets
 
 # ---------------------------------------------------------------------
 # Clock-domain crossings
@@ -150,8 +155,7 @@ set ring_registers [domain_registers ring_clk]
 # through synchronizers, and the request and side FIFO words that those
 # pointers qualify. The bound keeps every bit of a pointer and its word
 # within one period of either clock, and the clocks are asynchronous, so
-# hold is not checked. Scan inputs are inside the group because the
-# chains carry no data while scan_en is low.
+# hold is not checked.
 set_max_delay 900.0 -ignore_clock_latency -from $eng_registers -to $mesh_registers
 set_false_path -hold -from $eng_registers -to $mesh_registers
 
@@ -169,3 +173,66 @@ set_false_path -hold -from $ring_registers -to $eng_registers
 # word held in eng_clk registers
 set_max_delay 900.0 -ignore_clock_latency -from $eng_registers -to $ring_registers
 set_false_path -hold -from $eng_registers -to $ring_registers
+
+# ---------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------
+# The scan ports keep the shift budget, counted from eng_clk here
+set scan_budget 3000.0
+set_input_delay  {*}$eng_outside -max $scan_budget [get_ports {scan_en scan_in*}]
+set_input_delay  {*}$eng_outside -min 0.0          [get_ports {scan_en scan_in*}]
+set_output_delay {*}$eng_outside -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$eng_outside -min 0.0          [get_ports scan_out*]
+
+# Scan data pins of the top's swapped flops, and what drives them once
+# stitched, grouped by the clock of each register
+set chain_pins    [dict create]
+set chain_sources [dict create]
+foreach register [all_registers -edge_triggered] {
+  set clocks {}
+  set scan_pin {}
+  foreach pin [get_pins -of_objects $register -filter "direction == input"] {
+    if {[get_property $pin is_register_clock]} { set clocks [get_property $pin clocks] }
+    if {[$pin port_name] eq "SI"} { set scan_pin $pin }
+  }
+  if {[llength $scan_pin] && [llength $clocks] == 1} {
+    dict lappend chain_pins [get_name $clocks] $scan_pin
+  }
+}
+dict for {clock pins} $chain_pins {
+  foreach pin [get_fanin -to $pins -flat -startpoints_only] {
+    set clocks [get_property $pin clocks]
+    if {[get_property $pin is_register_clock] && [llength $clocks] == 1} {
+      dict lappend chain_sources [get_name $clocks] $pin
+    }
+  }
+}
+
+# The scan flops check SI against the clock whatever SE holds, so scan_en
+# at 0 leaves every hop timed. The hops carry data only in shift, which
+# times each of them for setup and hold in its own mode. Only hops within
+# one clock are cut here, and those through a lockup latch into another
+# domain keep a crossing bound.
+dict for {clock pins} $chain_pins {
+  if {[dict exists $chain_sources $clock]} {
+    set_false_path -from [dict get $chain_sources $clock] -to $pins
+  }
+}
+
+# mesh_clk and ring_clk meet only where a chain changes domain through a
+# lockup latch, which no crossing above covers. Those hops carry no data
+# outside shift, so they take the crossing bound, without hold.
+foreach {from to} {mesh_clk ring_clk ring_clk mesh_clk} {
+  if {[dict exists $chain_sources $from] && [dict exists $chain_pins $to]} {
+    set_max_delay 900.0 -ignore_clock_latency -from [dict get $chain_sources $from] -to [dict get $chain_pins $to]
+    set_false_path -hold -from [dict get $chain_sources $from] -to [dict get $chain_pins $to]
+  }
+}
+
+# Stitched chain outputs carry the last register's state, which nothing
+# reads outside test
+set chain_ends {}
+foreach pin [get_fanin -to [get_ports scan_out*] -flat -startpoints_only] {
+  if {[get_property $pin is_register_clock]} { lappend chain_ends $pin }
+}
+if {[llength $chain_ends]} { set_false_path -to [get_ports scan_out*] }

@@ -35,15 +35,6 @@ set_case_analysis 0 [get_ports scan_en]
 # Chain inputs are held low outside test, so they start no timed path
 set_case_analysis 0 [get_ports scan_in*]
 
-# Chain outputs are tied low until the chains are stitched in the layout
-set chain_ends {}
-foreach pin [get_fanin -to [get_ports scan_out*] -flat -startpoints_only] {
-  if {[get_property $pin is_register_clock]} { lappend chain_ends $pin }
-}
-
-# Stitched chain outputs carry the last register's state, which nothing reads outside test
-if {[llength $chain_ends]} { set_false_path -to [get_ports scan_out*] }
-
 # ---------------------------------------------------------------------
 # Port environment
 # ---------------------------------------------------------------------
@@ -117,8 +108,12 @@ set_output_delay {*}$ring_outside -min 0.0          [get_ports {ring_out_valid r
 set_max_delay 900.0 -ignore_clock_latency -from [get_ports {eng_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {eng_rst_n ring_rst_n}]
 
-# The identity strap is tied at the top and read in both domains, so it
-# belongs to neither clock. It keeps the same bound.
+# The identity strap is tied at the top, where no path reaches it, and
+# never changes in operation. It takes the clocks of both domains that
+# read it, so that the ring node's identity register has a clock, and
+# keeps the bound and the hold waiver of an asynchronous input.
+set_input_delay  {*}$eng_outside 0.0 [get_ports engine_id*]
+set_input_delay  {*}$ring_outside 0.0 -add_delay [get_ports engine_id*]
 set_max_delay 900.0 -ignore_clock_latency -from [get_ports engine_id*]
 set_false_path -hold -from [get_ports engine_id*]
 
@@ -140,8 +135,7 @@ set ring_registers [domain_registers ring_clk]
 # Ring requests reach eng_clk through the toggle synchronizer, with the
 # request word held in ring_clk registers until the toggle is seen. The
 # bound keeps the word and the toggle within one eng_clk period, and the
-# clocks are asynchronous, so hold is not checked. Scan inputs are inside
-# the group because the chains carry no data while scan_en is low.
+# clocks are asynchronous, so hold is not checked.
 set_max_delay 900.0 -ignore_clock_latency -from $ring_registers -to $eng_registers
 set_false_path -hold -from $ring_registers -to $eng_registers
 
@@ -149,3 +143,56 @@ set_false_path -hold -from $ring_registers -to $eng_registers
 # response word held in eng_clk registers.
 set_max_delay 900.0 -ignore_clock_latency -from $eng_registers -to $ring_registers
 set_false_path -hold -from $eng_registers -to $ring_registers
+
+# ---------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------
+# The scan ports keep the shift budget, counted from eng_clk here
+set scan_budget 3000.0
+set_input_delay  {*}$eng_outside -max $scan_budget [get_ports {scan_en scan_in*}]
+set_input_delay  {*}$eng_outside -min 0.0          [get_ports {scan_en scan_in*}]
+set_output_delay {*}$eng_outside -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$eng_outside -min 0.0          [get_ports scan_out*]
+
+# Scan data pins of the swapped flops, and what drives them once
+# stitched, grouped by the clock of each register
+set chain_pins    [dict create]
+set chain_sources [dict create]
+foreach register [all_registers -edge_triggered] {
+  set clocks {}
+  set scan_pin {}
+  foreach pin [get_pins -of_objects $register -filter "direction == input"] {
+    if {[get_property $pin is_register_clock]} { set clocks [get_property $pin clocks] }
+    if {[$pin port_name] eq "SI"} { set scan_pin $pin }
+  }
+  if {[llength $scan_pin] && [llength $clocks] == 1} {
+    dict lappend chain_pins [get_name $clocks] $scan_pin
+  }
+}
+dict for {clock pins} $chain_pins {
+  foreach pin [get_fanin -to $pins -flat -startpoints_only] {
+    set clocks [get_property $pin clocks]
+    if {[get_property $pin is_register_clock] && [llength $clocks] == 1} {
+      dict lappend chain_sources [get_name $clocks] $pin
+    }
+  }
+}
+
+# The scan flops check SI against the clock whatever SE holds, so scan_en
+# at 0 leaves every hop timed. The hops carry data only in shift, which
+# times each of them for setup and hold in its own mode. Only hops within
+# one clock are cut here, and those through a lockup latch into another
+# domain keep a crossing bound.
+dict for {clock pins} $chain_pins {
+  if {[dict exists $chain_sources $clock]} {
+    set_false_path -from [dict get $chain_sources $clock] -to $pins
+  }
+}
+
+# Stitched chain outputs carry the last register's state, which nothing
+# reads outside test
+set chain_ends {}
+foreach pin [get_fanin -to [get_ports scan_out*] -flat -startpoints_only] {
+  if {[get_property $pin is_register_clock]} { lappend chain_ends $pin }
+}
+if {[llength $chain_ends]} { set_false_path -to [get_ports scan_out*] }

@@ -67,7 +67,10 @@ set_output_delay {*}$scan_outside -min 0.0          $functional_outputs
 set_max_delay 900.0 -ignore_clock_latency -from [get_ports {eng_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {eng_rst_n ring_rst_n}]
 
-# The identity strap is tied at the top and read in both domains
+# The identity strap is tied at the top and read in both domains. It
+# takes scan_clk, so that the ring node's identity register has a clock,
+# and keeps the bound of an asynchronous input.
+set_input_delay {*}$scan_outside 0.0 [get_ports engine_id*]
 set_max_delay 900.0 -ignore_clock_latency -from [get_ports engine_id*]
 set_false_path -hold -from [get_ports engine_id*]
 

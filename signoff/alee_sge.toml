@@ -6,6 +6,10 @@
 include = "signoff/alee_sge.limits.toml"
 design  = "design.json"
 
+# The partition's views, from its own build unless -D names another
+[vars]
+engine_views = "build/sge_engine"
+
 [files]
 synth = "build/alee_sge/1_2_yosys.v"
 def   = "build/alee_sge/6_final.def"
@@ -45,9 +49,9 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 # The engine partition, hardened at its own level
 [[macro]]
 name = "sge_engine"
-lef  = "build/sge_engine/sge_engine.lef"
-gds  = "build/sge_engine/6_final.gds"
-lib  = { slow = "build/sge_engine/sge_engine_slow.lib", typical = "build/sge_engine/sge_engine_typical.lib", fast = "build/sge_engine/sge_engine_fast.lib" }
+lef  = "$engine_views/sge_engine.lef"
+gds  = "$engine_views/6_final.gds"
+lib  = { slow = "$engine_views/sge_engine_slow.lib", typical = "$engine_views/sge_engine_typical.lib", fast = "$engine_views/sge_engine_fast.lib" }
 
 # ---------------------------------------------------------------------
 # Crossings and asynchronous inputs
