@@ -260,9 +260,8 @@ faulted beat and every later beat of the job are discarded. The top issues no
 read for a fragment of the job that its read scheduler had not yet taken up
 when the faulted beat left the response FIFO. The scheduler takes up at most
 two fragments of an engine ahead of the one it reads, and those are still read
-to their end, so reads of the job can follow the faulted one. A fabric that
-faults a page keeps faulting every read of it until software has handled the
-fault, so those reads fault too and are discarded. The engine writes the context to
+to their end and discarded. The completion waits until every one of those
+beats has returned, so no read of the job is issued after its completion. The engine writes the context to
 the fault store at the job's tag, puts an end-of-job mark on both write
 streams, and the completion with status FAULT leaves once both marks have
 passed the write ports. ``bytes`` in that completion is where software resumes.

@@ -193,6 +193,7 @@ module sge_engine_job
   logic [31:0]  job_crc     [JOBS];
   logic [31:0]  job_bytes   [JOBS];
   logic [JOBS-1:0] job_final;
+  logic [JOBS-1:0] job_taken;
   logic [JOBS-1:0] job_marks;
   logic [JOBS-1:0] job_done_a;
   logic [JOBS-1:0] job_done_b;
@@ -320,6 +321,21 @@ module sge_engine_job
     end
   end
 
+  // A faulted job ends its windows at the fault, but its completion waits
+  // until the intake has taken every beat of its records, so that no read
+  // of the job is still on its way once software sees the completion.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_taken <= '0;
+    end else if (!flush && cmd_ready && !replay) begin
+      if (start) begin
+        job_taken[alloc_ptr[1:0]] <= 1'b0;
+      end else if (step && job_done) begin
+        job_taken[intake_ptr[1:0]] <= 1'b1;
+      end
+    end
+  end
+
   // ------------------------------------------------------------------
   // Completion release and context save
   // ------------------------------------------------------------------
@@ -331,7 +347,7 @@ module sge_engine_job
   logic         send_save;
   logic         release_head;
 
-  assign head_live    = (in_flight != 3'd0) && job_final[head_index];
+  assign head_live    = (in_flight != 3'd0) && job_final[head_index] && job_taken[head_index];
   assign head_marked  = ~job_marks[head_index] | (job_done_a[head_index] & job_done_b[head_index]);
   assign send_save    = head_live && job_save[head_index] && !save_sent && !save_busy;
   assign release_head = head_live && head_marked && (cpl_credits != '0) && !save_busy &&
