@@ -9,7 +9,7 @@ package sge_pkg;
   // Sizes
   // ------------------------------------------------------------------
   localparam int ENGINES       = 8;
-  localparam int STAGE_DEPTH   = 4;
+  localparam int STAGE_DEPTH   = 3;
   localparam int LANDING_DEPTH = 6;
   localparam int DSP_SLOTS     = 4;
   localparam int WR_CREDITS    = 3;
