@@ -293,7 +293,9 @@ Jobs are ordered by the acceptance of their first descriptors on the
 descriptor port. A job with ``fence`` set issues no read, and so writes
 nothing, until every job accepted before it has completed (with any status).
 The jobs behind a fenced job on the same engine wait behind it; other engines
-go on.
+go on. An earlier job counts as completed once its completion has left its
+engine, which is after its last beat has been taken on both write ports; the
+completion itself may still wait on ``cpl_ready`` when the fence is released.
 
 4.5 Requests that meet
 ----------------------

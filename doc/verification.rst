@@ -28,13 +28,14 @@ The testbench models the block's surroundings as listed below.
    ===================  ==========  =================================================
    descriptor driver    eng_clk     offers the descriptors of the case back to back
    completion sink      eng_clk     takes completions, with ``cpl_ready`` throttled
-                                    where the case asks for it
+                                    in the fault, fence and mesh_clk reset runs
    fabric               mesh_clk    accepts reads with fixed or random
                                     ``fr_req_ready``, answers in order after a set
-                                    latency in mesh_clk cycles, faults armed beats,
-                                    drops its outstanding reads on mesh_rst_n
+                                    latency in mesh_clk cycles, faults every read
+                                    of an armed beat, drops its outstanding reads
+                                    on mesh_rst_n
    write sinks A and B  mesh_clk    take beats with random ``wa_ready`` and
-                                    ``wb_ready`` and build both destination images
+                                    ``wb_ready`` and check every byte written
    ring master          ring_clk    one request at a time, waits for its response
    pass-through         mesh_clk    drives random words every cycle
    ===================  ==========  =================================================
@@ -70,11 +71,13 @@ operation in bits 7:0, an argument in bits 63:8 and data in bits 319:64.
    3     DESC     queue one descriptor of the job
    4     WAIT     for every job, for a tag, for cycles, for a number of read
                   responses, or for cycles in which no completion may come
-   5     ARM      fault the next read of one beat address
+   5     ARM      fault every read of one beat address from now on
    6     RESET    pulse one domain's reset after the descriptor queue drains
    7     RING     send a ring request and compare its response
    8     MEASURE  open the read rate window, or mark a job for the engine rate
    9     STALL    the next descriptor must not be accepted for a number of cycles
+   10    DISARM   stop faulting a beat, as software does once it has handled the
+                  fault, before it resumes the job
    ====  =======  ==============================================================
 
 3. Checks
@@ -89,8 +92,18 @@ compared with the model. Before a completion is taken, the job's bytes up to
 its end (OK) or up to the fault (FAULT) must all have been taken on both
 ports, without a gap.
 
-A fenced job's first read request and first write beat must both come after
-the completion of every job accepted before it. Every ``valid`` must hold
+Each job's read requests must follow its beats exactly, fragment by fragment
+and each beat once. After a mesh_clk reset, the reads of a job may start again
+at one of its fragments. An OK completion must follow the last read of the job,
+and no read of the job may follow it. After a FAULT completion, the job may
+still read to their end the fragment in progress and the next two. A beat that
+is armed must have faulted at least once before it is disarmed, and no beat
+may be left armed at the end. Where only one engine
+is enabled, the engine of each job is known, and its completions must leave in
+the order of acceptance. A fenced job's first read request and first write
+beat must both come after every job accepted before it has completed, or has
+had all its bytes taken on both ports. The second case covers a completion
+that waits for ``cpl_ready`` after its engine has released the fence. Every ``valid`` must hold
 with a stable payload until its transfer, the fabric never sees more than 128
 reads outstanding, and ``fr_rsp_ready`` must be high whenever a response is
 offered out of reset. In the cycle after a reset has been seen at a clock
@@ -101,9 +114,8 @@ equal the inputs of two mesh_clk cycles earlier at every other time.
 
 A check that fails prints ``BENCH FAIL`` with the run, the time, the value seen
 and the value expected, and calls ``$error``. A run ends with ``BENCH PASS``
-only when every job has completed and no armed fault is left unread. A
-watchdog fails the run after 20,000 eng_clk cycles without progress, or at
-400 us.
+only when every job has completed and every check has held. A watchdog fails
+the run after 20,000 eng_clk cycles without progress, or at 400 us.
 
 4. Runs
 =======
@@ -115,36 +127,36 @@ rate.
 
 .. table:: Runs
 
-   ==================  ===============================================================  ============
-   Run                 Coverage                                                         Findings
-   ==================  ===============================================================  ============
-   workload            130 jobs of one to four fragments, lengths in multiples of 32    R1, R11
-                       bytes at non-zero offsets on both sides, full read rate, fields
-                       of non-first descriptors filled with noise
-   engine              one engine, jobs of 96 fragments of 64, 65 and 100 bytes and     R2, R5, C5,
-                       68 bytes at offset 29                                            R17
-   long_job_first      a job of four 4 KB fragments ahead of 60 short jobs              R3
-   fault_single        faults on the first, a middle and the last beat, each resumed    C2
+   ==================  ==============================================================  ===============
+   Run                 Coverage                                                        Findings
+   ==================  ==============================================================  ===============
+   workload            130 jobs of one to four fragments, lengths in multiples of 32   R1, R11
+                       bytes at non-zero offsets on both sides, full read rate,
+                       fields of non-first descriptors filled with noise
+   engine              one engine, jobs of 192 fragments of 64, 65 and 100 bytes and   R2, R5, R17, C5
+                       of 68 bytes at offset 29
+   long_job_first      a job of four 4 KB fragments ahead of 150 short jobs            R3
+   fault_single        faults on the first, a middle and the last beat, each resumed   C2
    fault_double        a resumed job faulting again on its first, a middle and its     R8
                        last beat, then resumed again
-   fence               a fenced job behind a faulting job and the fenced resume; a     R7, C1, C4
+   fence               a fenced job behind a faulting job, and the fenced resume; a    R7, C1, C4
                        fenced job of 80 beats beside a long job; a fenced job behind
                        a job queued behind a long job, steered by ENABLE and by
                        assignment
    write_backpressure  port B taking 25% of cycles; a fault and a fenced job while     R4, C3
                        port B is stalled, with no completion allowed
-   eng_reset           eng_rst_n alone with about 100 reads outstanding, a            R6
-                       descriptor in the first cycle after release, lost jobs, no
-                       stale data, ENABLE back at its reset value
+   eng_reset           eng_rst_n alone with about 100 reads outstanding, a descriptor  R6
+                       in the first cycle after release, lost jobs, no stale data,
+                       ENABLE back at its reset value
    mesh_reset          mesh_rst_n alone with reads outstanding, a descriptor in the    R6
                        first cycle after release, ABORT or normal end for jobs in
                        flight, normal end for jobs that had no read
    ring_reset          ring_rst_n alone with a ring request outstanding and traffic    R9
                        running, a ring request in the first cycle after release,
                        configuration and traffic unchanged
-   ring_registers      every register of every node, absent registers and nodes,      R9
+   ring_registers      every register of every node, absent registers and nodes,       R9
                        ENABLE steering and stalling, CONTROL.hold, FAULTS
-   ==================  ===============================================================  ============
+   ==================  ==============================================================  ===============
 
 The pass-through check runs in every run. Findings R10 and R12 to R16 concern
 timing, floorplan and power, and no simulation covers them.
@@ -160,7 +172,9 @@ power. The long_job_first run prints ``long_job_read_beats_pct`` over 1,000
 cycles in the same way. The engine run prints ``engine_bytes_per_cycle``, the
 bytes taken on port A per eng_clk cycle between the points where a job has
 written a quarter and three quarters of its bytes, as the lowest of its four
-jobs. The testbench reports the figures and does not judge them.
+jobs. It is measured at the STAGE_DEPTH of the design as built, because the
+testbench overrides no parameter. The testbench reports the figures and does
+not judge them.
 
 6. Limits
 =========
@@ -172,5 +186,6 @@ one engine that no read can have been issued must end normally. A write beat
 of a job lost to an eng_clk reset is accepted for 16 mesh_clk cycles after the
 reset, and one more beat per port after that. A ring request in the first
 cycle after a ring_clk reset may go unanswered, because no outcome is given
-for it. Completion order within one engine is not checked, because the
-engine that takes a job is not visible at the ports.
+for it. The engine that takes a job is not visible at the ports, so the
+completion order of one engine is checked only while a single engine is
+enabled.

@@ -29,6 +29,7 @@ OP_RESET = 6
 OP_RING = 7
 OP_MEASURE = 8
 OP_STALL = 9
+OP_DISARM = 10
 
 SET_LATENCY = 1
 SET_REQ_READY = 2
@@ -99,6 +100,7 @@ class Case:
         self.emit(OP_SET, parameter, value)
 
     def write(self, folder):
+        assert not self.armed, "%s leaves beats armed" % self.name
         path = os.path.join(folder, self.name + ".hex")
         self.emit(OP_END)
         with open(path, "w") as handle:
@@ -176,10 +178,18 @@ class Case:
         source, dst_a, dst_b = self.region()
         return self.job(self.fragments(source, lengths, offsets), dst_a, dst_b, **options)
 
-    # Faults
+    # Faults: an armed beat faults on every read until software has handled it
     def arm(self, beat_address):
         self.armed.add(beat_address)
         self.emit(OP_ARM, 0, beat_address)
+
+    def disarm(self, beat_address):
+        self.armed.discard(beat_address)
+        self.emit(OP_DISARM, 0, beat_address)
+
+    def handle(self, record):
+        self.wait_tag(record.tag)
+        self.disarm(record.outcome.fault_address)
 
     # Waits and resets
     def wait_all(self):
@@ -252,8 +262,10 @@ def long_job_first():
     case = Case("long_job_first", 0x1002)
     case.set(SET_LATENCY, 100)
     case.measure_read(150, 1000, FIGURE_LONG_JOB_READ_BEATS)
+    # Enough short jobs to keep the port busy for the whole window, after
+    # which the long job alone could take only its engine's rate
     case.simple_job([4096] * 4, offsets=[5, 19, 27, 11])
-    for _ in range(60):
+    for _ in range(150):
         case.simple_job([32 * case.random.randint(3, 8) for _ in range(2)])
     case.wait_all()
     return case
@@ -265,9 +277,9 @@ def engine():
     case.ring_write(NODE_TOP, REG_ENABLE, 0x0001)
     for length, offset in ((64, 7), (65, 13), (100, 3), (68, 29)):
         tag = case.tag()
-        total = 96 * length
+        total = 192 * length
         case.measure_engine(tag, total // 4, 3 * total // 4)
-        case.simple_job([length] * 96, offsets=[offset], tag=tag)
+        case.simple_job([length] * 192, offsets=[offset], tag=tag)
     case.wait_all()
     return case
 
@@ -280,6 +292,7 @@ def background(case, count):
 def fault_single():
     case = Case("fault_single", 0x1004, scramble=True)
     case.set(SET_LATENCY, 60)
+    case.set(SET_CPL_READY, 50)
     case.set(SET_REQ_READY, 85)
     case.set(SET_WA_READY, 90)
     case.set(SET_WB_READY, 90)
@@ -299,7 +312,7 @@ def fault_single():
         background(case, 2)
 
     for record in records:
-        case.wait_tag(record.tag)
+        case.handle(record)
         case.resume(record)
         background(case, 1)
     case.wait_all()
@@ -309,32 +322,39 @@ def fault_single():
 def fault_double():
     case = Case("fault_double", 0x1005, scramble=True)
     case.set(SET_LATENCY, 60)
+    case.set(SET_CPL_READY, 50)
     case.set(SET_REQ_READY, 85)
     case.set(SET_WA_READY, 90)
     case.set(SET_WB_READY, 90)
 
-    # The second fault hits the resumed job's first, a middle and its last beat
+    # The second fault hits the resumed job's first, a middle and its last
+    # beat. Both beats fault from the start, so reads of the original job
+    # that follow its fault meet the second one too.
     records = []
     for second in ("first", "middle", "last"):
         source, dst_a, dst_b = case.region()
         fragments = case.fragments(source, [120, 77, 310, 64, 200])
         all_beats = beats(fragments)
+        rest = all_beats[4:]
+        index = {"first": 0, "middle": len(rest) // 2, "last": len(rest) - 1}[second]
         case.arm(all_beats[4].address)
+        case.arm(rest[index].address)
         record = case.job(fragments, dst_a, dst_b)
+        assert record.outcome.fault_address == all_beats[4].address
         records.append((record, second))
         background(case, 2)
 
     resumed = []
     for record, second in records:
         case.wait_tag(record.tag)
-        rest = beats(model.remaining_fragments(record.fragments, record.outcome.consumed))
-        index = {"first": 0, "middle": len(rest) // 2, "last": len(rest) - 1}[second]
-        case.arm(rest[index].address)
+        if second != "first":
+            case.disarm(record.outcome.fault_address)
         resumed.append(case.resume(record))
         background(case, 1)
 
     for record in resumed:
-        case.wait_tag(record.tag)
+        assert record.outcome.status == model.STATUS_FAULT
+        case.handle(record)
         final = case.resume(record)
         assert final.outcome.status == model.STATUS_OK
     case.wait_all()
@@ -345,6 +365,7 @@ def fence():
     case = Case("fence", 0x1006)
     case.set(SET_LATENCY, 80)
     case.set(SET_REQ_READY, 90)
+    case.set(SET_CPL_READY, 30)
 
     # Fenced job behind a faulted job, then the resume, fenced again
     source, dst_a, dst_b = case.region()
@@ -353,7 +374,7 @@ def fence():
     faulted = case.job(fragments, dst_a, dst_b)
     case.simple_job([256, 256], fence=True)
     background(case, 3)
-    case.wait_tag(faulted.tag)
+    case.handle(faulted)
     case.resume(faulted, fence=True)
     case.simple_job([128], fence=True)
     case.wait_all()
@@ -407,7 +428,7 @@ def write_backpressure():
     case.simple_job([200], fence=True)
     case.quiet(800)
     case.set(SET_WB_READY, 60)
-    case.wait_tag(faulted.tag)
+    case.handle(faulted)
     case.resume(faulted)
     case.wait_all()
     return case
@@ -437,6 +458,7 @@ def eng_reset():
 def mesh_reset():
     case = Case("mesh_reset", 0x1009)
     case.set(SET_LATENCY, 100)
+    case.set(SET_CPL_READY, 70)
     case.ring_write(NODE_TOP, REG_ENABLE, 0x0001)
 
     # Eight jobs of 66 beats on engine 0: the last four cannot have a read
@@ -532,6 +554,7 @@ def ring_registers():
     case.wait_tag(faulted.tag)
     case.ring_read(1, REG_FAULTS, 1)
     case.ring_read(1, REG_JOBS_DONE, 3)
+    case.disarm(faulted.outcome.fault_address)
     case.resume(faulted)
     case.wait_all()
     case.ring_read(1, REG_JOBS_DONE, 4)

@@ -133,13 +133,12 @@ def remaining_fragments(fragments, consumed):
     return rest
 
 
-def run_segment(fragments, seed, armed, start=0, residue=None):
-    """Run one job or resume; armed faults that the segment reads are consumed."""
+def run_segment(fragments, seed, faulting, start=0, residue=None):
+    """Run one job or resume while the beats in faulting fault on every read."""
     fault_address = None
     consumed = sum(f.length for f in fragments)
     for beat in fragment_beats(fragments):
-        if beat.address in armed:
-            armed.discard(beat.address)
+        if beat.address in faulting:
             fault_address = beat.address
             consumed = beat.stream_start
             break

@@ -82,7 +82,6 @@ class JobTest(unittest.TestCase):
         self.assertEqual(first.status, model.STATUS_FAULT)
         self.assertEqual(first.bytes, beats[4].stream_start)
         self.assertEqual(first.crc, model.crc32c(self.whole[:first.bytes]))
-        self.assertFalse(armed)
 
         rest = model.remaining_fragments(self.fragments, first.bytes)
         armed = {beats[-1].address}

@@ -39,6 +39,7 @@ module alee_sge_tb;
   localparam logic [7:0] OP_RING    = 8'd7;
   localparam logic [7:0] OP_MEASURE = 8'd8;
   localparam logic [7:0] OP_STALL   = 8'd9;
+  localparam logic [7:0] OP_DISARM  = 8'd10;
 
   localparam int SET_LATENCY   = 1;
   localparam int SET_REQ_READY = 2;
@@ -71,9 +72,9 @@ module alee_sge_tb;
   logic           mesh_clk       = 1'b0;
   logic           ring_clk       = 1'b0;
   logic           scan_clk       = 1'b0;
-  logic           eng_rst_n      = 1'b0;
-  logic           mesh_rst_n     = 1'b0;
-  logic           ring_rst_n     = 1'b0;
+  logic           eng_rst_n      = 1'b1;
+  logic           mesh_rst_n     = 1'b1;
+  logic           ring_rst_n     = 1'b1;
   logic           test_mode      = 1'b0;
   logic           scan_en        = 1'b0;
   logic [63:0]    scan_in        = '0;
@@ -240,6 +241,11 @@ module alee_sge_tb;
   int           job_cursor       [2][JOBS];
   int           job_measure      [JOBS];
   int           job_engine       [JOBS];
+  int           job_read_frag    [JOBS];
+  int           job_read_beat    [JOBS];
+  bit           job_read_rewind  [JOBS];
+  logic [1:0]   job_end_status   [JOBS];
+  int           job_end_frag     [JOBS];
 
   int           frag_count       = 0;
   logic [47:0]  frag_source      [FRAGMENTS];
@@ -253,6 +259,9 @@ module alee_sge_tb;
   int           accept_count     = 0;
   int           completions      = 0;
   int           ended_abnormally = 0;
+  int           faults_seen      = 0;
+  int           aborts_seen      = 0;
+  int           jobs_lost        = 0;
 
   // Descriptor stream
   typedef struct {
@@ -275,7 +284,7 @@ module alee_sge_tb;
   } read_t;
 
   read_t        read_queue [$];
-  bit           armed [logic [42:0]];
+  int           armed [logic [42:0]];
   longint       responses        = 0;
   longint       requests         = 0;
   int           fenced_active    = 0;
@@ -295,7 +304,7 @@ module alee_sge_tb;
   logic [31:0]  ring_words [$];
   bit           ring_waiting     = 1'b0;
   bit           ring_ignore      = 1'b0;
-  bit           ring_released    = 1'b0;
+  realtime      ring_released    = -1.0;
 
   // Measurements
   int           read_measure_state   = 0;
@@ -378,17 +387,35 @@ module alee_sge_tb;
     return '1;
   endfunction
 
-  function automatic bit job_reads_beat(input int job, input logic [42:0] beat);
-    for (int index = 0; index < job_frags[job]; index++) begin
-      int fragment;
-      logic [47:0] last;
-      fragment = job_first_frag[job] + index;
-      last = frag_source[fragment] + 48'(frag_length[fragment] - 1);
-      if (beat >= frag_source[fragment][47:5] && beat <= last[47:5]) begin
-        return 1'b1;
-      end
+  // Each job's reads come in its own beat order: fragment by fragment, each
+  // beat once.
+  function automatic int fragment_beats(input int fragment);
+    return (int'(frag_source[fragment][4:0]) + int'(frag_length[fragment]) + 31) / 32;
+  endfunction
+
+  function automatic bit next_read(input int job, output logic [42:0] beat);
+    int fragment;
+    if (job_read_frag[job] >= job_frags[job]) return 1'b0;
+    fragment = job_first_frag[job] + job_read_frag[job];
+    beat = frag_source[fragment][47:5] + 43'(job_read_beat[job]);
+    return 1'b1;
+  endfunction
+
+  task automatic advance_read(input int job);
+    job_read_beat[job]++;
+    if (job_read_beat[job] >= fragment_beats(job_first_frag[job] + job_read_frag[job])) begin
+      job_read_frag[job]++;
+      job_read_beat[job] = 0;
     end
-    return 1'b0;
+  endtask
+
+  // After a mesh_clk reset the reads of a record not yet sent are issued again
+  function automatic int rewind_point(input int job, input logic [42:0] beat);
+    if (!job_read_rewind[job]) return -1;
+    for (int index = 0; index <= job_read_frag[job] && index < job_frags[job]; index++) begin
+      if (frag_source[job_first_frag[job] + index][47:5] == beat) return index;
+    end
+    return -1;
   endfunction
 
   // ===========================================================================
@@ -430,6 +457,11 @@ module alee_sge_tb;
     job_frags[job]      = 0;
     job_measure[job]    = -1;
     job_engine[job]     = -1;
+    job_read_frag[job]  = 0;
+    job_read_beat[job]  = 0;
+    job_read_rewind[job] = 1'b0;
+    job_end_status[job] = STATUS_OK;
+    job_end_frag[job]   = 0;
     for (int port = 0; port < 2; port++) begin
       job_written[port][job]    = 0;
       job_top_offset[port][job] = -1;
@@ -478,19 +510,34 @@ module alee_sge_tb;
     if (word[169]) open_job = -1;
   endtask
 
-  task automatic close_job(input int job, input int state);
+  task automatic close_job(input int job, input int state, input logic [1:0] status);
     if (job_fence[job] && job_open(job)) fenced_active--;
+    job_end_status[job] = status;
+    job_end_frag[job]   = job_read_frag[job];
     job_state[job] = state;
     remove_active(job);
   endtask
 
   // Every job accepted before a fenced job must have completed before the
-  // fenced job's first read or write is seen.
+  // fenced job's first read or write is seen. A completion can wait for
+  // cpl_ready after its engine has released the fence, so a job whose bytes
+  // have all been taken on both ports counts as completed here.
+  function automatic bit bytes_out(input int job);
+    int unsigned done_bytes;
+    if (job_may_abort[job]) return 1'b0;
+    done_bytes = (job_expected[job][9:8] == STATUS_OK) ? job_length[job]
+                                                       : job_expected[job][79:48] - job_start[job];
+    return job_written[0][job] == done_bytes && job_written[1][job] == done_bytes &&
+           job_top_offset[0][job] + 1 == int'(done_bytes) &&
+           job_top_offset[1][job] + 1 == int'(done_bytes);
+  endfunction
+
   task automatic check_fence(input int job, input string what);
     if (!job_fence[job] || job_fence_seen[job]) return;
     job_fence_seen[job] = 1'b1;
     for (int other = 0; other < job_count; other++) begin
-      if (job_order[other] >= 0 && job_order[other] < job_order[job] && job_open(other)) begin
+      if (job_order[other] >= 0 && job_order[other] < job_order[job] && job_open(other) &&
+          !bytes_out(other)) begin
         fail($sformatf("fenced job tag %02x: %s before job tag %02x, accepted earlier, completed",
                        job_tag[job], what, job_tag[other]));
       end
@@ -574,7 +621,8 @@ module alee_sge_tb;
                        data[7:0], data[47:16], data[79:48]));
       end
       ended_abnormally++;
-      close_job(job, STATE_DONE);
+      aborts_seen++;
+      close_job(job, STATE_DONE, STATUS_ABORT);
       return;
     end
 
@@ -582,6 +630,10 @@ module alee_sge_tb;
       fail($sformatf("completion tag %02x: status %0d crc %08x bytes %0d, expected status %0d crc %08x bytes %0d",
                      data[7:0], data[9:8], data[47:16], data[79:48],
                      expected[9:8], expected[47:16], expected[79:48]));
+    end
+
+    if (expected[9:8] == STATUS_OK && job_read_frag[job] != job_frags[job]) begin
+      fail($sformatf("completion tag %02x: OK before every beat of the job was read", data[7:0]));
     end
 
     // Every byte of the job must have left both ports before the completion
@@ -593,8 +645,11 @@ module alee_sge_tb;
                        job_top_offset[port][job], done_bytes));
       end
     end
-    if (expected[9:8] != STATUS_OK) ended_abnormally++;
-    close_job(job, STATE_DONE);
+    if (expected[9:8] != STATUS_OK) begin
+      ended_abnormally++;
+      faults_seen++;
+    end
+    close_job(job, STATE_DONE, expected[9:8]);
   endtask
 
   logic         cpl_valid_before = 1'b0;
@@ -650,23 +705,74 @@ module alee_sge_tb;
 
   task automatic accept_request(input logic [42:0] addr);
     read_t entry;
+    int owner;
+    int fragment;
     requests++;
     last_progress = eng_cycle;
     entry.addr  = addr;
     entry.fault = armed.exists(addr);
     entry.due   = mesh_cycle + fabric_latency;
-    if (entry.fault) armed.delete(addr);
+    if (entry.fault) armed[addr]++;
     read_queue.push_back(entry);
     if (read_queue.size() > MAX_OUTSTANDING) begin
       fail($sformatf("%0d reads outstanding, more than %0d", read_queue.size(), MAX_OUTSTANDING));
     end
-    if (fenced_active > 0) begin
-      for (int index = active_jobs.size() - 1; index >= 0; index--) begin
-        if (job_reads_beat(active_jobs[index], addr)) begin
-          check_fence(active_jobs[index], "read issued");
+
+    // Owner: the open job whose next read this is, else a closed one
+    owner = -1;
+    foreach (active_jobs[index]) begin
+      logic [42:0] beat;
+      if (next_read(active_jobs[index], beat) && beat == addr) begin
+        owner = active_jobs[index];
+        break;
+      end
+    end
+    if (owner < 0) begin
+      foreach (active_jobs[index]) begin
+        int point;
+        point = rewind_point(active_jobs[index], addr);
+        if (point >= 0) begin
+          owner = active_jobs[index];
+          job_read_frag[owner]   = point;
+          job_read_beat[owner]   = 0;
+          job_read_rewind[owner] = 1'b0;
           break;
         end
       end
+    end
+    if (owner >= 0) begin
+      advance_read(owner);
+      check_fence(owner, "read issued");
+      return;
+    end
+
+    for (int job = job_count - 1; job >= 0; job--) begin
+      logic [42:0] beat;
+      if (!job_open(job) && next_read(job, beat) && beat == addr) begin
+        owner = job;
+        break;
+      end
+    end
+    // A faulted job still reads to their end the fragments that its
+    // scheduler had taken up, at most two past the one in progress. An
+    // aborted job's reads may be issued again after the flush.
+    if (owner < 0) begin
+      fail($sformatf("read request for beat %011x, which is no job's next read", addr));
+      return;
+    end
+    fragment = job_read_frag[owner];
+    advance_read(owner);
+    if (job_state[owner] == STATE_LOST) begin
+      if (mesh_cycle > lost_since + LOST_GRACE) begin
+        fail($sformatf("read request for beat %011x of job tag %02x, lost to the eng_clk reset, after the flush",
+                       addr, job_tag[owner]));
+      end
+    end else if (job_end_status[owner] == STATUS_OK) begin
+      fail($sformatf("read request for beat %011x of job tag %02x after its OK completion",
+                     addr, job_tag[owner]));
+    end else if (job_end_status[owner] == STATUS_FAULT && fragment > job_end_frag[owner] + 2) begin
+      fail($sformatf("read request for beat %011x of job tag %02x, fragment %0d, after its FAULT completion in fragment %0d",
+                     addr, job_tag[owner], fragment, job_end_frag[owner]));
     end
   endtask
 
@@ -965,9 +1071,9 @@ module alee_sge_tb;
   task automatic ring_transaction(input logic [31:0] request, input logic [31:0] expected,
                                   input logic [55:0] flags, input logic [31:0] alternate);
     longint deadline;
-    if (ring_released) begin
+    // A request that follows a ring reset goes out in the first cycle after it
+    if ($realtime == ring_released) begin
       #(DRIVE_NS - RELEASE_NS);
-      ring_released = 1'b0;
     end else begin
       @(posedge ring_clk);
       #(DRIVE_NS);
@@ -1028,6 +1134,7 @@ module alee_sge_tb;
              job_state[job] = STATE_LOST;
              lost_jobs.push_back(job);
              ended_abnormally++;
+             jobs_lost++;
            end
            active_jobs.delete();
            lost_since = mesh_cycle;
@@ -1043,7 +1150,10 @@ module alee_sge_tb;
            @(posedge mesh_clk);
            #(RELEASE_NS);
            mesh_rst_n = 1'b0;
-           foreach (active_jobs[index]) job_may_abort[active_jobs[index]] = 1'b1;
+           foreach (active_jobs[index]) begin
+             job_may_abort[active_jobs[index]]   = 1'b1;
+             job_read_rewind[active_jobs[index]] = 1'b1;
+           end
            repeat (cycles) @(posedge mesh_clk);
            #(RELEASE_NS);
            mesh_rst_n = 1'b1;
@@ -1055,7 +1165,7 @@ module alee_sge_tb;
            repeat (cycles) @(posedge ring_clk);
            #(RELEASE_NS);
            ring_rst_n    = 1'b1;
-           ring_released = 1'b1;
+           ring_released = $realtime;
          end
     endcase
   endtask
@@ -1157,7 +1267,16 @@ module alee_sge_tb;
           endcase
         end
 
-        OP_ARM: armed[data[42:0]] = 1'b1;
+        OP_ARM: if (!armed.exists(data[42:0])) armed[data[42:0]] = 0;
+
+        OP_DISARM: begin
+          if (!armed.exists(data[42:0])) begin
+            fail($sformatf("case file: beat %011x is not armed", data[42:0]));
+          end else begin
+            if (armed[data[42:0]] == 0) fail($sformatf("armed beat %011x was never read", data[42:0]));
+            armed.delete(data[42:0]);
+          end
+        end
 
         OP_RESET: begin
           while (desc_queue.size() != 0) @(posedge eng_clk);
@@ -1215,7 +1334,7 @@ module alee_sge_tb;
 
   task automatic final_checks();
     foreach (armed[addr]) begin
-      fail($sformatf("armed fault on beat %011x was never read", addr));
+      fail($sformatf("beat %011x is still armed at the end", addr));
     end
     for (int port = 0; port < 2; port++) begin
       if (empty_beats[port] > ended_abnormally) begin
@@ -1243,7 +1362,12 @@ module alee_sge_tb;
     end
     $display("NOTE %s: case file %s", test_name, case_path);
 
-    // All three domains start in reset and leave it one after another
+    // All three resets fall before the first clock edge, so that the
+    // synchronizers see an edge, and are released one after another
+    #0.01;
+    eng_rst_n  = 1'b0;
+    mesh_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
     repeat (12) @(posedge ring_clk);
     @(posedge eng_clk);
     #(RELEASE_NS);
@@ -1262,8 +1386,9 @@ module alee_sge_tb;
     final_checks();
     finished = 1'b1;
     if (errors == 0) begin
-      $display("NOTE %s: %0d jobs, %0d completions, %0d read beats, %0d eng_clk cycles",
-               test_name, job_count, completions, responses, eng_cycle);
+      $display("NOTE %s: %0d jobs, %0d completions (%0d FAULT, %0d ABORT), %0d lost, %0d read beats, %0d eng_clk cycles",
+               test_name, job_count, completions, faults_seen, aborts_seen, jobs_lost, responses,
+               eng_cycle);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %s: %0d errors", test_name, errors);
