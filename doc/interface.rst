@@ -342,9 +342,10 @@ while the logic behind it is in reset.
    mesh_rst_n   Every mesh_clk register resets: port outputs go idle, the outstanding
                 read count clears, and the fabric drops its outstanding reads. The
                 crossing FIFOs flush on both sides. The eng side flushes its write path
-                and aborts every job that had a read issued or a beat or completion in
-                flight: each gives one completion with status ABORT after the flush.
-                Descriptors that had no read issued stay queued and run normally.
+                and aborts every job that had a record in its engine, or a completion
+                waiting for its marks: each gives one completion with status ABORT
+                after the flush. Descriptors still in the queue are read again from
+                their start and run normally.
    ring_rst_n   Every ring_clk register resets. The eng side ignores the ring while the
                 synchronized ring reset is asserted. Data traffic and configuration are
                 untouched.
