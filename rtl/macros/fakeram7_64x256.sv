@@ -1,6 +1,6 @@
 // =====================================================================
 // fakeram7_64x256.sv
-// Behavioural model of the 64x256 single-port SRAM
+// Simulation model of the 64x256 single-port SRAM
 // =====================================================================
 
 module fakeram7_64x256 (
@@ -12,15 +12,16 @@ module fakeram7_64x256 (
   output logic [255:0] rd_out
 );
 
-  logic [255:0] memory [64];
+  logic [255:0] words [64];
 
-  // Read data follows the clock and holds while the macro is idle
+  // Write or read at the edge, read data after it
   always_ff @(posedge clk) begin
-    if (ce_in && we_in) begin
-      memory[addr_in] <= wd_in;
-    end
-    if (ce_in && !we_in) begin
-      rd_out <= memory[addr_in];
+    if (ce_in) begin
+      if (we_in) begin
+        words[addr_in] <= wd_in;
+      end else begin
+        rd_out <= words[addr_in];
+      end
     end
   end
 

@@ -1,6 +1,6 @@
 // =====================================================================
 // fakeram_256x128.sv
-// Behavioural model of the 256x128 single-port SRAM
+// Simulation model of the 256x128 single-port SRAM
 // =====================================================================
 
 module fakeram_256x128 (
@@ -12,15 +12,16 @@ module fakeram_256x128 (
   output logic [127:0] rd_out
 );
 
-  logic [127:0] memory [256];
+  logic [127:0] words [256];
 
-  // Read data follows the clock and holds while the macro is idle
+  // Write or read at the edge, read data after it
   always_ff @(posedge clk) begin
-    if (ce_in && we_in) begin
-      memory[addr_in] <= wd_in;
-    end
-    if (ce_in && !we_in) begin
-      rd_out <= memory[addr_in];
+    if (ce_in) begin
+      if (we_in) begin
+        words[addr_in] <= wd_in;
+      end else begin
+        rd_out <= words[addr_in];
+      end
     end
   end
 

@@ -1,6 +1,6 @@
 // =====================================================================
 // sge_control.sv
-// Job control of the top: queue, scheduler, dispatch, completion
+// Job control of the top level
 // =====================================================================
 
 module sge_control
@@ -59,198 +59,195 @@ module sge_control
   // ------------------------------------------------------------------
   // Flush after a reset of the fabric side
   // ------------------------------------------------------------------
-  // The flush lasts until the dispatcher has sent every record it held,
-  // so the engines abort them; a hold then keeps beats and new records
-  // back until the engines have seen the flush end.
+  // The engines see the flush four cycles late, after the last record
+  // already on its way. The hold lasts seven cycles past the flush, so
+  // no record or beat reaches an engine before the third cycle after its
+  // flush input falls, and no late read credit is counted. The scheduler
+  // rewinds in every held cycle.
   logic       flush;
+  logic [2:0] tail_count;
   logic       hold;
-  logic [2:0] stretch;
-  logic [2:0] tail;
-  logic       drained;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      flush   <= 1'b0;
-      stretch <= '0;
-      hold    <= 1'b0;
-      tail    <= '0;
+      flush      <= 1'b0;
+      tail_count <= '0;
     end else begin
-      if (!fab_rst_n) begin
-        flush   <= 1'b1;
-        stretch <= 3'd4;
-      end else if (stretch != 3'd0) begin
-        stretch <= stretch - 3'd1;
-      end else if (flush && drained) begin
-        flush <= 1'b0;
-        hold  <= 1'b1;
-        tail  <= 3'd4;
-      end
-      if (hold && !flush) begin
-        if (tail == 3'd0) begin
-          hold <= 1'b0;
-        end else begin
-          tail <= tail - 3'd1;
-        end
+      flush <= !fab_rst_n;
+      if (flush) begin
+        tail_count <= 3'd7;
+      end else if (tail_count != '0) begin
+        tail_count <= tail_count - 1'b1;
       end
     end
   end
 
+  assign hold = flush || (tail_count != '0);
+
   // ------------------------------------------------------------------
-  // Units
+  // Descriptor intake and assignment
   // ------------------------------------------------------------------
-  logic         seq_take;
-  logic [7:0]   next_seq;
-  logic         seq_full;
-  logic [7:0]   oldest;
-  logic         retire_valid;
-  logic [7:0]   retire_seq;
-  logic [2:0]   retire_engine;
-  logic [7:0]   enable;
-  logic         job_accepted;
+  logic               in_valid;
+  logic [171:0]       in_data;
+  logic [SEQ_W-1:0]   in_seq;
+  logic               in_take;
+  logic [7:0]         free_entries;
+  logic [ENGINES-1:0] enable;
+  logic [SEQ_W-1:0]   oldest;
+  logic [15:0]        jobs_accepted;
+  logic               choice_valid;
+  logic [2:0]         choice;
+  logic               assign_valid;
+  logic [2:0]         assign_engine;
+  logic               retire_valid;
+  logic [2:0]         retire_engine;
+  logic [SEQ_W-1:0]   retire_seq;
 
-  logic         enq_valid;
-  logic [2:0]   enq_engine;
-  logic [255:0] enq_word;
-  logic         enq_ready;
-
-  logic               fetch_valid;
-  logic [2:0]         fetch_engine;
-  logic               fetch_grant;
-  logic               fetch_rsp_valid;
-  logic [2:0]         fetch_rsp_engine;
-  logic [6:0]         fetch_rsp_index;
-  logic [255:0]       fetch_rsp_word;
-  logic [ENGINES-1:0] walked;
-  logic               skip_set;
-  logic [6:0]         skip_index;
-  logic [ENGINES-1:0] fetchable;
-  logic [ENGINES-1:0] dispatchable;
-  logic [7:0]         free_count;
-
-  logic               dispatch_valid;
-  logic [2:0]         dispatch_engine;
-  logic               dispatch_grant;
-  logic               dispatch_rsp_valid;
-  logic [2:0]         dispatch_rsp_engine;
-  logic               dispatch_rsp_skip;
-  logic [255:0]       dispatch_rsp_word;
-
-  logic               load_valid;
-  logic [7:0]         load_tag;
-  logic               load_grant;
-  logic               load_rsp_valid;
-  logic [127:0]       load_rsp_data;
-
-  logic               owner_valid;
-  logic [2:0]         owner_engine;
-  logic [7:0]         owner_seq;
-  logic               owner_pop;
-  logic               fault_seen;
-  logic [2:0]         fault_engine;
-  logic [7:0]         fault_seq;
-
-  sge_fence u_fence (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .take         (seq_take),
-    .next_seq     (next_seq),
-    .full         (seq_full),
-    .retire_valid (retire_valid),
-    .retire_seq   (retire_seq),
-    .oldest       (oldest)
-  );
-
-  sge_ingress u_ingress (
+  sge_ctl_ingress u_ingress (
     .clk           (clk),
     .rst_n         (rst_n),
     .desc_valid    (desc_valid),
     .desc_ready    (desc_ready),
     .desc_data     (desc_data),
+    .head_valid    (in_valid),
+    .head_data     (in_data),
+    .head_seq      (in_seq),
+    .take          (in_take),
+    .free_entries  (free_entries),
+    .any_enabled   (enable != '0),
+    .oldest        (oldest),
+    .jobs_accepted (jobs_accepted)
+  );
+
+  sge_ctl_assign u_assign (
+    .clk           (clk),
+    .rst_n         (rst_n),
     .enable        (enable),
-    .next_seq      (next_seq),
-    .seq_full      (seq_full),
-    .seq_take      (seq_take),
+    .assign_valid  (assign_valid),
+    .assign_engine (assign_engine),
     .retire_valid  (retire_valid),
     .retire_engine (retire_engine),
-    .enq_valid     (enq_valid),
-    .enq_engine    (enq_engine),
-    .enq_word      (enq_word),
-    .enq_ready     (enq_ready),
-    .job_accepted  (job_accepted)
+    .choice_valid  (choice_valid),
+    .choice        (choice)
   );
 
-  sge_queue u_queue (
-    .clk                 (clk),
-    .rst_n               (rst_n),
-    .flush               (flush),
-    .enq_valid           (enq_valid),
-    .enq_engine          (enq_engine),
-    .enq_word            (enq_word),
-    .enq_ready           (enq_ready),
-    .fetch_valid         (fetch_valid),
-    .fetch_engine        (fetch_engine),
-    .fetch_grant         (fetch_grant),
-    .fetch_rsp_valid     (fetch_rsp_valid),
-    .fetch_rsp_engine    (fetch_rsp_engine),
-    .fetch_rsp_index     (fetch_rsp_index),
-    .fetch_rsp_word      (fetch_rsp_word),
-    .walked              (walked),
-    .skip_set            (skip_set),
-    .skip_index          (skip_index),
-    .dispatch_valid      (dispatch_valid),
-    .dispatch_engine     (dispatch_engine),
-    .dispatch_grant      (dispatch_grant),
-    .dispatch_rsp_valid  (dispatch_rsp_valid),
-    .dispatch_rsp_engine (dispatch_rsp_engine),
-    .dispatch_rsp_skip   (dispatch_rsp_skip),
-    .dispatch_rsp_word   (dispatch_rsp_word),
-    .fetchable           (fetchable),
-    .dispatchable        (dispatchable),
-    .free_count          (free_count)
+  // ------------------------------------------------------------------
+  // Queue
+  // ------------------------------------------------------------------
+  logic               walk_valid;
+  logic [2:0]         walk_engine;
+  logic               walk_grant;
+  logic               walk_word_valid;
+  logic [2:0]         walk_word_engine;
+  logic [6:0]         walk_word_index;
+  logic [DESC_W-1:0]  walk_word;
+  logic               walk_done_valid;
+  logic [2:0]         walk_done_engine;
+  logic [6:0]         walk_done_index;
+  logic               walk_done_skip;
+  logic [ENGINES-1:0] unwalked_any;
+  logic [2:0]         dispatch_pick;
+  logic               dispatch_valid;
+  logic [2:0]         dispatch_engine;
+  logic               dispatch_resume;
+  logic               dispatch_word_valid;
+  logic [2:0]         dispatch_word_engine;
+  logic [DESC_W-1:0]  dispatch_word;
+  logic               dispatch_word_skip;
+  logic [ENGINES-1:0] walked_any;
+
+  sge_ctl_queue u_queue (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .in_valid             (in_valid),
+    .in_data              (in_data),
+    .in_seq               (in_seq),
+    .in_take              (in_take),
+    .choice_valid         (choice_valid),
+    .choice               (choice),
+    .assign_valid         (assign_valid),
+    .assign_engine        (assign_engine),
+    .free_entries         (free_entries),
+    .walk_valid           (walk_valid),
+    .walk_engine          (walk_engine),
+    .walk_grant           (walk_grant),
+    .walk_word_valid      (walk_word_valid),
+    .walk_word_engine     (walk_word_engine),
+    .walk_word_index      (walk_word_index),
+    .walk_word            (walk_word),
+    .walk_done_valid      (walk_done_valid),
+    .walk_done_engine     (walk_done_engine),
+    .walk_done_index      (walk_done_index),
+    .walk_done_skip       (walk_done_skip),
+    .unwalked_any         (unwalked_any),
+    .dispatch_pick        (dispatch_pick),
+    .dispatch_valid       (dispatch_valid),
+    .dispatch_engine      (dispatch_engine),
+    .dispatch_resume      (dispatch_resume),
+    .dispatch_word_valid  (dispatch_word_valid),
+    .dispatch_word_engine (dispatch_word_engine),
+    .dispatch_word        (dispatch_word),
+    .dispatch_word_skip   (dispatch_word_skip),
+    .walked_any           (walked_any),
+    .rewind               (hold)
   );
 
-  sge_scheduler u_scheduler (
+  // ------------------------------------------------------------------
+  // Reads
+  // ------------------------------------------------------------------
+  logic             owner_push;
+  logic [2:0]       owner_engine;
+  logic [SEQ_W-1:0] owner_seq;
+  logic             release_valid;
+  logic [2:0]       release_engine;
+  logic             fault_valid;
+  logic [2:0]       fault_engine;
+  logic [SEQ_W-1:0] fault_seq;
+
+  sge_ctl_sched u_sched (
     .clk              (clk),
     .rst_n            (rst_n),
-    .flush            (flush),
-    .fetchable        (fetchable),
-    .fetch_valid      (fetch_valid),
-    .fetch_engine     (fetch_engine),
-    .fetch_grant      (fetch_grant),
-    .fetch_rsp_valid  (fetch_rsp_valid),
-    .fetch_rsp_engine (fetch_rsp_engine),
-    .fetch_rsp_index  (fetch_rsp_index),
-    .fetch_rsp_word   (fetch_rsp_word),
-    .walked           (walked),
-    .skip_set         (skip_set),
-    .skip_index       (skip_index),
+    .hold             (hold),
+    .unwalked_any     (unwalked_any),
+    .walk_valid       (walk_valid),
+    .walk_engine      (walk_engine),
+    .walk_grant       (walk_grant),
+    .walk_word_valid  (walk_word_valid),
+    .walk_word_engine (walk_word_engine),
+    .walk_word_index  (walk_word_index),
+    .walk_word        (walk_word),
+    .walk_done_valid  (walk_done_valid),
+    .walk_done_engine (walk_done_engine),
+    .walk_done_index  (walk_done_index),
+    .walk_done_skip   (walk_done_skip),
     .oldest           (oldest),
+    .fault_valid      (fault_valid),
+    .fault_engine     (fault_engine),
+    .fault_seq        (fault_seq),
+    .release_valid    (release_valid),
+    .release_engine   (release_engine),
     .rd_req_valid     (rd_req_valid),
     .rd_req_ready     (rd_req_ready),
     .rd_req_addr      (rd_req_addr),
-    .owner_valid      (owner_valid),
+    .owner_push       (owner_push),
     .owner_engine     (owner_engine),
-    .owner_seq        (owner_seq),
-    .owner_pop        (owner_pop),
-    .fault_seen       (fault_seen),
-    .fault_engine     (fault_engine),
-    .fault_seq        (fault_seq)
+    .owner_seq        (owner_seq)
   );
 
-  sge_broadcast u_broadcast (
+  sge_ctl_broadcast u_broadcast (
     .clk            (clk),
     .rst_n          (rst_n),
-    .flush          (flush),
     .hold           (hold),
+    .owner_push     (owner_push),
+    .owner_engine   (owner_engine),
+    .owner_seq      (owner_seq),
     .rd_rsp_valid   (rd_rsp_valid),
     .rd_rsp_data    (rd_rsp_data),
     .rd_rsp_fault   (rd_rsp_fault),
     .rd_rsp_pop     (rd_rsp_pop),
-    .owner_valid    (owner_valid),
-    .owner_engine   (owner_engine),
-    .owner_seq      (owner_seq),
-    .owner_pop      (owner_pop),
-    .fault_seen     (fault_seen),
+    .release_valid  (release_valid),
+    .release_engine (release_engine),
+    .fault_valid    (fault_valid),
     .fault_engine   (fault_engine),
     .fault_seq      (fault_seq),
     .eng_rdb_valid  (eng_rdb_valid),
@@ -259,74 +256,97 @@ module sge_control
     .eng_rdb_credit (eng_rdb_credit)
   );
 
-  sge_dispatcher u_dispatcher (
-    .clk                 (clk),
-    .rst_n               (rst_n),
-    .flush               (flush),
-    .hold                (hold),
-    .dispatchable        (dispatchable),
-    .dispatch_valid      (dispatch_valid),
-    .dispatch_engine     (dispatch_engine),
-    .dispatch_grant      (dispatch_grant),
-    .dispatch_rsp_valid  (dispatch_rsp_valid),
-    .dispatch_rsp_engine (dispatch_rsp_engine),
-    .dispatch_rsp_skip   (dispatch_rsp_skip),
-    .dispatch_rsp_word   (dispatch_rsp_word),
-    .load_valid          (load_valid),
-    .load_tag            (load_tag),
-    .load_grant          (load_grant),
-    .load_rsp_valid      (load_rsp_valid),
-    .load_rsp_data       (load_rsp_data),
-    .eng_dsp_valid       (eng_dsp_valid),
-    .eng_dsp_data        (eng_dsp_data),
-    .eng_dsp_flush       (eng_dsp_flush),
-    .eng_dsp_credit      (eng_dsp_credit),
-    .eng_ctx_load_valid  (eng_ctx_load_valid),
-    .eng_ctx_load_data   (eng_ctx_load_data),
-    .drained             (drained)
+  // ------------------------------------------------------------------
+  // Records and contexts
+  // ------------------------------------------------------------------
+  logic             load_request;
+  logic [TAG_W-1:0] load_tag;
+  logic             load_grant;
+  logic             load_data_valid;
+  logic [CTX_W-1:0] load_data;
+
+  sge_ctl_dispatch u_dispatch (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .hold                 (hold),
+    .flush                (flush),
+    .walked_any           (walked_any),
+    .dispatch_pick        (dispatch_pick),
+    .dispatch_valid       (dispatch_valid),
+    .dispatch_engine      (dispatch_engine),
+    .dispatch_resume      (dispatch_resume),
+    .dispatch_word_valid  (dispatch_word_valid),
+    .dispatch_word_engine (dispatch_word_engine),
+    .dispatch_word        (dispatch_word),
+    .dispatch_word_skip   (dispatch_word_skip),
+    .load_request         (load_request),
+    .load_tag             (load_tag),
+    .load_grant           (load_grant),
+    .load_data_valid      (load_data_valid),
+    .load_data            (load_data),
+    .eng_dsp_valid        (eng_dsp_valid),
+    .eng_dsp_data         (eng_dsp_data),
+    .eng_dsp_flush        (eng_dsp_flush),
+    .eng_dsp_credit       (eng_dsp_credit),
+    .eng_ctx_load_valid   (eng_ctx_load_valid),
+    .eng_ctx_load_data    (eng_ctx_load_data)
   );
 
-  sge_fault_store u_fault_store (
+  sge_ctl_fault_store u_fault_store (
     .clk                 (clk),
     .rst_n               (rst_n),
     .eng_ctx_save_valid  (eng_ctx_save_valid),
     .eng_ctx_save_tag    (eng_ctx_save_tag),
     .eng_ctx_save_data   (eng_ctx_save_data),
     .eng_ctx_save_credit (eng_ctx_save_credit),
-    .load_valid          (load_valid),
+    .load_request        (load_request),
     .load_tag            (load_tag),
     .load_grant          (load_grant),
-    .load_rsp_valid      (load_rsp_valid),
-    .load_rsp_data       (load_rsp_data)
+    .load_data_valid     (load_data_valid),
+    .load_data           (load_data)
   );
 
-  sge_completion u_completion (
+  // ------------------------------------------------------------------
+  // Completions and fences
+  // ------------------------------------------------------------------
+  sge_ctl_complete u_complete (
     .clk            (clk),
     .rst_n          (rst_n),
     .eng_cpl_valid  (eng_cpl_valid),
     .eng_cpl_data   (eng_cpl_data),
     .eng_cpl_credit (eng_cpl_credit),
-    .retire_valid   (retire_valid),
-    .retire_seq     (retire_seq),
-    .retire_engine  (retire_engine),
     .cpl_valid      (cpl_valid),
     .cpl_ready      (cpl_ready),
-    .cpl_data       (cpl_data)
+    .cpl_data       (cpl_data),
+    .retire_valid   (retire_valid),
+    .retire_engine  (retire_engine),
+    .retire_seq     (retire_seq)
   );
 
-  sge_top_ring u_ring (
-    .ring_clk       (ring_clk),
-    .ring_rst_n     (ring_rst_n),
-    .ring_in_valid  (ring_in_valid),
-    .ring_in_data   (ring_in_data),
-    .ring_out_valid (ring_node_valid),
-    .ring_out_data  (ring_node_data),
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .ring_rst_eng_n (ring_rst_eng_n),
-    .enable         (enable),
-    .queue_free     (free_count),
-    .job_accepted   (job_accepted)
+  sge_ctl_fence u_fence (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .retire_valid (retire_valid),
+    .retire_seq   (retire_seq),
+    .oldest       (oldest)
+  );
+
+  // ------------------------------------------------------------------
+  // Ring node
+  // ------------------------------------------------------------------
+  sge_ctl_ring u_ring (
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_n),
+    .ring_in_valid   (ring_in_valid),
+    .ring_in_data    (ring_in_data),
+    .ring_node_valid (ring_node_valid),
+    .ring_node_data  (ring_node_data),
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .ring_rst_eng_n  (ring_rst_eng_n),
+    .queue_free      (free_entries),
+    .jobs_accepted   (jobs_accepted),
+    .enable          (enable)
   );
 
 endmodule
