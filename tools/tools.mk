@@ -33,7 +33,7 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 define run_synthesis
 	@mkdir -p $(B)/synth
 	SYNTH_TOP=$(LEVEL) SYNTH_OUT=$(abspath $(B)/synth) SYNTH_THREADS=$(THREADS) \
-	SYNTH_FILES="$(abspath $(LEVEL_RTL) $(RTL_STUBS))" SYNTH_STD_LIBS="$(SLOW_STD_LIBS)" \
+	SYNTH_FILES="$(abspath $(LEVEL_RTL) $(LEVEL_STUBS))" SYNTH_STD_LIBS="$(SLOW_STD_LIBS)" \
 	SYNTH_MACRO_LIBS="$(abspath $(LEVEL_MACRO_LIBS))" SYNTH_BLACKBOXES="$(LEVEL_BLACKBOXES)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SDC=$(abspath $(LEVEL_SDC)) \
 	$(SYNTH_EXE) tools/synth.tcl > $(B)/synth/synth.log 2>&1 || { tail -20 $(B)/synth/synth.log; exit 1; }
@@ -68,7 +68,7 @@ define run_equivalence
 	mkdir -p $(B)/equiv/in
 	$(SYNTH_EXE) ref --top $(LEVEL) $(addprefix --lib ,$(SLOW_STD_LIBS) $(abspath $(LEVEL_MACRO_LIBS))) \
 	  $(addprefix --blackbox ,$(LEVEL_BLACKBOXES)) --remove-port scan_out \
-	  -o $(B)/equiv/in/ref.v $(abspath $(LEVEL_RTL) $(RTL_STUBS)) > $(B)/equiv/ref.log 2>&1
+	  -o $(B)/equiv/in/ref.v $(abspath $(LEVEL_RTL) $(LEVEL_STUBS)) > $(B)/equiv/ref.log 2>&1
 	EQUIV_ODB=$(abspath $(B))/$(EQUIV_STAGE).odb EQUIV_NETLIST=$(abspath $(B))/equiv/in/net.v \
 	  $(LAYOUT_SCRIPT) tools/equiv_netlist.tcl > $(B)/equiv/netlist.log 2>&1
 	cp -r $(B)/synth/stages $(B)/equiv/in/stages
