@@ -29,12 +29,14 @@ LEVEL_CLOCKS     := eng_clk ring_clk
 LEVEL_MACRO_LIBS :=
 LEVEL_BLACKBOXES :=
 LEVEL_VIEWS      :=
+LEVEL_STUBS      :=
 else
 LEVEL_RTL        := $(TOP_RTL)
 LEVEL_CLOCKS     := eng_clk mesh_clk ring_clk scan_clk
 LEVEL_MACRO_LIBS := $(MEMORY_LIBS) $(BUILD)/sge_engine/sge_engine_slow.lib
 LEVEL_BLACKBOXES := sge_engine
 LEVEL_VIEWS      := partition-views
+LEVEL_STUBS      := $(RTL_STUBS)
 endif
 LEVEL_SDC := sdc/$(LEVEL).func.sdc
 
@@ -55,7 +57,7 @@ FORCE:
 .PHONY: FORCE
 
 $(B)/stamps/netlist: FORCE $(LEVEL_VIEWS)
-	$(call content_stamp,$(LEVEL_RTL) $(RTL_STUBS) tools/synth.tcl $(LEVEL_SDC) $(LEVEL_MACRO_LIBS),$(LEVEL) $(SYNTH_DONT_USE))
+	$(call content_stamp,$(LEVEL_RTL) $(LEVEL_STUBS) tools/synth.tcl $(LEVEL_SDC) $(LEVEL_MACRO_LIBS),$(LEVEL) $(SYNTH_DONT_USE))
 
 $(B)/stamps/floorplan: $(B)/stamps/netlist FORCE
 	$(call content_stamp,$< $(wildcard flow/$(LEVEL)/*) flow/scripts/scan_swap.tcl $(if $(LEVEL_VIEWS),$(BUILD)/sge_engine/sge_engine.lef))
@@ -124,7 +126,7 @@ partition-views:
 # ---------------------------------------------------------------------
 # Checks and reports
 # ---------------------------------------------------------------------
-.PHONY: check floorplan-check equiv report picture
+.PHONY: check floorplan-check equiv report congestion picture
 
 # Unconstrained endpoints, constraints that match nothing, illegal
 # macros and open supplies fail the placed layout
@@ -153,6 +155,20 @@ report: $(B)/$(REPORT_STAGE).odb
 	  $(LAYOUT_SCRIPT) flow/scripts/report_timing.tcl > $(B)/checks/timing_$(REPORT_STAGE).log 2>&1
 	@grep -E "^(clock|ports|design)" $(B)/checks/timing_$(REPORT_STAGE).log
 
+# Overflow by region after a global route of a saved stage, with the
+# route guides for a map of demand by layer
+ROUTE_STAGE   ?= 3_place
+ROUTE_REGIONS := spine 93.1 141.48 478.44 162.0 west_band 0 0 93.1 303.48 \
+                 partitions_by_spine 93.1 121.48 478.44 182.0
+congestion: $(B)/$(ROUTE_STAGE).odb
+	@mkdir -p $(B)/reports $(B)/logs
+	ROUTE_ODB=$(abspath $<) PLATFORM_DIR=$(PLATFORM_DIR) FASTROUTE_TCL=$(abspath flow/$(LEVEL)/fastroute.tcl) \
+	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 ROUTE_REGIONS="$(ROUTE_REGIONS)" \
+	  ROUTE_REPORT=$(abspath $(B))/reports/congestion_$(ROUTE_STAGE).rpt ROUTE_GUIDES=$(abspath $(B))/reports/route_$(ROUTE_STAGE).guide \
+	  $(LAYOUT_SCRIPT) -threads $(THREADS) flow/scripts/route_congestion.tcl > $(B)/logs/congestion_$(ROUTE_STAGE).log 2>&1
+	@grep -E "^congestion:|GRT-0096" -A0 $(B)/logs/congestion_$(ROUTE_STAGE).log
+	@grep -A10 "GRT-0096" $(B)/logs/congestion_$(ROUTE_STAGE).log | tail -9
+
 picture: $(B)/3_place.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(B))/3_place.def PICTURE_FILE=$(abspath $(B))/$(LEVEL)_placed.png \
 	  PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -163,7 +179,7 @@ picture: $(B)/3_place.def
 # ---------------------------------------------------------------------
 # Model, bench, CI and sign-off
 # ---------------------------------------------------------------------
-.PHONY: model bench ci ci-checks signoff
+.PHONY: model bench ci signoff
 
 model:
 	$(MAKE) -C murphi
@@ -174,14 +190,49 @@ BENCH_ARGS  ?= +test=workload
 bench:
 	$(run_bench)
 
+# Every step runs whatever failed before it, so that one run lists all
+# that fails; a step whose input is missing fails as well.
+CI_STEPS := rtl-sge_engine rtl-alee_sge place-sge_engine check-sge_engine equiv-sge_engine \
+            early-sge_engine floorplan-sge_engine synth-alee_sge early-alee_sge
+
 ci:
-	signoff run signoff/sge_engine.toml --only lock,design,bench
-	signoff run signoff/alee_sge.toml --only lock,design,bench
-	$(MAKE) --no-print-directory place check equiv LEVEL=sge_engine
+	@mkdir -p $(BUILD)/ci
+	@rm -f $(BUILD)/ci/steps
+	@start=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory ci-$$step; then result=passed; else result=FAILED; fi; \
+	  echo "--- $$step: $$result"; \
+	  echo "$$step $$result" >> $(BUILD)/ci/steps; \
+	done; \
+	echo "ci: $$(grep -c ' passed' $(BUILD)/ci/steps) passed, $$(grep -c ' FAILED' $(BUILD)/ci/steps) failed, $$(( $$(date +%s) - start )) s"; \
+	grep ' FAILED' $(BUILD)/ci/steps; \
+	! grep -q ' FAILED' $(BUILD)/ci/steps
+
+ci-rtl-%:
+	signoff run signoff/$*.toml --only lock,design,bench
+
+ci-place-sge_engine:
+	$(MAKE) --no-print-directory place LEVEL=sge_engine
+
+ci-check-sge_engine:
+	$(MAKE) --no-print-directory check LEVEL=sge_engine
+
+ci-equiv-sge_engine:
+	$(MAKE) --no-print-directory equiv LEVEL=sge_engine
+
+ci-early-sge_engine:
 	$(MAKE) --no-print-directory $(BUILD)/sge_engine/3_place.def LEVEL=sge_engine
 	signoff run signoff/sge_engine.toml --early $(BUILD)/sge_engine/3_place.def
-	python3 scripts/check_floorplan.py $(BUILD)/sge_engine/3_place.def --config flow/sge_engine/config.mk
+
+ci-floorplan-sge_engine:
+	$(MAKE) --no-print-directory floorplan-check LEVEL=sge_engine
+
+ci-synth-alee_sge:
 	$(MAKE) --no-print-directory synth LEVEL=alee_sge
+
+ci-early-alee_sge:
+	test -f $(BUILD)/alee_sge/1_2_yosys.v
 	signoff run signoff/alee_sge.toml --early $(BUILD)/alee_sge/1_2_yosys.v
 
 # The whole flow of both levels, then the sign-off command on each. The

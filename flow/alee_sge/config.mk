@@ -58,14 +58,16 @@ export MACRO_ROWS_HALO_Y = 2.16
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
+export FASTROUTE_TCL         = $(FLOW_DIR)/alee_sge/fastroute.tcl
 
 # ---------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------
-export PLACE_DENSITY         = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
-export SCAN_CHAINS           = 64
-export SCAN_EN_TILE          = 8
+export PLACE_DENSITY                = 0.60
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/alee_sge/spine_registers.tcl
+export POST_GLOBAL_PLACE_TCL        = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export SCAN_CHAINS                  = 64
+export SCAN_EN_TILE                 = 8
 
 # ---------------------------------------------------------------------
 # Clock tree

@@ -130,12 +130,15 @@ proc bus_ports {pattern} {
 
 set middle_left  [expr {$columns_left + $partition_width + $channel}]
 set middle_right [expr {$middle_left + 2 * $partition_width + $channel}]
-foreach {pattern edge_y} [list {pt_in_*} 0.0 {pt_out_*} $die_height] {
+# A pin's location is its centre, so it stands half its length inside
+# the edge; at the edge itself half of it lies outside the die.
+set pin_length 0.256
+foreach {pattern edge_y} [list {pt_in_*} [expr {$pin_length / 2}] {pt_out_*} [expr {$die_height - $pin_length / 2}]] {
   set names [bus_ports $pattern]
   set step [snap [expr {($middle_right - $middle_left) / [llength $names]}] 0.064]
   set x [snap [expr {$middle_left + $step / 2}] 0.064]
   foreach name $names {
-    place_pin -pin_name $name -layer M7 -location [list [expr {$x + 0.016}] $edge_y] -pin_size {0.064 0.256}
+    place_pin -pin_name $name -layer M7 -location [list [expr {$x + 0.016}] $edge_y] -pin_size [list 0.064 $pin_length]
     set x [expr {$x + $step}]
   }
 }
@@ -156,7 +159,13 @@ foreach {patterns start end} $west_groups {
   set_io_pin_constraint -pin_names $names \
     -region [format "left:%.2f-%.2f" [expr {$start * $die_height}] [expr {$end * $die_height}]]
 }
-set_io_pin_constraint -pin_names [lsort -unique [concat [bus_ports {ring_*}] [bus_ports {scan_*}] [bus_ports test_mode] \
-  [bus_ports {*_clk}] [bus_ports {*_rst_n}]]] -region right:*
+set_io_pin_constraint -pin_names [lsort -unique [concat [bus_ports {ring_in_*}] [bus_ports {ring_out_*}] [bus_ports {scan_in*}] [bus_ports {scan_out*}] [bus_ports scan_en] [bus_ports test_mode]]] \
+  -region right:*
+
+# Clocks and resets enter at the east end of the spine, where the clock
+# muxes and the reset synchronizers stand; the recovery bound from a
+# reset pin to its synchronizer is one eng_clk period.
+set_io_pin_constraint -pin_names [concat [bus_ports {*_clk}] [bus_ports {*_rst_n}]] \
+  -region [format "right:%.2f-%.2f" [expr {$spine_axis - $spine / 2}] [expr {$spine_axis + $spine / 2}]]
 
 place_pins -hor_layers M6 -ver_layers M7 -min_distance 2 -min_distance_in_tracks

@@ -36,6 +36,6 @@ foreach clock [all_clocks] {
 }
 set outputs [all_outputs]
 slack_summary ports $outputs
-puts "design WNS [format %.1f [sta::worst_slack_cmd max]] ps TNS [format %.1f [sta::total_negative_slack_cmd max]] ps"
+puts "design WNS [format %.1f [worst_slack -max]] ps TNS [format %.1f [total_negative_slack -max]] ps"
 
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}

@@ -7,10 +7,10 @@
 # west band, so that the report answers where the routes crowd.
 read_db $::env(ROUTE_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
-source $::env(PLATFORM_DIR)/fastroute.tcl
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::env(FASTROUTE_TCL)
 
-global_route -allow_congestion -verbose -congestion_report_file $::env(ROUTE_REPORT)
+global_route -allow_congestion -verbose -congestion_report_file $::env(ROUTE_REPORT) \
+  -guide_file $::env(ROUTE_GUIDES)
 
 # ---------------------------------------------------------------------
 # Overflow by region

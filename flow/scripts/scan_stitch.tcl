@@ -6,8 +6,8 @@
 # Chain k of a partition runs from scan_in[k] through its share of the
 # ring_clk flops, a lockup latch, and its share of the eng_clk flops to
 # scan_out[k]. Top chain c starts at scan_out[c mod 8] of partition c/8
-# and runs through top flops of eng_clk, mesh_clk and ring_clk, with a
-# lockup latch at each change of domain, to scan_out[c].
+# and runs through top flops of eng_clk, mesh_clk and ring_clk near that
+# partition, with a lockup latch at each change of domain, to scan_out[c].
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -81,16 +81,17 @@ proc by_lane {first second} {
   return [expr {$along_a < $along_b ? -1 : $along_a > $along_b}]
 }
 
-proc pieces {insts count} {
-  set ordered [lsort -command by_lane $insts]
+proc pieces_in_order {ordered count} {
   set total [llength $ordered]
   set result {}
   for {set k 0} {$k < $count} {incr k} {
-    set from [expr {$k * $total / $count}]
-    set to   [expr {($k + 1) * $total / $count - 1}]
-    lappend result [lrange $ordered $from $to]
+    lappend result [lrange $ordered [expr {$k * $total / $count}] [expr {($k + 1) * $total / $count - 1}]]
   }
   return $result
+}
+
+proc pieces {insts count} {
+  return [pieces_in_order [lsort -command by_lane $insts] $count]
 }
 
 # ---------------------------------------------------------------------
@@ -177,9 +178,61 @@ if {$is_top} {
   set domain_order {ring_clk eng_clk}
 }
 
+# At the top, chains 8p to 8p+7 leave partition p, so each top flop goes
+# to the nearest partition whose share is not yet full. A share holds at
+# most 1.5 times an even split, which keeps the longest chain within 10%
+# of what an even split gives; the flops with most to lose by a second
+# choice go first. Every share is then cut into its eight chains' pieces.
+proc partition_distance {inst box} {
+  lassign [$inst getLocation] x y
+  return [expr {max(0, [$box xMin] - $x, $x - [$box xMax]) + max(0, [$box yMin] - $y, $y - [$box yMax])}]
+}
+
+proc partition_shares {insts} {
+  set block [ord::get_db_block]
+  set boxes {}
+  for {set partition 0} {$partition < 8} {incr partition} {
+    lappend boxes [[$block findInst u_engine_$partition] getBBox]
+    set share($partition) {}
+  }
+  set limit [expr {max(1, int(ceil(1.5 * [llength $insts] / 8.0)))}]
+
+  set entries {}
+  foreach inst $insts {
+    set choices {}
+    for {set partition 0} {$partition < 8} {incr partition} {
+      lappend choices [list [partition_distance $inst [lindex $boxes $partition]] $partition]
+    }
+    set choices [lsort -integer -index 0 $choices]
+    lappend entries [list [expr {[lindex $choices 1 0] - [lindex $choices 0 0]}] $inst $choices]
+  }
+  foreach entry [lsort -integer -decreasing -index 0 $entries] {
+    foreach choice [lindex $entry 2] {
+      set partition [lindex $choice 1]
+      if {[llength $share($partition)] < $limit} {
+        lappend share($partition) [lindex $entry 1]
+        break
+      }
+    }
+  }
+
+  set shares {}
+  for {set partition 0} {$partition < 8} {incr partition} {
+    lappend shares $share($partition)
+  }
+  return $shares
+}
+
 foreach domain $domain_order {
   if {![info exists flops_of($domain)]} { set flops_of($domain) {} }
-  set piece_of($domain) [pieces $flops_of($domain) $chain_count]
+  if {$is_top} {
+    set piece_of($domain) {}
+    foreach share [partition_shares $flops_of($domain)] {
+      set piece_of($domain) [concat $piece_of($domain) [pieces $share [expr {$chain_count / 8}]]]
+    }
+  } else {
+    set piece_of($domain) [pieces $flops_of($domain) $chain_count]
+  }
 }
 
 set lockups 0
@@ -198,15 +251,30 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {[llength $piece] == 0} { continue }
     lappend order $domain $piece
   }
+  if {![llength $order]} {
+    attach_chain_end [$block findBTerm "scan_out\[$chain\]"] $net
+    continue
+  }
+
+  # A piece of first stages alone goes to the front of the chain
   set last_piece [lindex $order end]
+  set other [lsearch -not -glob [lmap flop $last_piece {$flop getName}] "*stage1*"]
+  if {$other < 0 && [llength $order] > 2} {
+    set order [concat [lrange $order end-1 end] [lrange $order 0 end-2]]
+    set last_piece [lindex $order end]
+  }
   set tail [lindex $last_piece end]
   if {[string match "*stage1*" [$tail getName]]} {
     for {set index [expr {[llength $last_piece] - 2}]} {$index >= 0} {incr index -1} {
       if {![string match "*stage1*" [[lindex $last_piece $index] getName]]} { break }
     }
-    set moved [lindex $last_piece $index]
-    set last_piece [linsert [lreplace $last_piece $index $index] end $moved]
-    lset order end $last_piece
+    if {$index >= 0} {
+      set moved [lindex $last_piece $index]
+      set last_piece [linsert [lreplace $last_piece $index $index] end $moved]
+      lset order end $last_piece
+    } else {
+      utl::warn FLW 2 "chain $chain ends on [$tail getName], a synchronizer's first stage"
+    }
   }
 
   set previous ""
