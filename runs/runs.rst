@@ -1,0 +1,35 @@
+.. =====================================================================
+.. runs.rst
+.. Table of the runs of Alee-SGE
+.. =====================================================================
+
+=============
+Alee-SGE runs
+=============
+
+Every run that decided something is listed below, with its record. Timing is
+at the slow corner with 5% OCV and the specification's uncertainties; WNS and
+TNS are eng_clk's unless marked; hold is the hold-buffer count where a clock
+tree was built; overflow is the global route's total; no run has reached
+detailed routing, so there is no DRC count yet.
+
+.. table:: Runs
+
+   ====  ==================================  ==========  ===========  ==========  =============  =============  ==========  =======
+   Run   What                                Level       Stage        WNS (ps)    TNS (ps)       Hold buffers   Overflow    Cells
+   ====  ==================================  ==========  ===========  ==========  =============  =============  ==========  =======
+   R01   top datapath units, first           alee_sge    synthesis    -95 mesh    n/a            n/a            n/a         96,005
+   R01   the same after the write-path       alee_sge    synthesis    -95 mesh    n/a            n/a            n/a         42,994
+         rework
+   R02   engine at STAGE_DEPTH 3             sge_engine  synthesis    0           n/a            n/a            n/a         38,226
+   R02   engine at STAGE_DEPTH 4             sge_engine  synthesis    +3          n/a            n/a            n/a         41,221
+   R03   first layout, depth 4               sge_engine  placement    +38.1       0              n/a            n/a         40,724
+   R03   first layout, stand-in control      alee_sge    clock tree   -250.7      -1,733         15,676         396,480     47,036
+   R04   first bench runs on the whole RTL   alee_sge    RTL          n/a         n/a            n/a            n/a         n/a
+   R05   first mutant draw                   both        RTL          n/a         n/a            n/a            n/a         n/a
+   R06   first real job control              alee_sge    clock tree   -1,062.7    -1,569,523     18,421         884,587     95,802
+   ====  ==================================  ==========  ===========  ==========  =============  =============  ==========  =======
+
+The records are *R01: first synthesis of the top's crossings and writes*
+through *R06: the first spine and the first control*, one file each beside
+this table.
