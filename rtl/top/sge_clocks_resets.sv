@@ -67,8 +67,9 @@ module sge_clocks_resets (
     .rst_n_out (mesh_rst_n)
   );
 
-  // A copy with few loads gates the fabric handshakes, so that no port
-  // transfer happens from the assertion of mesh_rst_n on.
+  // A copy with few loads serves the fabric ports. It clears the valid
+  // registers of the request and write ports, and gates fr_rsp_ready so
+  // that no response is taken from the assertion of mesh_rst_n on.
   sge_reset_sync u_mesh_port_rst_sync (
     .clk       (mesh_clk),
     .rst_n_in  (mesh_rst_in_n),

@@ -292,35 +292,91 @@ module sge_control
     .eng_ctx_load_data    (eng_ctx_load_data)
   );
 
+  // ------------------------------------------------------------------
+  // Context saves
+  // ------------------------------------------------------------------
+  // The fault store writes a save in the cycle it leaves column 0 and
+  // returns the credit from its own register in the next cycle.
+  logic [ENGINES-1:0]                  save_written;
+  logic [ENGINES-1:0][CTX_W+TAG_W-1:0] save_input;
+  logic                                save_valid;
+  logic [2:0]                          save_engine;
+  logic [CTX_W+TAG_W-1:0]              save_record;
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_save_input
+    assign save_input[e] = {eng_ctx_save_tag[e], eng_ctx_save_data[e]};
+  end
+
+  sge_ctl_chain #(
+    .WIDTH          (CTX_W + TAG_W),
+    .DEPTH          (1),
+    .RETURN_ON_MOVE (1'b0)
+  ) u_save_chain (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .eng_valid   (eng_ctx_save_valid),
+    .eng_data    (save_input),
+    .eng_release (save_written),
+    .eng_credit  (eng_ctx_save_credit),
+    .out_valid   (save_valid),
+    .out_engine  (save_engine),
+    .out_data    (save_record),
+    .out_ready   (1'b1)
+  );
+
   sge_ctl_fault_store u_fault_store (
-    .clk                 (clk),
-    .rst_n               (rst_n),
-    .eng_ctx_save_valid  (eng_ctx_save_valid),
-    .eng_ctx_save_tag    (eng_ctx_save_tag),
-    .eng_ctx_save_data   (eng_ctx_save_data),
-    .eng_ctx_save_credit (eng_ctx_save_credit),
-    .load_request        (load_request),
-    .load_tag            (load_tag),
-    .load_grant          (load_grant),
-    .load_data_valid     (load_data_valid),
-    .load_data           (load_data)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .save_valid      (save_valid),
+    .save_engine     (save_engine),
+    .save_tag        (save_record[CTX_W+TAG_W-1:CTX_W]),
+    .save_data       (save_record[CTX_W-1:0]),
+    .save_written    (save_written),
+    .load_request    (load_request),
+    .load_tag        (load_tag),
+    .load_grant      (load_grant),
+    .load_data_valid (load_data_valid),
+    .load_data       (load_data)
   );
 
   // ------------------------------------------------------------------
   // Completions and fences
   // ------------------------------------------------------------------
+  logic                 cpl_chain_valid;
+  logic [2:0]           cpl_chain_engine;
+  logic [CPL_REC_W-1:0] cpl_chain_record;
+  logic                 cpl_chain_ready;
+
+  sge_ctl_chain #(
+    .WIDTH          (CPL_REC_W),
+    .DEPTH          (CPL_CREDITS),
+    .RETURN_ON_MOVE (1'b1)
+  ) u_cpl_chain (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .eng_valid   (eng_cpl_valid),
+    .eng_data    (eng_cpl_data),
+    .eng_release ('0),
+    .eng_credit  (eng_cpl_credit),
+    .out_valid   (cpl_chain_valid),
+    .out_engine  (cpl_chain_engine),
+    .out_data    (cpl_chain_record),
+    .out_ready   (cpl_chain_ready)
+  );
+
   sge_ctl_complete u_complete (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .eng_cpl_valid  (eng_cpl_valid),
-    .eng_cpl_data   (eng_cpl_data),
-    .eng_cpl_credit (eng_cpl_credit),
-    .cpl_valid      (cpl_valid),
-    .cpl_ready      (cpl_ready),
-    .cpl_data       (cpl_data),
-    .retire_valid   (retire_valid),
-    .retire_engine  (retire_engine),
-    .retire_seq     (retire_seq)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .in_valid      (cpl_chain_valid),
+    .in_engine     (cpl_chain_engine),
+    .in_data       (cpl_chain_record),
+    .in_ready      (cpl_chain_ready),
+    .cpl_valid     (cpl_valid),
+    .cpl_ready     (cpl_ready),
+    .cpl_data      (cpl_data),
+    .retire_valid  (retire_valid),
+    .retire_engine (retire_engine),
+    .retire_seq    (retire_seq)
   );
 
   sge_ctl_fence u_fence (

@@ -110,11 +110,12 @@ module sge_read_request (
   // ------------------------------------------------------------------
   // Port register
   // ------------------------------------------------------------------
-  // Only mesh_rst_n clears the valid bit, so a request already offered
-  // stays offered through an eng_clk reset. Its response is then dropped
-  // with the others that were outstanding.
+  // Only the mesh reset clears the valid bit, so a request already
+  // offered stays offered through an eng_clk reset. Its response is then
+  // dropped with the others that were outstanding. The valid leaves its
+  // register without a gate and falls at the first edge in reset.
   always_ff @(posedge mesh_clk) begin
-    if (!mesh_rst_n) begin
+    if (!mesh_rst_n || !mesh_port_rst_n) begin
       request_full <= 1'b0;
     end else if (pop) begin
       request_full <= 1'b1;
@@ -123,7 +124,7 @@ module sge_read_request (
     end
   end
 
-  assign fr_req_valid = request_full & mesh_port_rst_n;
+  assign fr_req_valid = request_full;
 
   always_ff @(posedge mesh_clk) begin
     if (pop) begin

@@ -206,10 +206,11 @@ module sge_write_fifo
   // ------------------------------------------------------------------
   // Port register
   // ------------------------------------------------------------------
-  // Only mesh_rst_n clears the valid bit: a beat already offered stays
-  // until it is taken, even through a flush.
+  // Only the mesh reset clears the valid bit: a beat already offered
+  // stays until it is taken, even through a flush. The valid leaves its
+  // register without a gate and falls at the first edge in reset.
   always_ff @(posedge mesh_clk) begin
-    if (!mesh_rst_n) begin
+    if (!mesh_rst_n || !mesh_port_rst_n) begin
       port_full <= 1'b0;
     end else if (load_port) begin
       port_full <= take;
@@ -225,7 +226,7 @@ module sge_write_fifo
     end
   end
 
-  assign port_valid = port_full & mesh_port_rst_n;
+  assign port_valid = port_full;
 
   // A beat kept through a flush loses its mark, because its job is gone
   always_ff @(posedge mesh_clk) begin
