@@ -16,6 +16,24 @@ compute die. It contains eight instances of the hardened engine partition
 sees only the block's ports, listed in the *Alee-SGE interface description*,
 section 2. The partition's views are needed only to rebuild the block.
 
+The first build of the block measures 480.6 x 303.48 um. Its spine is being
+widened to about 30 um and its partitions re-sized, so the block's height
+changes once that layout is placed, while its width and the order of its pins
+stay. The block's pins are listed below.
+
+.. table:: Pins by edge
+
+   =====  =========================================================  =====
+   Edge   Pins                                                       Layer
+   =====  =========================================================  =====
+   west   wa, desc, fr, cpl, wb (north to south)                     M6
+   south  pt_in, over the two middle partition columns               M7
+   north  pt_out, over the two middle partition columns              M7
+   east   ring, scan, clocks, resets, test_mode, within the spine's  M6
+          height
+   =====  =========================================================  =====
+
+
 2. Clocks and resets at the pins
 ================================
 
@@ -39,10 +57,15 @@ below, which the block's Liberty model carries.
 ``eng_rst_n``, ``mesh_rst_n`` and ``ring_rst_n`` are active low and may be
 asserted at any time without a clock. The block releases each through
 two-stage synchronizers in its own clock, so the logic leaves reset two to
-three cycles after the pin rises. Each reset may be used alone, and its
-effect is given in the interface description, section 5.
-The fabric must share mesh_rst_n with the block and drop its outstanding
-reads on it, and it must not present a response for a read that it dropped.
+three cycles after the pin rises. The synchronizers stand by the reset pins,
+and the block checks the release from the pin to each of them, and to the
+partitions' reset pins, within 900 ps with the pin taken at 0 ps on its own
+clock. The chip needs no timing of its own on these pins. After a reset of
+eng_clk or mesh_clk, each side of the crossings stays closed for 3 of its
+own cycles. Each reset may be used alone, and its effect is given in the
+interface description, section 5. The fabric must share mesh_rst_n with the
+block and drop its outstanding reads on it, and it must not present a
+response for a read that it dropped.
 No port of a domain accepts a transfer while that domain is in reset. The
 chip may offer a transfer in the first cycle after it releases a reset, and
 the port takes it once its ``ready`` rises.
@@ -55,17 +78,22 @@ while any functional clock runs.
 
 The block has 64 scan chains on ``scan_in[63:0]`` and ``scan_out[63:0]``,
 shifted by scan_clk while ``test_mode`` and ``scan_en`` are high. Chain c runs
-through the engine partition c/8 and then through registers of the top of all
-three clock domains, with a lockup latch at every change of domain, so the
-chip sees each chain as plain shift-register stages on scan_clk. The
-estimated length is 1,340 flops per chain, 13.4 us per load at 100 MHz. The
-shift mode leaves ``scan_en`` free, so a capture cycle on scan_clk falls under
-the same constraints. At-speed capture on the functional clocks is not timed.
+through partition c/8, chain c mod 8, and then through the top's registers
+nearest that partition, of all three clock domains, with a DLLx1 lockup latch
+at every change of domain (8 in each partition, 97 at the top), so the chip
+sees each chain as plain shift-register stages on scan_clk. From the register
+counts of the first syntheses, a chain holds about 1,490 flops on average and
+at most about 1,680, which is at most about 17 us per load at 100 MHz. These
+lengths are estimates until the stitched layout is routed. The shift mode
+leaves ``scan_en`` free, so a capture cycle on scan_clk falls under the same
+constraints. ``scan_en`` is distributed by a buffer tree inside the block.
+At-speed capture on the functional clocks is not timed. The scan pins keep
+their 3,000 ps budget in func as well, counted there from eng_clk.
 
 .. table:: Scan pins
 
    ==============  =====================  ======================================
-   Pin             Budget in shift        Use
+   Pin             Budget                 Use
    ==============  =====================  ======================================
    scan_in[63:0]   3,000 ps input delay   chain inputs, east edge
    scan_out[63:0]  3,000 ps output delay  chain outputs, east edge
@@ -104,14 +132,28 @@ The pass-through delays ``pt_in`` by exactly two mesh_clk cycles, the budget
 of the I/O stack that drives it. Its control stages reset on mesh_rst_n, and
 its data stages have no reset.
 
+The first build does not yet meet two of these budgets. ``fr_req_valid``,
+``wa_valid`` and ``wb_valid`` are gated after their flops by the port reset,
+which misses the 450 ps output budget by about 390 ps after placement, and
+the valids are being moved to flops of their own. ``wa_ready`` and
+``wb_ready`` reach the port registers' selects 95 ps late at 450 ps in the
+synthesis estimate. Both must be closed before the budgets above hold.
+
 5. Hand-off views
 =================
 
-Every view is built from the repository by its Makefile. The views of each
-level are listed below, by mode and corner. The corners are SS (0.63 V,
-100 C, with 5% OCV) and FF. The SRAM macros have a typical Liberty view
-only, so the timing of every path through a macro carries a 10% derate and
-is an estimate.
+Every view is built from the repository by its Makefile. The views planned
+for each level are listed below, by mode and corner. The corners are SS
+(0.63 V, 100 C, with 5% OCV) and FF. The SRAM macros have a typical Liberty
+view only, so the timing of every path through a macro carries a 10% derate
+and is an estimate.
+
+As built, the flow runs the partition through placement and the top through
+placement and a global route. The partition's LEF abstract and its Liberty
+views of the slow, typical and fast corners in func are written from the
+placed partition with parasitics estimated from placement, one corner per
+session, and the top is built on them. They are estimates until the
+partition is routed. No view of the block itself is delivered yet.
 
 .. table:: Views
 
@@ -142,8 +184,10 @@ above.
 6. Supplies and IR drop
 =======================
 
-The block has one supply pair (VDD, VSS). Its supply pins are M7 strap
-segments at a regular pitch across the whole block, and each of them must be
+The block has one supply pair (VDD, VSS). Its grid has M1 and M2 rails and M5,
+M6 and M7 straps (M7 0.544 um wide at a 21.6 um pitch), and each partition
+brings its own M1 to M5 grid with M5 straps as its supply pins. The block's
+supply pins are its M7 straps across the whole block, and each of them must be
 connected to the chip's grid. They are the sources of the block's static IR
 analysis, which assumes them ideal. The block holds 3% of the rail inside
 itself, 2.0% at the top level and 1.0% in a partition, so the chip's grid

@@ -55,7 +55,7 @@ The main figures are listed below.
    Descriptor queue      128 entries                           two 64x256 SRAM banks
    Reads outstanding     128 at most                           one response FIFO entry reserved per read
    Tags, fault contexts  256                                   one 128-bit context per tag
-   Job numbers           8 bits                                fence order, at most 255 jobs outstanding
+   Job numbers           8 bits                                fence order, at most 252 jobs outstanding
    ====================  ====================================  ============================================
 
 
@@ -80,25 +80,30 @@ behind wrappers.
    ==========  =========================  =================  =======================================================================
    sge_engine  source packer              eng_clk            landing buffer (LANDING_DEPTH raw beats with their fault bit), rotate
                                                              into dense 32-byte entries, gather buffer of STAGE_DEPTH entries
-   sge_engine  CRC fold and combine       eng_clk            16-byte fold with byte mask, x^(8L) tracking, two-cycle combine
+   sge_engine  CRC fold and combine       eng_clk            16-byte fold with byte mask, x^(8L) tracking, one combine path for
+                                                             every job
    sge_engine  destination realigner (2)  eng_clk            rotate by the destination offset, output buffer of STAGE_DEPTH beats,
                                                              write register with byte lanes and end-of-job mark
    sge_engine  job control                eng_clk            descriptor slots, beat accounting, fault stop and discard, context save
-                                                             and load, completion queue, flush, CONTROL.hold
+                                                             and load, job table of four (the completion queue), flush, CONTROL.hold
    sge_engine  ring node                  ring_clk           ring register, handshake into the eng_clk registers
    alee_sge    descriptor queue           eng_clk            ingress register, two SRAM banks, per-engine linked lists, free list,
-                                                             skip bits, job assignment
-   alee_sge    read scheduler             eng_clk            per-engine walk, round robin, reservations, READ_CAP, owner queue,
-                                                             fence stop, fault skip, flush rewind
+                                                             job assignment
+   alee_sge    read scheduler             eng_clk            per-engine walk, three fragment slots per engine, round robin,
+                                                             reservations, READ_CAP, fence slot, fault skip by job number, flush
+                                                             rewind
    alee_sge    read request and response  eng_clk, mesh_clk  request FIFO (flops), fr_req register, response FIFO (four 128x64
                                                              regfiles), outstanding-read count and drain
-   alee_sge    read-data broadcast        eng_clk            two register stages east along the spine, per-engine credits
-   alee_sge    dispatcher                 eng_clk            descriptor records and context loads, same two register stages
+   alee_sge    read-data broadcast        eng_clk            owner queue of engine and job number, per-engine credits, two register
+                                                             stages east along the spine
+   alee_sge    dispatcher                 eng_clk            descriptor records once walked, context loads, same two register
+                                                             stages
    alee_sge    fence tracker              eng_clk            job numbers, 256-bit retired map, oldest-unretired pointer
-   alee_sge    fault store                eng_clk            save chain with credits, 256x128 SRAM, load for resumes
-   alee_sge    write path (2)             eng_clk, mesh_clk  merge chain, write FIFO (four 64x64 regfiles) with side FIFO, port
+   alee_sge    fault store                eng_clk            save chain of one stage per column, 256x128 SRAM, load for resumes
+   alee_sge    write path (2)             eng_clk, mesh_clk  merge chain of two-entry stages, write FIFO (four 64x64 regfiles) with
+                                                             16-bit side FIFO, start-address FIFO, per-engine address counters, port
                                                              register, marks-sent counters back to eng_clk
-   alee_sge    completion                 eng_clk            completion chain with credits, completion FIFO, cpl port
+   alee_sge    completion                 eng_clk            completion chain of one stage per column, completion FIFO, cpl port
    alee_sge    pass-through               mesh_clk           544 bits, two register stages in the spine
    alee_sge    ring node, clocks, resets  all                top ring node, clock muxes, reset synchronizers
    ==========  =========================  =================  =======================================================================
@@ -108,24 +113,24 @@ behind wrappers.
 --------------
 
 The sizing parameters are listed below. STAGE_DEPTH is the only one that may
-change, within its range, and it is set after the first synthesis to bring the
-partition nearest 26,000 cells. The engine must hold its rate at every value
-in the range.
+change, within its range. It was set to 3 after the first synthesis of the
+partition, the value that brings the partition nearest 26,000 cells
+(section 9.1). The engine must hold its rate at every value in the range.
 
 .. table:: Parameters
 
-   =============  =================  ======================================================================
-   Name           Value              Sets
-   =============  =================  ======================================================================
-   STAGE_DEPTH    3 to 6, default 4  gather buffer entries and output buffer beats per destination
-   LANDING_DEPTH  6                  landing buffer beats, and the engine's read-data credits (section 3.1)
-   DSP_SLOTS      4                  descriptor records an engine holds, and its descriptor credits
-   CPL_CREDITS    2                  completion records in flight from one engine to the top
-   QUEUE_ENTRIES  128                descriptor queue entries
-   RSP_ENTRIES    128                response FIFO entries, and the reservation limit
-   WR_ENTRIES     64                 write FIFO entries per destination
-   READ_CAP       120                reads in flight for one engine (section 3.2)
-   =============  =================  ======================================================================
+   =============  ================  ======================================================================
+   Name           Value             Sets
+   =============  ================  ======================================================================
+   STAGE_DEPTH    3 (range 3 to 6)  gather buffer entries and output buffer beats per destination
+   LANDING_DEPTH  6                 landing buffer beats, and the engine's read-data credits (section 3.1)
+   DSP_SLOTS      4                 descriptor records an engine holds, and its descriptor credits
+   CPL_CREDITS    2                 completion records in flight from one engine to the top
+   QUEUE_ENTRIES  128               descriptor queue entries
+   RSP_ENTRIES    128               response FIFO entries, and the reservation limit
+   WR_ENTRIES     64                write FIFO entries per destination
+   READ_CAP       120               reads in flight for one engine (section 3.2)
+   =============  ================  ======================================================================
 
 
 2.3 Engine pipeline
@@ -149,8 +154,10 @@ stated.
    5      fold window          16 dense bytes and their mask per cycle
    6      fold and realigners  CRC fold of 16 bytes, and in parallel each realigner rotates the window by
                                (dst_pos mod 32) into a current and a next 32-byte beat
-   7      output buffers       STAGE_DEPTH beats per destination
-   8      write registers      wra_* and wrb_*, valid until the top's ready
+   7      output buffers       STAGE_DEPTH beats per destination, a full beat held at the tail until
+                               the next window shows whether it carries the mark
+   8      write registers      wra_* and wrb_*, valid until the top's ready, which selects the register
+                               and the buffer's next state within two gate levels
    =====  ===================  =============================================================================
 
 
@@ -160,70 +167,143 @@ realigner holds its last full beat until it knows whether the job has more
 bytes, so an OK job's last data beat carries the end-of-job mark and needs no
 empty beat.
 
-The CRC register starts at 0xFFFFFFFF for a new job and at zero for a
-resume. A partial final window is folded right-aligned from zero and the
-state is multiplied by x^(8n) (n = 0 to 15, a constant table) in a few cycles
-at the job's end only. A resumed job tracks T = x^(8L) mod P while it folds
-(a fixed x^128 map per full window, the table for the partial one), and at its
-end combines in exactly two cycles: the 32x32 carry-less multiply of the
-residue by T is registered, then the reduction, the xor with the fold and the
-select are registered. The fold does not advance during those two cycles.
+Every job folds from a zero register and ends through one combine path. A
+register T starts at x^0 and is multiplied by x^128 for every window. The last
+window is folded like any other with its bytes n to 15 zeroed, so the fold S
+and T both count 16 - n zero bytes too many. The result is
+(residue x T xor S) x c_n, where c_n = x^(-8(16-n)) mod P comes from a table
+of sixteen constants (c_16 = 1) and removes those bytes. A new job uses the
+residue 0xFFFFFFFF and a resume the saved one, so fresh jobs, resumes and
+partial windows share the same multipliers. Each multiply takes two registered
+cycles, the 32x32 carry-less product and then the reduction, xor and select.
+The result is ready 5 cycles after the last window, the last windows of two
+jobs are at least 5 cycles apart, and one idle window follows every last
+window.
+
+The engine's latencies in the RTL are listed below.
+
+.. table:: Engine latencies
+
+   ===================================  ===============
+   From and to                          eng_clk cycles
+   ===================================  ===============
+   rdb_* at the port to rdb_credit      2
+   wra_ready to the next wra_valid      1
+   ctx_load_* to the restored residue   2
+   first read byte to the write port    about 6
+   last window to the result            5
+   ===================================  ===============
 
 2.4 Top pipelines
 -----------------
 
 *Descriptor queue.* The ingress register takes one descriptor per cycle. Entry
-``i`` lives in bank ``i[0]``, row ``i[6:1]``, and the top's own fields (engine,
-job number) are kept in the reserved bits 255:172 of the SRAM word. Each
-engine has a linked list in flops with three pointers: head (next to
-dispatch), walk (next for the scheduler) and tail. Free entries are kept in a
-FIFO of indices, and an entry is freed when its record has been dispatched.
-Each bank serves one access per cycle, granted to the dispatcher, then the
-scheduler, then the enqueue. The loser waits a cycle.
+``i`` lives in bank ``i[0]``, row ``i[6:1]``. The top's own fields are kept in
+the descriptor's reserved bits of the SRAM word: the job number in bits
+182:175 and the engine in bits 174:172, with bits 255:183 zero. Each engine
+has a linked list in flops with three pointers: head (next to dispatch), walk
+(next for the scheduler) and tail. Entries 0 to 127 are handed out in order
+first and then recycled through a FIFO of freed indices. An entry is freed
+when its record is dispatched. Each bank serves one access per cycle, granted
+to the dispatcher, then the scheduler, then the enqueue. The loser waits a
+cycle.
 
-*Read scheduler.* The scheduler walks each engine's list and issues at most
-one request per eng_clk cycle, in round robin among the engines that have
-work. Each request takes one of the 128 reservations, which is returned when
-its beat leaves the response FIFO, and an engine may hold at most READ_CAP of
-them. The owner queue (128 entries of engine numbers, in request order) tells
-the broadcast which engine each response belongs to.
+``desc_ready`` comes from registers (an open-job flag and the job count). One
+extra first descriptor can therefore be accepted right after a job's last one
+while ENABLE is 0, and it waits in the ingress buffer. The least-loaded choice
+of engine is registered one cycle behind, so a new job can be assigned at most
+every other cycle. JOBS_ACCEPTED lags acceptance by one cycle.
+
+*Read scheduler.* The scheduler takes up at most three fragments per engine
+into its fragment slots, the one being read and two ahead. It takes up at
+most one fragment per engine every two cycles and issues at most one request
+per eng_clk cycle, in round robin among the engines with work. Each request
+takes one of the 128 reservations, which is returned when its beat leaves the
+response FIFO, and an engine may hold at most READ_CAP of them. The owner
+queue holds the engine and job number (11 bits) of every read in request
+order. A fenced first descriptor waits in its engine's fence slot
+(section 7.3).
 
 *Read-data broadcast.* The response FIFO head goes to its owner engine when
 that engine has a landing credit. The beat runs east along the spine through
-two registers (the first at the band, the second mid-spine), so every engine
-sees it after the same latency.
+two registers, so every engine sees it after the same latency.
 
-*Dispatcher.* A descriptor record leaves only after the scheduler has walked
-its descriptor and while the engine has a descriptor credit. Records use the
-same two register stages as the read data. A resume's first record waits for
-its context (section 7.7).
+*Dispatcher.* A record is sent once its descriptor has been walked (it holds a
+fragment slot or was skipped) and the engine has a descriptor credit, at most
+one record per engine every two cycles. The descriptor is read from the SRAM
+a second time for the record. Records go through the same two register stages
+as the read data. The dispatcher stops choosing while a resume waits for its
+context, and a save wins the fault-store port (section 7.7).
 
-*Write path.* Each destination has a merge chain along the spine. The stage
-at each column joins the north engine, the south engine and the stream from
-the east, in round robin weighted by the number of engines behind each input,
-so every spine segment carries one stream per destination. The chain feeds a
-64-entry write FIFO (four 64x64 regfiles for the data, a side FIFO in flops
-for the beat address, first and final lanes, empty, last and engine number),
-then the mesh_clk port register. A per-engine gray counter of marks sent is
-synchronized back to eng_clk and gives the ``wra_done`` and ``wrb_done``
-pulses.
+*Write path.* Each destination has a merge chain along the spine with one
+stage per column. Column c (0 in the west) joins engine 2c from the north,
+engine 2c+1 from the south and the stream from the east, in round robin with
+the weights 1, 1 and 2(3-c), the east stream first in a round. A new round
+starts when no requester has share left. Each stage has one two-entry buffer
+and drives the ready of its three inputs from a one-hot grant register, so
+the granted input can move one beat per cycle. Grants are counted on
+transfers, and a grant that finds no valid costs one cycle. An idle stage
+rests its grant on the east input (the north input in the last column). No
+ready is given for 3 eng_clk cycles after the flush reset ends.
+
+Column 0 feeds a 64-entry write FIFO. The data goes into four 64x64 regfiles
+and a 16-bit side entry into flops, listed below.
+
+.. table:: Write side entry
+
+   ==========  ====  ==================================================
+   Field       Bits  Meaning
+   ==========  ====  ==================================================
+   first       5     first valid byte lane
+   final       5     last valid byte lane
+   empty       1     no byte valid
+   last        1     end-of-job mark
+   start       1     first beat of the engine's job on this destination
+   engine      3     engine number
+   ==========  ====  ==================================================
+
+A start beat is the first beat of an engine after a flush or after that
+engine's beat with the end mark, decided at the FIFO input. Its 43-bit beat
+address also enters a start-address FIFO of 16 entries in flops, and the write
+FIFO is ready only while neither FIFO is full. On the mesh side a counter per
+engine holds that engine's next beat address. A start beat loads it from the
+start-address FIFO, and every other beat takes its engine's counter, which
+then counts up. Beats of one job are consecutive beat addresses, so every beat
+leaves at the address that its engine gave it. An empty mark beat that is not a
+start beat ignores its address. Only the start-address FIFO's read pointer
+crosses back to eng_clk.
+
+The port register follows the FIFO, and a per-engine 4-bit gray counter of
+marks sent is synchronized back to eng_clk to give the ``wra_done`` and
+``wrb_done`` pulses. The counters are copied while the crossing is closed, so
+a flush gives no stray pulse.
 
 *Register ring.* The ring runs from ``ring_in`` through the top's node and
 engines 0 to 7 to ``ring_out``, one ring_clk register per node. The addressed
 node captures a request and passes it into eng_clk by a toggle handshake with
 two-flop synchronizers both ways. The response data waits in an eng_clk
 register, which the ring side reads once it has seen the acknowledge toggle.
-The registers themselves live in eng_clk. An engine whose CONTROL.hold is set
-starts no new job, and the jobs assigned to it wait.
+The registers themselves live in eng_clk. A write to a read-only register is
+ignored and acknowledged with the register's value, and an unknown register
+reads 0. An engine whose CONTROL.hold is set starts no new job, and the jobs
+assigned to it wait.
 
 *Pass-through.* The 544-bit bus passes through two mesh_clk register stages
 in the spine. Both control stages reset to zero on mesh_rst_n, and the data
 stages have no reset.
 
-*Completion.* Completion records travel a chain like the write merge, with
-CPL_CREDITS per engine. The job is retired in the fence tracker when its
-record is taken from the chain, and the record then waits in the completion
-FIFO for the cpl port.
+*Completion and save chains.* Completion records and context saves run west
+along the spine in chains like the write merge, one stage per column joining
+engines 2c and 2c+1 with the stream from the east at the same weights. Each
+stage holds the CPL_CREDITS-entry completion buffer of each of its two engines
+and returns their credits, and passes one record per cycle over a registered
+hop with a two-entry buffer. A save credit returns only once the save is
+written in the fault store. Column 0 feeds the completion FIFO, where the job
+is retired in the fence tracker and in its engine's job count. The first build
+carried every engine's completion (88 bits) and save (136 bits) on its own
+bus to the west band, about 1,800 nets through the spine's west end. The
+chains replace these buses and are being built (*Alee-SGE design review*,
+W5).
 
 3. Rates and margins
 ====================
@@ -254,31 +334,31 @@ per mesh_clk cycle, which is 1.0/1.06 = 0.943 beats per eng_clk cycle.
 
 
 The landing buffer and the credit loop are sized for 0.943 beats per cycle,
-the most that the port can deliver. The credit loop, from the top's decision
-to send a beat until the freed entry's credit can be used again, is given
-below.
+the most that the port can deliver. The credit loop as built, from the top's
+decision to send a beat until the freed entry's credit can be used again, is
+given below. The top's share is 3 cycles and the engine's 2.
 
 .. table:: Read-data credit loop
 
-   =====  =============================================================================
+   =====  =====================================================================
    Cycle  Step
-   =====  =============================================================================
-   0      the top sends: credit count above zero, head popped into broadcast register 1
-   1      mid-spine broadcast register
-   2      partition input register (rdb_*)
-   3      landing buffer write
-   4      earliest pop by the packer, rdb_credit register set
-   5      top credit input register
-   6      credit count updated, usable for the next decision
-   =====  =============================================================================
+   =====  =====================================================================
+   0      credit count above zero or a credit just returned, head popped
+   1      first broadcast register
+   2      second broadcast register, the beat at the partition's rdb_* port
+   3      partition input register, landing buffer write
+   4      rdb_credit at the partition port
+   5      top credit register, the credit counts for the decision in this cycle
+   =====  =====================================================================
 
 
-A loop of L cycles at rate r needs r x L credits: 0.943 x 5 = 4.7 for the
-five-cycle loop and 0.943 x 6 = 5.7 for the six-cycle loop, so
-LANDING_DEPTH = 6 covers both. The gather buffer then decouples the raw beats
-from the fold. The packer writes up to 32 bytes per cycle and the window takes
-16, so a full entry leaves every second cycle, and at STAGE_DEPTH 3 one entry
-fills while one drains and one feeds the window.
+A loop of L cycles at rate r needs r x L credits, 0.943 x 5 = 4.7 for this
+loop, so LANDING_DEPTH = 6 leaves 1.3 beats of margin. The engine keeps
+16 bytes per cycle on 68-byte fragments at offset 29 with a loop of up to 6
+cycles, so the top's share may not grow beyond 4. The gather buffer then
+decouples the raw beats from the fold. The packer writes up to 32 bytes per
+cycle and the window takes 16, so a full entry leaves every second cycle, and
+at STAGE_DEPTH 3 one entry fills while one drains and one feeds the window.
 
 Fragments of 66 bytes at offset 31 and of 67 bytes at offsets 30 and 31 need
 0.955 to 0.970 beats per cycle, more than the read port delivers. Back to
@@ -286,37 +366,35 @@ back, one engine reaches 15.6 and 15.8 bytes per cycle on them, bounded by the
 port and not by the engine. Every other fragment of 64 bytes or more needs at
 most 0.943 and is folded at 16 bytes per cycle. The engine run uses 64-, 65-
 and 100-byte fragments and 68-byte fragments at offset 29 (0.941 beats per
-cycle, the highest rate that the port supplies).
+cycle, the highest rate that the port supplies), and it measures
+16.00 bytes per cycle at STAGE_DEPTH 3.
 
 3.2 Reads in flight
 -------------------
 
 A reservation is held from the request until its beat leaves the response
-FIFO. The loop is estimated below, in mesh_clk cycles, from the crossing
-depths and the regfile read.
+FIFO. The loop is listed below in mesh_clk cycles, with the crossing
+latencies measured on the RTL.
 
-.. table:: Reservation loop (estimate)
+.. table:: Reservation loop
 
-   =================================================  ===============
-   Step                                               mesh_clk cycles
-   =================================================  ===============
-   request register and request FIFO write (eng_clk)  1
-   request FIFO pointer synchronization and read      3
-   fr_req port register                               1
-   fabric latency                                     100
-   fr_rsp register and response FIFO write            2
-   write pointer synchronization into eng_clk         2
-   regfile read and show-ahead register, pop          3
-   total                                              about 112
-   =================================================  ===============
+   ==============================================  ===============
+   Step                                            mesh_clk cycles
+   ==============================================  ===============
+   request issue to fr_req_valid                   2.0 to 2.3
+   fabric latency                                  100
+   fr_rsp to rd_rsp_valid (3.3 eng_clk cycles)     3.1
+   pop, reservation returned, next request issued  about 3
+   total                                           about 108
+   ==============================================  ===============
 
 
-At one beat per mesh_clk cycle, about 112 reads must be in flight. The 128
-reservations allow 128/112 = 1.14 beats per cycle, a 14% margin on the port
+At one beat per mesh_clk cycle, about 108 reads must be in flight. The 128
+reservations allow 128/108 = 1.18 beats per cycle, an 18% margin on the port
 rate. READ_CAP = 120 lets one engine alone reach the full port rate
-(120/112 = 1.07) and leaves 8 reservations for the others. With the earlier
-cap of 96, one engine would have been held to 96/112 = 0.86 beats per mesh_clk
-cycle.
+(120/108 = 1.11) and leaves 8 reservations for the others. The workload run
+measures 100.0 read beats per 100 mesh_clk cycles, and the long_job_first run
+99.9.
 
 The response FIFO never overflows because a read is issued only against a
 free reservation. The fabric therefore never waits for ``fr_rsp_ready``.
@@ -330,6 +408,14 @@ destination offset needs more beats than its source offset is limited by the
 write ports, not the read port. The merge chain moves one beat per eng_clk
 cycle per segment (1.06 per mesh_clk cycle), more than a port takes, so the
 64-entry write FIFO absorbs the difference and the port stays the limit.
+A beat reaches ``wa_valid`` 5.7 eng_clk cycles after it leaves an engine of
+column 0 and 9.8 cycles after it leaves engine 6 or 7, and a mark at the port
+gives its ``wra_done`` pulse 3.1 to 3.2 cycles later.
+
+The start-address FIFO holds 16 job starts per destination between the merge
+and the port. It fills only while the port stalls with 16 jobs of the
+engines started behind it, and the merged stream then waits, which loses no
+beat (*Alee-SGE design review*, W2).
 
 4. Memories
 ===========
@@ -352,7 +438,12 @@ simulation.
    =================================  ==================  =====  =============  ============================
 
 
-The regfiles' write masks are tied to all ones. The SRAMs write the word
+The regfiles' write masks are tied to all ones. The response and write FIFOs
+rely on a regfile holding its outputs while its read enable is low. The
+project's behavioural model does so, and the Liberty view does not say, so
+this must be confirmed for any real memory. ``rd_rsp_data`` comes straight
+from the response regfiles' outputs, about 240 ps after the clock with the
+derate. The SRAMs write the word
 given, with no merge of the old word. Read data is valid about 220 ps after the
 clock edge (typical view with the derate, an estimate), so every macro output
 is registered before use. The macros have their pins on the west edge on M4
@@ -398,20 +489,31 @@ reset, and every other register takes a synchronous reset from its domain's
 synchronizer. Data-path registers that need no reset have none. In shift,
 ``test_mode`` holds every synchronizer output released.
 
-The top also makes the fab reset, ``eng_rst_n & mesh_rst_n`` synchronized into
-each of eng_clk and mesh_clk. It resets both sides of every crossing FIFO. The
-mesh-side count of outstanding reads and the write port registers are reset
-by mesh_rst_n alone, so that a beat presented on a write port stays until it
-is taken and the count survives an eng_clk reset.
+The top also makes the fab reset, the raw ``eng_rst_n & mesh_rst_n`` into one
+synchronizer per domain (eng_clk and mesh_clk). It resets both sides of every
+crossing FIFO, and each side stays closed for 3 cycles of its own clock after
+it. The mesh-side count of outstanding reads, the ``fr_req`` port register and
+the write port registers are reset by mesh_rst_n alone, so that a beat
+presented on a write port stays until it is taken and the count survives an
+eng_clk reset. A beat kept on a write port through an eng_clk reset loses its
+mark and gives no done pulse. The drain after an eng_clk reset ends when the
+count reaches zero with no request offered.
+
+The fabric handshakes are gated by ``mesh_port_rst_n``, a low-fanout
+synchronizer of mesh_rst_n, and ``fr_rsp_ready`` is high whenever mesh_clk is
+out of reset. In the first build the gate stands after the valid registers of
+``fr_req``, ``wa`` and ``wb``, which misses the 450 ps output budget by about
+390 ps after placement. The valids are being moved to flops that the
+synchronized reset clears, so that each leaves a flop directly.
 
 The effect of each domain's reset alone on the units is listed below. The
 outcome at the ports is given in the interface description, section 5.
 
 .. table:: Reset of one domain
 
-   ==========  =================================================================================
+   ==========  ==================================================================================
    Reset       Unit behaviour
-   ==========  =================================================================================
+   ==========  ==================================================================================
    eng_rst_n   Every eng_clk register of the top and of every engine resets: queue, lists, fence
                tracker, engine jobs, completion queues and ENABLE and CONTROL. The fab reset
                flushes the request, response and write FIFOs on both sides. The mesh side keeps
@@ -419,16 +521,17 @@ outcome at the ports is given in the interface description, section 5.
                keeps requests closed until the count is zero. Fault-store contents are
                undefined afterwards.
    mesh_rst_n  Every mesh_clk register resets, the outstanding-read count clears and the fabric
-               drops its reads. The fab reset flushes the crossing FIFOs. sge_control clears its
-               reservations, owner queue and read credits, holds the dispatcher and the
-               scheduler, drives ``dsp_flush``, and at the end rewinds every walk pointer to its
-               dispatch head. Each engine aborts the jobs named in the interface description,
-               section 7.3. The queue, fence tracker, fault store and completion path keep
-               their state.
+               drops its reads. The fab reset flushes the crossing FIFOs. The job control holds
+               for the flush plus 7 cycles: it sends no record, issues no read and rewinds every
+               walk pointer to its dispatch head in every cycle. Records already on their way are
+               delivered. Read credits return to 6, and the owner queue and the reservations
+               clear during the hold. The engines see ``dsp_flush`` 4 cycles after the top,
+               and each aborts the jobs named in the interface description, section 7.3. The
+               queue, fence tracker, fault store and completion path keep their state.
    ring_rst_n  Every ring_clk register resets. The eng side ignores the handshake while the
                ring reset synchronized into eng_clk is asserted, so configuration and data
                traffic are untouched.
-   ==========  =================================================================================
+   ==========  ==================================================================================
 
 
 No port accepts a transfer while the logic behind it is in reset:
@@ -449,24 +552,31 @@ domains' register groups. The functional constraints hold test_mode and
 scan_en at 0.
 
 Scan is inserted after the floorplan and stitched by location after the first
-global placement. Each partition has eight chains and the top 64. Top chain
-c runs through partition c/8, chain c mod 8, and then through a segment of
-top registers of all three domains. A DLLx1 lockup latch stands at every change
-of clock domain within a chain, and no chain ends on a synchronizer's first
-stage.
+global placement. Each partition has eight chains and the top 64. Partition
+chain k runs through ring_clk flops, a DLLx1 lockup latch and then eng_clk
+flops, 8 lockups per partition. Top chain c runs through partition c/8, chain
+c mod 8, and then through top flops of eng_clk, mesh_clk and ring_clk, with a
+lockup latch at each change of domain (97 at the top). Each top flop goes to
+the chain of the nearest partition, and no chain takes more than 1.5 times an
+even share, which brings the mean distance from flop to partition to 58 um
+against 181 um for an even split by name. A piece of a chain made only of
+synchronizer first stages is moved to the front of its chain, so that no chain
+ends on one. ``scan_en`` is distributed by a buffer tree built on 8 um tiles.
 
 The scan ports stand in the RTL of both levels with their outputs tied low,
 and the top's ``scan_in[8p+k]`` feeds partition p's ``scan_in[k]``. The chains
-are built in the layout.
+are built in the layout. The chain lengths below follow from the register
+counts of the first syntheses and are estimates.
 
 .. table:: Scan chains (estimate)
 
-   =========  ======  ====================================================  ========================
-   Level      Chains  Flops per chain                                       Shift of one load
-   =========  ======  ====================================================  ========================
-   partition  8       about 780 (STAGE_DEPTH 3)
-   top        64      about 780 in the partition plus about 560 at the top  about 13.4 us at 100 MHz
-   =========  ======  ====================================================  ========================
+   =========  ======  ============================================================  ==============================
+   Level      Chains  Flops per chain                                               Shift of one load
+   =========  ======  ============================================================  ==============================
+   partition  8       about 1,130 (9,055 flops at STAGE_DEPTH 3)
+   top        64      about 1,130 in the partition plus 360 at the top on average,  at most about 17 us at 100 MHz
+                      at most about 540
+   =========  ======  ============================================================  ==============================
 
 
 7. Jobs: order, faults and resume
@@ -488,7 +598,7 @@ A job is accepted when its first descriptor is taken on the descriptor port.
 It then gets its job number (``seq``, 8 bits, counting acceptances) and its
 engine: the enabled engine with the fewest jobs assigned and not completed,
 the lowest index among equals. A resume is a new job for numbering and
-assignment and may run on any engine. The descriptor port stalls while 255
+assignment and may run on any engine. The descriptor port stalls while 252
 jobs are outstanding. At most about 230 can be outstanding (128 queue entries
 and, per engine, four slots, one running job, four completions waiting and
 two in the chain), so the stall is a safety check.
@@ -499,37 +609,47 @@ two in the chain), so the stall is a safety check.
 Fence order is acceptance order. The tracker keeps a 256-bit map of retired
 job numbers and a pointer to the oldest unretired one. A fenced job with
 number S may start its reads when the oldest unretired number is S. A job is
-retired when its completion record is taken from the completion chain, which
-happens only after both of its end-of-job marks have left the write ports.
+retired when its completion record reaches the completion FIFO, which happens
+only after both of its end-of-job marks have left the write ports. The
+pointer passes one retired job per cycle.
 
-The scheduler stops walking an engine's list at a fenced first descriptor
-until the fence is released. Jobs behind it on that engine wait, and other
-engines go on. A fenced job therefore issues no read, and no beat of it can
-stand at the head of the shared in-order response FIFO waiting for a credit
-that the fence withholds. The cost is the read latency once per fenced job.
+Each engine has one fence slot, which holds the number of its fenced first
+descriptor not yet dispatched. The scheduler takes up no fenced first
+descriptor before its release, so it stops walking that engine's list there.
+Jobs behind it on that engine wait, and other engines go on. A fenced job
+therefore issues no read, and no beat of it can stand at the head of the
+shared in-order response FIFO waiting for a credit that the fence withholds.
+The cost is the read latency once per fenced job.
 
 7.4 Fault
 ---------
 
-The top broadcasts a faulted beat like any other. When it does, the scheduler
-sets the skip bit on the job's descriptors that it has not yet walked and
-issues no read for them. Their records are sent with ``no_data`` set. Beats
-of descriptors walked before the fault still arrive and are discarded by the
-engine, which counts them from the records.
+The top broadcasts a faulted beat like any other, and the owner queue tells
+the scheduler its engine and job number. From the cycle after the faulted beat
+leaves the response FIFO, the scheduler issues no read for a fragment of that
+job that it takes up and marks its record ``no_data``. The skip applies only
+while the engine's walk is still inside the faulted job, and it is cleared
+when the engine's next first descriptor is taken up. Fragments already taken
+up, at most the one being read and two ahead, are read to their end. The
+engine discards their beats and counts them from the records.
 
 The engine stops at the faulted beat. It lets the gather buffer and the fold
 window drain, so that every earlier byte is folded and written and the source
-offset, the residue and both destination offsets describe the same byte. A
-resumed job then runs the two-cycle combine. The engine writes the context
+offset, the residue and both destination offsets describe the same byte. The
+job then runs the combine (section 2.3), so the saved residue covers every
+byte since the original start. The engine writes the context
 through its save register, puts an end-of-job mark on both write streams (an
-empty beat where nothing is pending), waits for the save credit and for the
-job's last record, and queues the FAULT completion. The completion leaves the
-engine once ``wra_done`` and ``wrb_done`` have each counted the job's mark.
-The engine starts no new job while its completion queue (four entries) is
-full.
+empty beat where nothing is pending), waits for the save credit and until its
+intake has taken every beat of the job's records, and then queues the FAULT
+completion. No read of a job therefore follows its completion, and no read
+left over from a faulted job can take a fault meant for its resume. The
+completion leaves the engine once ``wra_done`` and ``wrb_done`` have each
+counted the job's mark. The engine starts no new job while its completion
+queue (four entries) is full.
 
-The save path is the engine's save register, the top's input register for
-that engine, and the SRAM write, with the credit returned one cycle after the
+The save path is the engine's save register, the save chain (the first build
+has one input register per engine at the fault store instead) and the SRAM
+write. The credit returns to the engine on its own wire one cycle after the
 write. A save and a load in one cycle are resolved by writing the save first
 and reading the load a cycle later. A save and a load of one tag cannot meet,
 because a resume follows the FAULT completion, which follows the save.
@@ -540,38 +660,42 @@ because a resume follows the FAULT completion, which follows the save.
 Software resubmits a faulted job with the same tag and ``resume`` set. Its
 fragments are the rest of the source from byte ``bytes`` of the FAULT
 completion, and its destination addresses are the original ones, to which the
-engine adds the saved offsets. The resume must be the next job of its tag. A
-job of that tag in between would overwrite the context if it faulted.
+engine adds the saved offsets when the first record enters its slot. All three
+saved offsets equal ``bytes``, ``fence_pending`` is 0, and the residue is the
+inverted CRC of the FAULT completion. A resume record that arrives without
+``ctx_load_valid`` is run as a fresh job. The resume must be the next job of
+its tag. A job of that tag in between would overwrite the context if it
+faulted.
 
 7.6 Completion
 --------------
 
 Every job gives one completion, except one lost to an eng_clk reset.
 Completions of one engine leave in job order, those of different engines in
-any order. A FAULT completion leaves only after its save is written and both
-marks have left the ports.
+any order. A FAULT completion leaves only after its save is written, its
+intake has taken every beat of its records, and both marks have left the
+ports.
 
 7.7 Resume path
 ---------------
 
 The context of a resume is read from the fault store when its first record
-is dispatched. The dispatcher holds the record, and every record behind it,
-while the read is in the SRAM stages, so that the record and its context
-enter the first broadcast register together and reach the engine in the same
-cycle.
+is dispatched. The dispatcher stops choosing while the read is in the SRAM
+stages, so that the record and its context leave its record register together
+and reach the engine's ports in the same cycle.
 
 .. table:: Resume path
 
-   =====  ================================================================
+   =====  ====================================================================
    Cycle  Register
-   =====  ================================================================
-   0      fault-store read issued (waits a cycle if a save takes the port)
-   1      SRAM output register, record held in the dispatcher
-   2      broadcast register 1, record and context
-   3      mid-spine broadcast register
-   4      partition input registers (``dsp_*``, ``ctx_load_*``)
-   5      descriptor slot written, residue restored
-   =====  ================================================================
+   =====  ====================================================================
+   G      fault-store read issued (a cycle later if a save takes the port)
+   G+1    SRAM output
+   G+2    dispatcher's record register, record and context
+   G+3    second register stage, ``dsp_*`` and ``ctx_load_*`` at the partition
+   G+4    partition input registers
+   G+5    descriptor slot written, residue restored
+   =====  ====================================================================
 
 
 The path takes six cycles, within the limit of six. The dispatcher loses
@@ -725,151 +849,212 @@ signals both marks as one pulse. The bench runs cover these parts.
 9.1 Partition
 -------------
 
-The partition's registers, counted from its units, are listed below for
-STAGE_DEPTH 3 and 4. Output buffer entries carry the beat address and lanes
-with the data. Cell areas are the ASAP7 scan flop (SDFHx1, 0.3645 um2) and an
-average of 0.10 um2 for the other cells, so the areas are estimates.
+The plan estimated the partition at 26,000 cells, with about 6,000 flops at
+STAGE_DEPTH 4 and a landing buffer of three beats. The syntheses of the
+partition give the figures below. They are synthesis estimates at the slow
+corner.
 
-.. table:: Partition registers (estimate)
+.. table:: Partition by synthesis (estimate)
 
-   =======================================================  =============  =============  =============
-   Item                                                     Bits           STAGE_DEPTH 3  STAGE_DEPTH 4
-   =======================================================  =============  =============  =============
-   landing buffer                                           6 x 257        1,542          1,542
-   gather buffer                                            262 per entry  786            1,048
-   output buffers A and B                                   311 per entry  1,866          2,488
-   slots, context, completion queue, window, CRC, counters                 about 2,000    about 2,000
-   total flops                                                             about 6,200    about 7,100
-   =======================================================  =============  =============  =============
+   ===========  ======  ======  ================================
+   STAGE_DEPTH  Cells   Flops   Run
+   ===========  ======  ======  ================================
+   3            38,226  9,055   first synthesis of the partition
+   4            41,221  9,945   first synthesis of the partition
+   4            40,724  10,016  synthesis of the first flow run
+   ===========  ======  ======  ================================
 
 
-With 20,000 other cells, 8% of hold buffers and about 100 um2 of clock tree,
-the partition comes to about 4,700 um2 of cells at STAGE_DEPTH 3 and 5,050 um2
-at 4. At 58% utilization that is 8,100 um2 (73 x 111 um) and 8,700 um2
-(73 x 119 um). The planned 73 x 110 um fits STAGE_DEPTH 3, and the partition's
-height follows the first synthesis. Its cell count of about 26,000 is on
-target at STAGE_DEPTH 3 and about 900 cells above it at 4.
+At STAGE_DEPTH 3 the partition has 38,200 cells, 12,200 (47%) above the
+estimate, and 3 is the value of STAGE_DEPTH nearest the estimate. Of its
+9,055 flops, the landing, gather and output buffers take 4,194. The
+difference from the estimate lies in three places:
+
+* The landing buffer holds six beats (1,542 flops) against the plan's three
+  (768).
+* The descriptor slots with their decoded fields, the job table of four, the
+  fold window, the CRC and combine registers and the counters take about
+  4,900 flops against about 2,000 counted.
+* The scan flop (SDFHx1) has no enable, so every register that holds its value
+  has a mux in front of it, more than 8,000 AO32 cells.
+
+The fold and the path from record decode to the packer's command have 0 to
+3 ps of slack at eng_clk in the synthesis estimate.
+
+The partition's floorplan was sized from the synthesis of the first flow run
+(STAGE_DEPTH 4) to 91.8 x 139.3 um (core 89.64 x 137.16 um) for 58%, and the
+placed partition reached 57.8%. In that run it met eng_clk by 38.1 ps at the
+slow corner, ring_clk by 657 ps and its port budgets by 205 ps, and the placed
+netlist was equivalent to the RTL. STAGE_DEPTH 3 has about 6% fewer cells, so
+the partition's height is re-sized to keep 58%, with its width and pins
+unchanged.
 
 9.2 Top
 -------
 
-The top's registers, counted from its units, are listed below. The merge
-chain is counted with two-entry input buffers, the least that lets a stage
-take one beat per cycle behind a registered ready, and each beat carries 314
-bits (data, address, lanes, flags and engine number).
+The plan estimated the top's own logic at 18,000 cells and about 11,000
+flops. The synthesis of the datapath units after the write-path rework and the
+synthesis of the job control as committed give about 87,000 cells, listed
+below by unit. They are synthesis estimates at the slow corner, and the
+merge stages' register count is derived from their widths.
 
-.. table:: Top registers (estimate)
+.. table:: Top by synthesis (estimate)
 
-   =========================================  ====================================================  ============
-   Unit                                       Basis                                                 Flops
-   =========================================  ====================================================  ============
-   merge chains A and B                       2 x (4 stages x (3 inputs x 2 + 1 output) - 2) x 314  16,300
-   write side FIFOs                           2 x 64 x 58                                           7,400
-   pass-through                               2 x 544                                               1,088
-   save chain                                 8 x 136 inputs and 4 stages                           1,650
-   completion chain                           8 x 2 x 88 and 4 stages                               1,770
-   read, record and load broadcasts           2 stages each                                         1,270
-   descriptor queue                           ingress, lists, free list, bank output registers      2,900
-   scheduler, owner queue, fence tracker                                                            1,050
-   ports and crossings                        port registers, request FIFO, fault flags, pointers   1,700
-   completion FIFO, ring node, synchronizers                                                        750
-   total                                                                                            about 36,000
-   =========================================  ====================================================  ============
+   ========================================  ============  ============
+   Unit                                      Cells         Registers
+   ========================================  ============  ============
+   merge stages A and B                      16,828        about 5,100
+   write FIFOs with side FIFOs               11,099
+   start-address FIFOs and address counters  7,598
+   pass-through                              2,209         1,088
+   read response                             1,607
+   read request                              1,581
+   marks                                     1,184
+   other datapath                            888
+   datapath total                            42,994        12,462
+   job control                               44,183        10,760
+   top total                                 about 87,200  about 23,200
+   ========================================  ============  ============
 
 
-The top therefore holds about three times the 11,000 flops and, at about
-15,500 um2 of cells with its hold buffers, about three times the area that its
-estimate of 18,000 cells implies. The merge chains alone are about 6,000 um2,
-and they must sit in the spine.
+The top is about 4.8 times its estimate, for the following reasons:
+
+* The datapath includes about 9,700 inverters, because the scan flop has only
+  a QN output and a register read in true polarity needs an inverter beside
+  it.
+* The merge stages hold about 5,100 flops, two destinations of four stages
+  with two entries of about 314 bits each, which the estimate did not count.
+* The side FIFOs, even compressed, hold 2 x 64 side entries of 16 bits,
+  2 x 16 start addresses and 2 x 8 address counters of 43 bits, with their
+  read muxes.
+* The job control holds the owner queue (128 x 11 bits), three fragment slots
+  per engine with their beat counts, the fence slots, the free-list FIFO, the
+  list pointers, and the completion and save buffers of every engine.
+
+The first synthesis of the datapath, with credits on the write beats, skids
+per engine and side FIFOs in flops, gave about 96,000 cells and 31,000
+registers (*Alee-SGE design review*, W1 and W2). In the synthesis estimate the
+job control meets eng_clk by 3 ps. The datapath misses mesh_clk by 95 ps
+(``wa_ready`` after its 450 ps input delay into the port register's selects)
+and eng_clk by 8 ps (the grant count of column 0).
 
 9.3 Die, band and spine
 -----------------------
 
-The die is sized from the partitions, the west band and the spine. The
-partitions stand in two rows of four with 6 um channels, so the rows are
-4 x 73 + 3 x 6 = 310 um long and the die is 220 um plus the spine plus
-2.5 um margins high.
+The die is sized from the partitions, the west band and the spine. The first
+top floorplan is listed below.
 
-The west band holds the fifteen macros, whose area is 7,513 um2 (10,631 um2
-with 2 um halos), the port registers, the FIFO control and the side FIFOs.
-Read FIFO and write FIFO blocks cannot share one column, because
-4 x 33.6 + 2 x 56 = 246.4 um plus halos exceeds the die height. The band
-is therefore laid out in columns from west to east, listed below.
+.. table:: First top floorplan
+
+   =================  ==============  =======================================================
+   Item               Size (um)       Basis
+   =================  ==============  =======================================================
+   die                480.6 x 303.48  1.58:1
+   edge margin        2.16            each side
+   west band          93.1            memories, their logic and the channel to the partitions
+   partition columns  385.35          4 x 91.8 with three 6.05 um channels
+   partition rows     2 x 139.32      one row north and one south of the spine
+   spine              20.52           the plan's 20 um
+   =================  ==============  =======================================================
+
+
+The west band is laid out in columns from west to east, listed below. The read
+FIFO's column and both write FIFO blocks stack in one column of
+4 x 33.6 + 4 x 28 plus halos, 276.6 um, which fits the die's height.
 
 .. table:: West band columns
 
-   =====================  ==========  =================================================================
+   =====================  ==========  =====================================================================
    Column                 Width (um)  Contents
-   =====================  ==========  =================================================================
-   port strip             10          fr, wa and wb port registers next to their pins
-   write FIFOs            20.7        write FIFO A as a two-by-two block north, B south, with halos
-   read FIFO              12.4        four macros in one column centred on the spine's axis, with halos
-   FIFO logic             10          side FIFOs, pointers, synchronizers
-   queue and fault store  37.3        both descriptor queue banks and the fault store beside the spine
-   total                  about 90
-   =====================  ==========  =================================================================
+   =====================  ==========  =====================================================================
+   memories               28.6        write FIFO A as a two-by-two block north, the read FIFO's four macros
+                                      on the spine's axis, write FIFO B south, with 2.16 um halos
+   logic                  25.2        port registers, side and start-address FIFOs, pointers, synchronizers
+   queue and fault store  33.3        the fault store on the spine's axis, a queue bank north and south
+   channel                6.05
+   total                  93.1
+   =====================  ==========  =====================================================================
 
 
-The utilization at the top is the cell area plus the SRAM area over the core
-less the partitions. The two estimates give different dies, listed below.
-
-.. table:: Die from the two estimates
-
-   ============  ===============  ==========  ===============  ===============
-   Estimate      Top cells (um2)  Spine (um)  Die (um)         Top utilization
-   ============  ===============  ==========  ===============  ===============
-   18,000 cells  about 5,800      20          about 405 x 245  about 38%
-   36,000 flops  about 15,500     about 50    about 405 x 275  about 49%
-   ============  ===============  ==========  ===============  ===============
-
-
-With the register count, the spine must be about 50 um high to hold the merge
-chains, the broadcast and chain stages and the pass-through at about 60% local
-density, and the die is about 405 x 275 um (1.47:1). With the cell estimate,
-the die stays at about 405 x 245 um (1.65:1) but the top reaches only about
-38% utilization. The first synthesis of the top decides between them, and
-these figures are estimates until then.
+The top's utilization, the cell area plus the SRAM area over the core less the
+partitions, came to 42.6% against the 52% target in the first flow run, which
+placed a stand-in for the job control. The global routes showed the spine too
+small. The spine's cells filled 76% of its area, about 4,200 nets crossed its
+west end against about 1,400 tracks, and with the first job control the route
+overflowed by 884,587 (M2, M4 and M6 in
+the spine at 204%, 195% and 161% of capacity). The completion and save chains
+remove about 1,600 of those nets, and the spine is being widened to about
+30 um, with the partitions' height re-sized for STAGE_DEPTH 3, which keeps
+the die near 1.6:1 (*Alee-SGE design review*, W5). The sizes above are those
+of the first build.
 
 10. Floorplan
 =============
 
 The west band faces the fabric, and all wide data crosses the spine east and
-west. The read FIFO's macros stand in one column on the spine's axis, each
-write FIFO is a two-by-two block to its west, north and south of the axis,
-and the descriptor queue and the fault store stand at the band's east side
-beside the spine. Every macro is mirrored (MY) with a 2 um halo.
+west. Every macro is mirrored (MY), so that its M4 pins on its west edge face
+the logic, and has a 2.16 um halo.
 
-Each partition has its data pins on the edge that faces the spine, on M3 and
-M5, and its ring and scan pins on its side edges. The block's ports stand on
-the edges listed in the interface description, section 2: descriptor,
-completion, fabric and write ports west, pass-through south (in) and north
-(out) over the middle columns, ring, scan, clocks and resets east. The wide
-eng_clk buses run on M6 over the partitions next to the spine, and the spine
-keeps M4 and the cells' layers. The pass-through runs over the partitions on
-M7 with jogs on M6, and both of its register stages stand in the spine under
-its vertical run. Partitions route on M1 to M5, the top on M1 to M7.
+The partitions stand in two rows of four. Column c holds engine 2c in the
+north row as placed and engine 2c+1 in the south row flipped (MX), so that
+every partition's data pins face the spine. The partition's pins are listed
+below.
+
+.. table:: Partition pins
+
+   ===============================================  ===================  ======
+   Pins                                             Edge                 Layers
+   ===============================================  ===================  ======
+   dsp, ctx, rdb, wra, wrb, cpl and their credits   spine edge           M3, M5
+   eng_clk, ring_clk, resets, test_mode, engine_id  spine edge           M3, M5
+   ring and scan                                    west and east edges  M4
+   ===============================================  ===================  ======
+
+
+The block's pins are listed below.
+
+.. table:: Block pins
+
+   ======================================  ==================================  =====
+   Pins                                    Edge                                Layer
+   ======================================  ==================================  =====
+   wa, desc, fr, cpl, wb (north to south)  west                                M6
+   pt_in                                   south, over the two middle columns  M7
+   pt_out                                  north, over the two middle columns  M7
+   ring, scan, clocks, resets, test_mode   east, within the spine's height     M6
+   ======================================  ==================================  =====
+
+
+The pass-through runs over the partitions on M7, and both of its register
+pairs are fixed under its pins on the spine's axis. The fabric reset
+synchronizers stand at the east end of the spine by the reset pins, because
+the release of a reset pin is checked within one eng_clk period. The
+broadcast and merge registers are left to the placer, because fixing them in
+the spine made the overflow five times worse. The top's global route reduces
+M6 and M7 by 10% and M2 to M5 by 25%. Partitions route on M1 to M5, the top
+on M1 to M7.
 
 11. Power grid
 ==============
 
-The partition has M1 and M2 rails and M3 and M5 straps, and its supply pins
-are on M5. The top adds M6 and M7 straps across the die, with vias onto the
-partitions' M5 pins and the macros' M4 pins. Its supply pins are M7 strap
-segments at a regular pitch, which stand for the chip grid's connections and
-are the IR analysis's sources.
+The partition has M1 and M2 rails, M3 straps at a 5.4 um pitch and M5 straps
+at a 10.8 um pitch, and its M5 straps are its supply pins. The top has M5, M6
+and M7 straps across the die, with vias onto the partitions' M5 pins and the
+macros' M4 pins. Its supply pins are its M7 straps, which stand for the chip
+grid's connections and are the IR analysis's sources.
 
 The static drop limit of 3% per rail is shared out between the levels,
 because a partition cell sees the top's drop at its supply pin plus its own.
 
 .. table:: IR budget
 
-   =========  =====  ==============  =================================================================
+   =========  =====  ==============  =========================================================
    Level      Share  At 0.63 V (mV)  Sources and loads
-   =========  =====  ==============  =================================================================
+   =========  =====  ==============  =========================================================
    partition  1.0%   6.3             its M5 supply pins, its own cells
-   top        2.0%   12.6            M7 strap segments, top cells, 15 macros at 3 mW, eight partitions
+   top        2.0%   12.6            M7 straps, top cells, 15 macros at 3 mW, eight partitions
    block      3.0%   18.9
-   =========  =====  ==============  =================================================================
+   =========  =====  ==============  =========================================================
 
 
 Each macro draws 3 mW, 4.8 mA at 0.63 V, so the band carries about 71 mA of
@@ -949,5 +1134,7 @@ BUFx4_ASAP7_75t_R and outputs drive 4 fF.
    ================  ========  ===========================
 
 
-Each of these ports is registered right at the pin. The combine is fixed at
-two cycles, and the resume path at six (section 7.7).
+Each of these ports is registered right at the pin, except the valids of
+the fabric and write ports in the first build (section 5.2). Each multiply of
+the combine takes two cycles (section 2.3), and the resume path six
+(section 7.7).
