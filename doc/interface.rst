@@ -124,7 +124,9 @@ with ``last`` set; descriptors of other jobs do not come between them. The
 job is assigned to an engine when its first descriptor is accepted.
 ``desc_ready`` is driven by a register and is low while eng_clk is in reset,
 while the queue is full, and while no engine is enabled for a first
-descriptor.
+descriptor. Because the ready is registered, one first descriptor offered
+right after a job's last one can be accepted while ENABLE is 0; it waits in
+the input buffer until an engine is enabled.
 
 2.2 Completion port
 -------------------
@@ -293,9 +295,10 @@ Jobs are ordered by the acceptance of their first descriptors on the
 descriptor port. A job with ``fence`` set issues no read, and so writes
 nothing, until every job accepted before it has completed (with any status).
 The jobs behind a fenced job on the same engine wait behind it; other engines
-go on. An earlier job counts as completed once its completion has left its
-engine, which is after its last beat has been taken on both write ports; the
-completion itself may still wait on ``cpl_ready`` when the fence is released.
+go on. An earlier job counts as completed once its completion record has reached
+the completion buffer at the top, which is after its last beat has been taken
+on both write ports; the completion itself may still wait on ``cpl_ready``
+when the fence is released.
 
 4.5 Requests that meet
 ----------------------
@@ -394,7 +397,8 @@ registers, reset by eng_rst_n only.
    ======  ====  ==============  ===  =======  ==============================================
    0       0x00  ENABLE          rw   0x00FF   bit e: new jobs may be assigned to engine e
    0       0x01  QUEUE_FREE      ro   128      free descriptor queue entries
-   0       0x02  JOBS_ACCEPTED   ro   0        first descriptors accepted, modulo 2^16
+   0       0x02  JOBS_ACCEPTED   ro   0        first descriptors accepted, modulo 2^16,
+                                               counted one cycle after acceptance
    1-8     0x00  ENGINE_ID       ro   id       the engine's ``engine_id``
    1-8     0x01  CONTROL         rw   0        bit 0 hold: the engine starts no new job
    1-8     0x02  JOBS_DONE       ro   0        completions sent, modulo 2^16
