@@ -94,7 +94,10 @@ ports, without a gap.
 
 Each job's read requests must follow its beats exactly, fragment by fragment
 and each beat once. After a mesh_clk reset, the reads of a job may start again
-at one of its fragments. An OK completion must follow the last read of the job,
+at the first beat of one of its fragments. That fragment lies at most three past
+the one holding the tenth read after the last read seen, because the top
+rewinds to the first record not yet sent, holds up to three records in its
+read scheduler, and can lose up to ten issued reads in the request crossing. An OK completion must follow the last read of the job,
 and no read of the job may follow it. After a FAULT completion, the job may
 still read to their end the fragment in progress and the next two. A beat that
 is armed must have faulted at least once before it is disarmed, and no beat
@@ -104,7 +107,7 @@ the order of acceptance. A fenced job's first read request and first write
 beat must both come after every job accepted before it has completed, or has
 had all its bytes taken on both ports. The second case covers a completion
 that waits for ``cpl_ready`` after its engine has released the fence. Every ``valid`` must hold
-with a stable payload until its transfer, the fabric never sees more than 128
+with a stable payload until its transfer or a reset of its domain, the fabric never sees more than 128
 reads outstanding, and ``fr_rsp_ready`` must be high whenever a response is
 offered out of reset. In the cycle after a reset has been seen at a clock
 edge, ``desc_ready``, ``cpl_valid``, ``fr_req_valid``, ``fr_rsp_ready``,
@@ -115,7 +118,9 @@ equal the inputs of two mesh_clk cycles earlier at every other time.
 A check that fails prints ``BENCH FAIL`` with the run, the time, the value seen
 and the value expected, and calls ``$error``. A run ends with ``BENCH PASS``
 only when every job has completed and every check has held. A watchdog fails
-the run after 20,000 eng_clk cycles without progress, or at 400 us.
+the run after 20,000 eng_clk cycles without progress, or at 400 us. An empty
+write beat does not count as progress, so an engine that repeats job ends
+is caught.
 
 4. Runs
 =======
@@ -142,20 +147,27 @@ rate.
    fence               a fenced job behind a faulting job, and the fenced resume; a    R7, C1, C4
                        fenced job of 80 beats beside a long job; a fenced job behind
                        a job queued behind a long job, steered by ENABLE and by
-                       assignment
+                       assignment; on each engine, fenced jobs walked into both
+                       read slots while the job ahead still reads; 296 jobs, so
+                       that fences follow the wrap of the job numbers
    write_backpressure  port B taking 25% of cycles; a fault and a fenced job while     R4, C3
-                       port B is stalled, with no completion allowed
+                       port B is stalled, with no completion allowed; 32 short
+                       jobs over all engines with port B, then port A, taking
+                       10% of cycles, so that later jobs wait on their marks
    eng_reset           eng_rst_n alone with about 100 reads outstanding, a descriptor  R6
                        in the first cycle after release, lost jobs, no stale data,
                        ENABLE back at its reset value
    mesh_reset          mesh_rst_n alone with reads outstanding, a descriptor in the    R6
                        first cycle after release, ABORT or normal end for jobs in
-                       flight, normal end for jobs that had no read
+                       flight, normal end for jobs that had no read; a second
+                       reset of one cycle with 48 short jobs on all engines and
+                       both write ports taking 3% of cycles
    ring_reset          ring_rst_n alone with a ring request outstanding and traffic    R9
                        running, a ring request in the first cycle after release,
                        configuration and traffic unchanged
    ring_registers      every register of every node, absent registers and nodes,       R9
-                       ENABLE steering and stalling, CONTROL.hold, FAULTS
+                       ENABLE steering and stalling, CONTROL.hold, a fault and its
+                       resume on each engine with FAULTS and JOBS_DONE
    ==================  ==============================================================  ===============
 
 The pass-through check runs in every run. Findings R10 and R12 to R16 concern

@@ -68,6 +68,7 @@ REG_JOBS_DONE = 0x02
 REG_FAULTS = 0x03
 
 QUEUE_ENTRIES = 128
+MESH_RESET_DELAY = 350
 
 
 class JobRecord:
@@ -284,6 +285,12 @@ def engine():
     return case
 
 
+def steer(case, mask):
+    # ENABLE moves only once the descriptors already offered have been taken
+    case.wait_cycles(40)
+    case.ring_write(NODE_TOP, REG_ENABLE, mask)
+
+
 def background(case, count):
     for _ in range(count):
         case.simple_job([case.random.randint(40, 300) for _ in range(case.random.randint(1, 3))])
@@ -407,6 +414,22 @@ def fence():
     case.simple_job([96])
     case.simple_job([160], fence=True)
     case.wait_all()
+
+    # On every engine, a fenced first descriptor is walked into each of the
+    # two read slots while the job ahead of it on that engine still reads
+    for engine_id in range(8):
+        steer(case, 1 << engine_id)
+        case.simple_job([640])
+        case.simple_job([192], fence=True)
+        case.simple_job([320, 320])
+        case.simple_job([160], fence=True)
+    steer(case, 0x00FF)
+    case.wait_all()
+
+    # Job numbers wrap: fences after the wrap need every retired bit once
+    for index in range(230):
+        case.simple_job([case.random.randint(32, 96)], fence=index in (200, 229))
+    case.wait_all()
     return case
 
 
@@ -431,6 +454,16 @@ def write_backpressure():
     case.handle(faulted)
     case.resume(faulted)
     case.wait_all()
+
+    # Short jobs on every engine behind one slow port: each engine's mark
+    # count on that port moves while its later jobs still wait for theirs
+    for slow, fast in ((SET_WB_READY, SET_WA_READY), (SET_WA_READY, SET_WB_READY)):
+        case.set(fast, 100)
+        case.set(slow, 10)
+        for _ in range(32):
+            case.simple_job([case.random.randint(20, 90)])
+        case.wait_all()
+    case.set(SET_WA_READY, 100)
     return case
 
 
@@ -470,6 +503,21 @@ def mesh_reset():
     case.simple_job([200, 90], must_run=True)
     case.ring_write(NODE_TOP, REG_ENABLE, 0x00FF)
     for _ in range(6):
+        case.simple_job([case.random.randint(64, 400)], must_run=True)
+    case.wait_all()
+
+    # Short jobs on every engine behind nearly stopped write ports, so that
+    # a one-cycle reset meets jobs with their fold done and marks waiting,
+    # jobs with their ends still in the pipeline, and beats on the ports
+    case.set(SET_WA_READY, 3)
+    case.set(SET_WB_READY, 3)
+    for _ in range(48):
+        case.simple_job([case.random.randint(20, 90)])
+    case.wait_cycles(MESH_RESET_DELAY)
+    case.reset(DOMAIN_MESH, 1)
+    case.set(SET_WA_READY, 100)
+    case.set(SET_WB_READY, 100)
+    for _ in range(8):
         case.simple_job([case.random.randint(64, 400)], must_run=True)
     case.wait_all()
     return case
@@ -546,19 +594,26 @@ def ring_registers():
     case.wait_tag(held.tag)
     case.ring_read(1, REG_JOBS_DONE, 2)
 
-    # A fault counts in FAULTS and JOBS_DONE of its engine
-    source, dst_a, dst_b = case.region()
-    fragments = case.fragments(source, [128, 128])
-    case.arm(beats(fragments)[3].address)
-    faulted = case.job(fragments, dst_a, dst_b)
-    case.wait_tag(faulted.tag)
-    case.ring_read(1, REG_FAULTS, 1)
-    case.ring_read(1, REG_JOBS_DONE, 3)
-    case.disarm(faulted.outcome.fault_address)
-    case.resume(faulted)
-    case.wait_all()
-    case.ring_read(1, REG_JOBS_DONE, 4)
-    case.ring_read(NODE_TOP, REG_JOBS_ACCEPTED, 5)
+    # A fault counts in FAULTS and JOBS_DONE of its engine, and its resume
+    # on the same engine continues from the context that engine saved
+    done = {0: 2, 2: 1}
+    for engine_id in range(8):
+        node = engine_id + 1
+        before = done.get(engine_id, 0)
+        case.ring_write(NODE_TOP, REG_ENABLE, 1 << engine_id)
+        source, dst_a, dst_b = case.region()
+        fragments = case.fragments(source, [128, 128])
+        case.arm(beats(fragments)[3].address)
+        faulted = case.job(fragments, dst_a, dst_b)
+        case.wait_tag(faulted.tag)
+        case.ring_read(node, REG_FAULTS, 1)
+        case.ring_read(node, REG_JOBS_DONE, before + 1)
+        case.disarm(faulted.outcome.fault_address)
+        resumed = case.resume(faulted)
+        case.wait_tag(resumed.tag)
+        case.ring_read(node, REG_JOBS_DONE, before + 2)
+    case.ring_write(NODE_TOP, REG_ENABLE, 0x00FF)
+    case.ring_read(NODE_TOP, REG_JOBS_ACCEPTED, 3 + 2 * 8)
     case.ring_read(NODE_TOP, REG_QUEUE_FREE, QUEUE_ENTRIES)
     return case
 

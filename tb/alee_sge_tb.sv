@@ -28,6 +28,8 @@ module alee_sge_tb;
   localparam int  PROGRESS_LIMIT = 20000;
   localparam int  RING_LIMIT     = 400;
   localparam int  LOST_GRACE     = 16;
+  localparam int  REWIND_READS   = 10;
+  localparam int  REWIND_WALK    = 3;
 
   localparam logic [7:0] OP_END     = 8'd0;
   localparam logic [7:0] OP_SET     = 8'd1;
@@ -409,10 +411,26 @@ module alee_sge_tb;
     end
   endtask
 
-  // After a mesh_clk reset the reads of a record not yet sent are issued again
+  // After a mesh_clk reset the reads of a record not yet sent are issued
+  // again. The scheduler may have issued REWIND_READS reads that the port
+  // never showed, and holds REWIND_WALK records ahead of the one it reads,
+  // so the first record not yet sent lies at most REWIND_WALK fragments past
+  // the one that holds the read REWIND_READS beats on.
+  function automatic int rewind_limit(input int job);
+    int fragment;
+    int beat;
+    fragment = job_read_frag[job];
+    beat = job_read_beat[job] + REWIND_READS;
+    while (fragment < job_frags[job] && beat >= fragment_beats(job_first_frag[job] + fragment)) begin
+      beat -= fragment_beats(job_first_frag[job] + fragment);
+      fragment++;
+    end
+    return fragment + REWIND_WALK;
+  endfunction
+
   function automatic int rewind_point(input int job, input logic [42:0] beat);
     if (!job_read_rewind[job]) return -1;
-    for (int index = 0; index <= job_read_frag[job] && index < job_frags[job]; index++) begin
+    for (int index = 0; index <= rewind_limit(job) && index < job_frags[job]; index++) begin
       if (frag_source[job_first_frag[job] + index][47:5] == beat) return index;
     end
     return -1;
@@ -673,7 +691,7 @@ module alee_sge_tb;
         if (cpl_valid !== 1'b0) fail("cpl_valid not low in eng_clk reset");
       end else begin
         if (desc_valid && desc_ready === 1'b1) accept_descriptor();
-        if (cpl_valid_before && !cpl_taken_before &&
+        if (eng_rst_n && cpl_valid_before && !cpl_taken_before &&
             (cpl_valid !== 1'b1 || cpl_data !== cpl_data_before)) begin
           fail("cpl_valid or cpl_data changed before the transfer");
         end
@@ -784,12 +802,13 @@ module alee_sge_tb;
     logic [47:0] first_byte;
     string name;
     name = port ? "B" : "A";
-    last_progress = eng_cycle;
 
+    // An empty beat is no progress: an engine caught in a loop of ends sends nothing else
     if (strb == '0) begin
       empty_beats[port]++;
       return;
     end
+    last_progress = eng_cycle;
     lane = 0;
     while (!strb[lane]) lane++;
     first_byte = {addr, lane[4:0]};
@@ -978,17 +997,18 @@ module alee_sge_tb;
           end
         end
 
-        if (req_valid_before && !req_taken_before &&
+        // A reset asserted since the last edge may drop a beat not yet taken
+        if (mesh_rst_n && req_valid_before && !req_taken_before &&
             (fr_req_valid !== 1'b1 || fr_req_addr !== req_addr_before)) begin
           fail("fr_req_valid or fr_req_addr changed before the transfer");
         end
         if (fr_req_valid === 1'b1 && fr_req_ready) accept_request(fr_req_addr);
 
-        if (wa_valid_before && !wa_taken_before &&
+        if (mesh_rst_n && wa_valid_before && !wa_taken_before &&
             (wa_valid !== 1'b1 || {wa_addr, wa_data, wa_strb} !== wa_beat_before)) begin
           fail("port A beat changed before the transfer");
         end
-        if (wb_valid_before && !wb_taken_before &&
+        if (mesh_rst_n && wb_valid_before && !wb_taken_before &&
             (wb_valid !== 1'b1 || {wb_addr, wb_data, wb_strb} !== wb_beat_before)) begin
           fail("port B beat changed before the transfer");
         end
