@@ -158,8 +158,9 @@ report: $(B)/$(REPORT_STAGE).odb
 # Overflow by region after a global route of a saved stage, with the
 # route guides for a map of demand by layer
 ROUTE_STAGE   ?= 3_place
-ROUTE_REGIONS := spine 93.1 141.48 478.44 162.0 west_band 0 0 93.1 303.48 \
-                 partitions_by_spine 93.1 121.48 478.44 182.0
+ROUTE_REGIONS := spine 93.2 129.6 496.26 164.16 west_band 0 0 93.2 293.76 \
+                 partitions_by_spine 93.2 109.6 496.26 184.16 \
+                 north_partitions 93.2 164.16 496.26 291.6 south_partitions 93.2 2.16 496.26 129.6
 congestion: $(B)/$(ROUTE_STAGE).odb
 	@mkdir -p $(B)/reports $(B)/logs
 	ROUTE_ODB=$(abspath $<) PLATFORM_DIR=$(PLATFORM_DIR) FASTROUTE_TCL=$(abspath flow/$(LEVEL)/fastroute.tcl) \
@@ -171,6 +172,7 @@ congestion: $(B)/$(ROUTE_STAGE).odb
 
 picture: $(B)/3_place.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(B))/3_place.def PICTURE_FILE=$(abspath $(B))/$(LEVEL)_placed.png \
+	  PICTURE_DENSITY=$(if $(LEVEL_VIEWS),1,0) \
 	  PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  $(if $(LEVEL_VIEWS),$(foreach m,$(MEMORIES),$(PLATFORM_DIR)/lef/$(m).lef) $(abspath $(BUILD))/sge_engine/sge_engine.lef)" \
 	  openroad -no_init -no_splash -exit flow/scripts/save_picture.tcl > $(B)/logs/picture.log 2>&1

@@ -41,10 +41,12 @@ export HOLD_CELLS     = HB1xp67* HB2xp67* HB3xp67* HB4xp67*
 # ---------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------
-# West band of 93 um, four columns of 91.8 um partitions with 6 um
-# channels, two rows of 139.32 um around a 20.5 um spine
-export DIE_AREA  = 0 0 480.6 303.48
-export CORE_AREA = 1.08 1.08 479.52 302.4
+# West band of 93 um, four columns of 91.8 um partitions with 12 um
+# channels, two rows of 127.44 um around a 34.56 um spine (1.70:1). The
+# spine and channels are set by the top's placed utilization, 50% here
+# against 57% with a 30 um spine and 6 um channels.
+export DIE_AREA  = 0 0 498.42 293.76
+export CORE_AREA = 1.08 1.08 497.34 292.68
 
 export FOOTPRINT_TCL      = $(FLOW_DIR)/alee_sge/floorplan.tcl
 export KEEP_VARS          = 1

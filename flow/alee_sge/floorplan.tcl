@@ -40,8 +40,8 @@ set die_width  [ord::dbu_to_microns [$die dx]]
 set die_height [ord::dbu_to_microns [$die dy]]
 
 set edge_margin 2.16
-set channel     6.048
-set spine       20.52
+set channel     11.88
+set spine       34.56
 set halo        2.16
 
 # ---------------------------------------------------------------------

@@ -8,9 +8,17 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-gui::fit
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Nets/Clock" visible false
-gui::set_display_controls "Misc/Scale bar" visible true
-set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-save_image -resolution [expr {$height / 1000.0}] $::env(PICTURE_FILE)
+set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
+set pixels [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 800}]
+# Display controls apply only through save_image without a window. At
+# the top's scale the cells are too small to draw, so the placement
+# density is shown instead.
+set options {{Nets/Signal false} {Nets/Clock false} {Nets/Power false} {Nets/Ground false} {{Misc/Scale bar} true}}
+if {[info exists ::env(PICTURE_DENSITY)] && $::env(PICTURE_DENSITY)} {
+  lappend options {{Heat Maps/Placement Density} true}
+}
+set arguments {}
+foreach option $options {
+  lappend arguments -display_option $option
+}
+save_image -resolution [expr {$width / double($pixels)}] {*}$arguments $::env(PICTURE_FILE)

@@ -34,9 +34,10 @@ export HOLD_CELLS     = HB1xp67* HB2xp67* HB3xp67* HB4xp67*
 # ---------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------
-# 91.8 x 139.32 um from the first synthesis at 58% utilization
-export DIE_AREA  = 0 0 91.8 139.32
-export CORE_AREA = 1.08 1.08 90.72 138.24
+# 91.8 x 127.44 um for 58% placed utilization at STAGE_DEPTH 3. The
+# width and with it the spine-edge pins stay as they were at depth 4.
+export DIE_AREA  = 0 0 91.8 127.44
+export CORE_AREA = 1.08 1.08 90.72 126.36
 
 # Pins are placed once, in the floorplan. The flow's later stages keep
 # seeing FOOTPRINT_TCL only with KEEP_VARS, and otherwise place them anew.
