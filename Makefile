@@ -212,7 +212,7 @@ ci:
 	! grep -q ' FAILED' $(BUILD)/ci/steps
 
 ci-rtl-%:
-	signoff run signoff/$*.toml --only lock,design,bench
+	signoff run signoff/$*.toml --only lock,design,bench,mutants
 
 ci-place-sge_engine:
 	$(MAKE) --no-print-directory place LEVEL=sge_engine
