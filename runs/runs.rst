@@ -28,8 +28,11 @@ detailed routing, so there is no DRC count yet.
    R04   first bench runs on the whole RTL   alee_sge    RTL          n/a         n/a            n/a            n/a         n/a
    R05   first mutant draw                   both        RTL          n/a         n/a            n/a            n/a         n/a
    R06   first real job control              alee_sge    clock tree   -1,062.7    -1,569,523     18,421         884,587     95,802
+   R07   partition at STAGE_DEPTH 3          sge_engine  placement    +32.1       0              n/a            n/a         40,844
+   R07   wide spine with the chains          alee_sge    global rte   -577.6      -196,925       n/a            2,892       126,808
+   R08   second mutant draw                  both        RTL          n/a         n/a            n/a            n/a         n/a
    ====  ==================================  ==========  ===========  ==========  =============  =============  ==========  =======
 
 The records are *R01: first synthesis of the top's crossings and writes*
-through *R06: the first spine and the first control*, one file each beside
+through *R08: mutant draw after sharper runs*, one file each beside
 this table.

@@ -1,0 +1,97 @@
+# Alee-SGE
+
+Alee-SGE is the scatter-gather CRC32C and dual-cast engine of a server
+processor's data-movement accelerator. Decoded 256-bit descriptors queue at
+the top in two 64x256 SRAMs and run on eight identical engine partitions.
+Each engine gathers misaligned source fragments into one dense stream, folds
+CRC32C over it at 16 bytes per cycle, and writes the stream to two
+destinations with independent byte offsets. A page fault stops a job at a
+beat boundary and saves its CRC residue and offsets; a resume combines the
+saved residue with the CRC of the rest. The block runs eng_clk at 1.06 GHz,
+the fabric ports on mesh_clk at 1.0 GHz and a register ring on ring_clk at
+250 MHz, in ASAP7, with fifteen SRAM macros at the top.
+
+![Placed top level](doc/images/alee_sge_placed.png)
+
+The picture is the placed top of run R07: the west band with the fifteen
+macros, eight partitions in two rows of four, and the spine between them.
+
+## Status
+
+The design is **not signed off**. Both levels are built at full size and
+placed; the top is globally routed. No level has a clock tree that meets its
+budgets, a detailed route or a GDS yet, so no whole sign-off run has been
+made. Figures below come from commit c3fed4b (flow; RTL as of 65f8735); each names its run
+(records in [runs/](runs/runs.rst)).
+
+| Target (specification) | Measured | Run |
+|---|---|---|
+| eng_clk 1.06 GHz at SS with OCV, partition | WNS +32.1 ps, TNS 0 at placement | R07 |
+| eng_clk 1.06 GHz at SS with OCV, top | WNS -577.6 ps, TNS -196,925 ps at placement (not met) | R07 |
+| mesh_clk 1.0 GHz, top | WNS -659.2 ps, TNS -191,271 ps at placement (not met) | R07 |
+| ring_clk 250 MHz | partition +620 ps; top -922.0 ps on the scan-in hop (not met) | R07 |
+| Hold at FF | not run (no routed database) | open |
+| Read beats per 100 mesh cycles, sustained | 100.0 (goal 100) | bench test=workload |
+| Engine bytes per eng_clk cycle, STAGE_DEPTH 3 | 16.00 (goal 16) | bench test=engine |
+| Cells per partition (estimate 26,000) | 40,844 placed (39,217 logic, 1,627 taps) at STAGE_DEPTH 3 | R07 |
+| Top's own cells (estimate 18,000) | 94,466 synthesized (25,124 registers), 126,808 placed | R07 |
+| Utilization 58% partition, 52% top | 57.9% partition, 51.3% top | R07 |
+| Rectangle about 1.6:1, channels at most 12 um | 498.42 x 293.76 um (1.70:1), channels 11.88 um, spine 34.56 um | R07 |
+| Routing M1-M5 partition, M1-M7 top | set in the flow; checked on the placed partition | CI |
+| Skew 80/100 ps, insertion 350/600 ps | not measured (no final clock tree) | open |
+| Hold buffers under 8% / 10% of cell area | not met: the top's first tree took 18,421 buffers | R06 |
+| 2.4% partition, 6.0% top at most 35% of cells | 2.4% partition, 6.0% top | R07 |
+| Static IR drop 1.0% partition, 2.0% top | not run | open |
+| Mutants 85% / 70% | partition passes; top 25 of 30 (83.3%, not met), its control draw 20 of 20 | R08 |
+
+## Closed and open
+
+Closed: the specification, interface and plan review; the Murphi models of
+the fault, resume and fence protocol and of the engine's context pipeline; the
+full RTL of both levels; the reference model and the self-checking bench,
+whose eleven runs pass; constraints of both modes at both levels, which pass
+sign-off's early checks; the flow through placement at both levels with scan
+stitched, and the partition's placed netlist proved equal to its RTL.
+
+Open, each listed in `signoff/pending` where sign-off checks it:
+
+- the spine is too small for its registers and buses (design review W5);
+- the top's timing at placement and its hold repair (runs R06, R07);
+- the top's mutant score below its bar (run R08);
+- clock trees to budget, routing, GDS, abstracts, the whole sign-off runs,
+  hold at FF, IR drop, hold-buffer area, skew and insertion;
+- 66- and 67-byte fragments at source offsets 30 and 31 need more read beats
+  per cycle than the fabric port gives, so one engine reaches 15.6 to 15.8
+  bytes per cycle on them (design review S2).
+
+## Building and testing
+
+The test command, which `.ci/run` calls, is
+
+    make ci
+
+It runs sign-off's lock, design, bench and mutant checks at both levels, the
+partition's flow through global placement with its placed checks, the
+equivalence proof of that netlist against the RTL, sign-off's early checks of
+both levels, and the floorplan and scan check. `make signoff` runs the whole
+flow and the sign-off command of both levels; `make model` runs the Murphi
+models; `make bench` runs one bench run in the simulator.
+
+Tools the project needs: the machine's `signoff` command (sign-off; only
+SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform,
+OpenROAD, Yosys, Verilator, KLayout, Python 3, and rumur for the models. The
+synthesis, layout, simulation and equivalence tools and the steps each one
+runs are listed in [tools/README.rst](tools/README.rst).
+
+Build products go to `build/`, which CI creates; for long runs make it a link
+to a folder under /var/cache.
+
+## Documents
+
+- [doc/specification.rst](doc/specification.rst): the block specification
+  with its floorplan, clocking and budgets
+- [doc/interface.rst](doc/interface.rst): ports, formats, protocols, registers
+- [doc/design_review.rst](doc/design_review.rst): review findings and fixes
+- [doc/verification.rst](doc/verification.rst): bench, model and runs
+- [doc/integration.rst](doc/integration.rst): integration notes
+- [runs/runs.rst](runs/runs.rst): the run table and records
