@@ -71,13 +71,15 @@ $(B)/stamps/cts: $(B)/stamps/place FORCE
 # ---------------------------------------------------------------------
 # Stages
 # ---------------------------------------------------------------------
-.PHONY: synth floorplan place cts grt
+.PHONY: synth floorplan place cts grt route final
 
 synth: $(B)/stamps/synth.done
 floorplan: $(B)/2_floorplan.odb
 place: $(B)/3_place.odb
 cts: $(B)/4_cts.odb
 grt: $(B)/5_1_grt.odb
+route: $(B)/5_route.odb
+final: $(B)/6_final.gds
 
 $(B)/stamps/synth.done: $(B)/stamps/netlist
 	$(run_synthesis)
@@ -94,6 +96,16 @@ $(B)/4_cts.odb: $(B)/stamps/cts $(B)/3_place.odb
 $(B)/5_1_grt.odb: $(B)/4_cts.odb
 	$(LAYOUT) do-5_1_grt
 
+$(B)/5_route.odb: $(B)/5_1_grt.odb
+	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Fill, final report with the extracted parasitics, DEF, netlist and GDS
+$(B)/6_final.odb: $(B)/5_route.odb
+	$(LAYOUT) do-finish
+
+$(B)/6_final.gds: $(B)/6_final.odb
+	$(LAYOUT) do-gds
+
 $(B)/%.def: $(B)/%.odb
 	DEF_ODB=$(abspath $<) DEF_FILE=$(abspath $@) $(LAYOUT_SCRIPT) flow/scripts/write_def.tcl > $(B)/logs/$*_def.log 2>&1
 
@@ -101,8 +113,8 @@ $(B)/%.def: $(B)/%.odb
 # Partition views for the top
 # ---------------------------------------------------------------------
 # The top sees the partition as a macro, with the LEF and the Liberty of
-# each corner written from the partition's own placed database.
-VIEW_STAGE ?= 3_place
+# each corner written from the partition's own routed database.
+VIEW_STAGE ?= 6_final
 SLOW_VIEW_LIBS = $(SLOW_STD_LIBS)
 FAST_VIEW_LIBS = $(subst _SS_,_FF_,$(SLOW_STD_LIBS))
 TYPICAL_VIEW_LIBS = $(subst _SS_,_TT_,$(SLOW_STD_LIBS))

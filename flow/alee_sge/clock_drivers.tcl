@@ -19,7 +19,7 @@ foreach inst [$block getInsts] {
     set clock_net [$iterm getNet]
     set name "[$inst getName]_${pin}_driver"
     set buffer [odb::dbInst_create $block $driver $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "[$inst getName]_${pin}_clock"]
     $iterm disconnect
     $iterm connect $net
     [$buffer findITerm Y] connect $net

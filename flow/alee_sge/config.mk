@@ -33,6 +33,7 @@ export ADDITIONAL_LEFS = $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/lef/$(m).lef) $
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(PARTITION_VIEWS)/sge_engine_slow.lib
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(PARTITION_VIEWS)/sge_engine_fast.lib
 export ADDITIONAL_LIBS = $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(PARTITION_VIEWS)/sge_engine_slow.lib
+export ADDITIONAL_GDS  = $(PARTITION_VIEWS)/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
 
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*

@@ -10,6 +10,10 @@ source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The enable stays free from here on, so that the shift paths get hold
+# repair too; sign-off holds it by case analysis in each mode.
+unset_case_analysis [get_ports scan_en]
+
 # The delay cells are barred for every other use
 unset_dont_use $::env(HOLD_CELLS)
 

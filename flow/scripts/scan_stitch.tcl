@@ -297,6 +297,34 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   attach_chain_end [$block findBTerm "scan_out\[$chain\]"] $net
 }
 puts "scan_stitch: $chain_count chains, $lockups lockup latches"
+
+# ---------------------------------------------------------------------
+# Chain input buffers
+# ---------------------------------------------------------------------
+# The placement step buffers no port under case analysis, so a chain
+# input would meet its first flop or lockup latch directly.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![string match "scan_in*" [$bterm getName]]} { continue }
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  set first [[[lindex $loads 0] getInst] getMaster]
+  if {[llength $loads] == 1 && [string match BUF* [$first getName]]} { continue }
+  regexp {[0-9]+} [$bterm getName] index
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$index"]
+  set buffered [odb::dbNet_create $block "scan_in_buffered_$index"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+puts "scan_stitch: $port_buffers chain input buffers"
 foreach domain $domain_order {
   puts "scan_stitch: [llength $flops_of($domain)] $domain flops"
 }
@@ -327,7 +355,7 @@ foreach key [lsort [array names tile_loads]] {
   set leaf [odb::dbInst_create $block $buffer_master "scan_en_leaf_${column}_${row}"]
   $leaf setLocation [expr {$column * $tile + $tile / 2}] [expr {$row * $tile + $tile / 2}]
   $leaf setPlacementStatus PLACED
-  set leaf_net [odb::dbNet_create $block "scan_en_leaf_${column}_${row}"]
+  set leaf_net [odb::dbNet_create $block "scan_en_leaf_net_${column}_${row}"]
   [$leaf findITerm Y] connect $leaf_net
   foreach iterm $tile_loads($key) {
     $iterm disconnect
@@ -344,7 +372,7 @@ foreach row [lsort -integer [array names row_leaves]] {
   lassign [$middle getLocation] x y
   $trunk setLocation $x [expr {$y + [ord::microns_to_dbu 0.27]}]
   $trunk setPlacementStatus PLACED
-  set trunk_net [odb::dbNet_create $block "scan_en_trunk_${row}"]
+  set trunk_net [odb::dbNet_create $block "scan_en_trunk_net_${row}"]
   [$trunk findITerm Y] connect $trunk_net
   [$trunk findITerm A] connect $root_net
   foreach leaf $leaves {

@@ -15,7 +15,14 @@ foreach lib $::env(VIEW_LIBS) {
 read_db $results/$::env(VIEW_STAGE).odb
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Extracted parasitics of a routed stage, estimates before routing
+set spef $results/$::env(VIEW_STAGE).spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name sge_engine_$corner $results/sge_engine_$corner.lib
 if {$corner == "slow"} {
