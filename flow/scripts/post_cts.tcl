@@ -10,14 +10,16 @@ source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# The enable stays free from here on, so that the shift paths get hold
-# repair too; sign-off holds it by case analysis in each mode.
-unset_case_analysis [get_ports scan_en]
-
 # The delay cells are barred for every other use
 unset_dont_use $::env(HOLD_CELLS)
 
 repair_timing_helper
+
+# Shift paths get hold repair with the enable free, and setup stays with
+# the functional paths, since the enable's own budget is a shift budget.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 

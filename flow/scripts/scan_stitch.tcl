@@ -235,6 +235,42 @@ foreach domain $domain_order {
   }
 }
 
+# A synchronizer's first stage may feed its second stage alone, so the
+# second stage follows it in the chain, with no latch between.
+proc base_name {inst} {
+  return [lindex [split [$inst getName] "$"] 0]
+}
+
+foreach domain $domain_order {
+  array unset flop_by_name
+  foreach flop $flops_of($domain) {
+    set flop_by_name([base_name $flop]) $flop
+  }
+  set followers {}
+  foreach flop $flops_of($domain) {
+    set name [base_name $flop]
+    if {![string match "*stage1*" $name]} { continue }
+    set second [string map {stage1 stage2} $name]
+    if {[info exists flop_by_name($second)]} {
+      set follower($name) $flop_by_name($second)
+      lappend followers $flop_by_name($second)
+    }
+  }
+  set pieces {}
+  foreach piece $piece_of($domain) {
+    set paired {}
+    foreach flop $piece {
+      if {[lsearch -exact $followers $flop] >= 0} { continue }
+      lappend paired $flop
+      set name [base_name $flop]
+      if {[info exists follower($name)]} { lappend paired $follower($name) }
+    }
+    lappend pieces $paired
+  }
+  set piece_of($domain) $pieces
+  array unset follower
+}
+
 set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$is_top} {
@@ -308,8 +344,11 @@ foreach bterm [$block getBTerms] {
   if {![string match "scan_in*" [$bterm getName]]} { continue }
   set net [$bterm getNet]
   set loads [$net getITerms]
-  set first [[[lindex $loads 0] getInst] getMaster]
-  if {[llength $loads] == 1 && [string match BUF* [$first getName]]} { continue }
+  set first [[lindex $loads 0] getInst]
+  if {[llength $loads] == 1 && [string match BUF* [[$first getMaster] getName]]} {
+    $first setDoNotTouch 1
+    continue
+  }
   regexp {[0-9]+} [$bterm getName] index
   set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$index"]
   set buffered [odb::dbNet_create $block "scan_in_buffered_$index"]
@@ -322,6 +361,7 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   incr port_buffers
 }
 puts "scan_stitch: $port_buffers chain input buffers"
