@@ -18,11 +18,14 @@ macros, eight partitions in two rows of four, and the spine between them.
 
 ## Status
 
-The design is **not signed off**. Both levels are built at full size and
-placed; the top is globally routed. No level has a clock tree that meets its
-budgets, a detailed route or a GDS yet, so no whole sign-off run has been
-made. Figures below come from commit c3fed4b (flow; RTL as of 65f8735); each names its run
-(records in [runs/](runs/runs.rst)).
+The design is **not signed off**. The partition is routed to GDS and has
+had whole sign-off runs (run R09): 22 checks pass, among them the bench,
+coverage, mutants, equivalence, gate simulation, LVS, DRC, clocks, routing
+and power; slack, structure, crossings, electrical and IR drop are open and
+listed in `signoff/pending`. The top has been detailed-routed once, with 43
+shorts that stop extraction, so it has no GDS and no sign-off run yet.
+Placed figures below come from commit c3fed4b (flow; RTL as of 65f8735);
+each names its run (records in [runs/](runs/runs.rst)).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -58,8 +61,12 @@ Open, each listed in `signoff/pending` where sign-off checks it:
 - the spine is too small for its registers and buses (design review W5);
 - the top's timing at placement and its hold repair (runs R06, R07);
 - the top's mutant score below its bar (run R08);
-- clock trees to budget, routing, GDS, abstracts, the whole sign-off runs,
-  hold at FF, IR drop, hold-buffer area, skew and insertion;
+- the partition's sign-off misses of run R09 (setup after the scan enable
+  repair, shift hold at FF, unread inputs, a synchronizer on a chain, a chain
+  input buffer, IR drop on VSS 1.0014%), with flow fixes not yet run whole;
+- the top's detailed route (43 shorts), GDS and whole sign-off run, and the
+  project's own checks of flat timing, hold-buffer area, SLVT share, scan
+  shift and the four-state reset simulation;
 - 66- and 67-byte fragments at source offsets 30 and 31 need more read beats
   per cycle than the fabric port gives, so one engine reaches 15.6 to 15.8
   bytes per cycle on them (design review S2).
