@@ -48,3 +48,24 @@ The top routed globally at 2,849 overflow after the same enable problem
 inserted 30,604 buffers, and in the run before it, with the earlier repair,
 detailed routing finished with 43 shorts, which stop the extraction. The
 top has no GDS and no whole sign-off run yet.
+
+A second whole run of the partition, with both flow fixes (commit c082014),
+passed 25 checks. Slack, crossings, IR drop and the chain input buffers now
+pass; two checks stay open.
+
+.. table:: Partition sign-off, second whole run
+
+   ====================  ===================================================
+   Item                  Figure
+   ====================  ===================================================
+   setup slack, worst    +63.6 ps
+   hold slack, worst     +2.8 ps
+   power                 19.8 mW
+   cell area             6,567.9 um2
+   electrical            229 scan enable pins at 0.343 ns slew (limit 0.32)
+   structure             13 unread inputs not yet listed with reasons
+   ====================  ===================================================
+
+The slew miss is on the scan enable tree: with the enable held by case
+analysis in the repair steps, its leaf nets got no slew repair. The flow now
+runs slew repair in the window where the enable is free.

@@ -31,7 +31,7 @@ detailed routing, so there is no DRC count yet.
    R07   partition at STAGE_DEPTH 3          sge_engine  placement    +32.1       0              n/a            n/a         40,844
    R07   wide spine with the chains          alee_sge    global rte   -577.6      -196,925       n/a            2,892       126,808
    R08   second mutant draw                  both        RTL          n/a         n/a            n/a            n/a         n/a
-   R09   first routed partition              sge_engine  GDS          -294.8      n/a            -2.1 (FF)      0           42,481
+   R09   first routed partition              sge_engine  GDS          +63.6       0              +2.8 (FF)      0           42,481
    R09   first top route                     alee_sge    det. route   n/a         n/a            n/a            2,849       n/a
    ====  ==================================  ==========  ===========  ==========  =============  =============  ==========  =======
 

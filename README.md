@@ -21,7 +21,7 @@ macros, eight partitions in two rows of four, and the spine between them.
 The design is **not signed off**. The partition is routed to GDS and has
 had whole sign-off runs (run R09): 22 checks pass, among them the bench,
 coverage, mutants, equivalence, gate simulation, LVS, DRC, clocks, routing
-and power; slack, structure, crossings, electrical and IR drop are open and
+and power; the scan enable slew and the unread inputs are open and
 listed in `signoff/pending`. The top has been detailed-routed once, with 43
 shorts that stop extraction, so it has no GDS and no sign-off run yet.
 Placed figures below come from commit c3fed4b (flow; RTL as of 65f8735);
