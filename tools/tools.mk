@@ -102,6 +102,10 @@ define run_bench
 	  status=$$?; tail -5 $(B)/bench/bench.log; exit $$status
 endef
 
+# One run of a check's bench, without delays: top, files and plusargs,
+# macros to define
+check_simulation = $(SIM_EXE) sim -nospecify --top $(1) $(addprefix +define+,$(3)) $(2)
+
 empty :=
 space := $(empty) $(empty)
 comma := ,
