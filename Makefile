@@ -257,3 +257,5 @@ signoff:
 	$(MAKE) --no-print-directory grt LEVEL=alee_sge
 	signoff run signoff/sge_engine.toml
 	signoff run signoff/alee_sge.toml
+
+include scripts/checks.mk

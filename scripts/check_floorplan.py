@@ -335,8 +335,10 @@ def check_layers(layout, settings, target, results):
                  + (f"; pins on {', '.join(above)}" if above else "") + (f"; wires on {', '.join(wires)}" if wires else ""))
 
 
-def check_chains(layout, masters, target, results):
-    """Follow each chain from scan_in[k] to scan_out[k] through SI pins, lockup latches and partitions."""
+def trace_chains(layout):
+    """Follow each chain from scan_in[k] to scan_out[k] through SI pins, lockup latches and partitions.
+
+    Gives {k: (registers, partition pins passed, fault or None, inverters)}."""
     loads = defaultdict(list)
     driver_net = {}
     for net, pins in layout.nets.items():
@@ -350,43 +352,42 @@ def check_chains(layout, masters, target, results):
         return layout.components.get(instance, {}).get("master", "")
 
     def next_stops(net):
-        """The scan inputs, latch inputs, partition scan inputs and scan outputs that a net reaches, through buffers."""
-        stops, waiting, seen = [], [net], set()
+        """The scan inputs, latch inputs, partition scan inputs and scan outputs that a net reaches, through
+        buffers and inverters, each with the number of inverters on the way."""
+        stops, waiting, seen = [], [(net, 0)], set()
         while waiting:
-            current = waiting.pop()
+            current, inverters = waiting.pop()
             if current in seen:
                 continue
             seen.add(current)
             for instance, pin in loads[current]:
                 master = master_of(instance)
                 if instance == "PIN" and (instance, pin) in outputs:
-                    stops.append(("out", pin))
+                    stops.append((("out", pin), inverters))
                 elif pin == "SI" or pin == "D" and master.startswith("DLL") or master == PARTITION and re.match(r"scan_in\[\d+\]$", pin):
-                    stops.append((instance, pin))
-                elif re.match(r"(BUF|HB\d)", master) and pin == "A":
-                    waiting.append(driver_net.get((instance, "Y"), ""))
+                    stops.append(((instance, pin), inverters))
+                elif re.match(r"(BUF|HB\d|INV)", master) and pin == "A":
+                    waiting.append((driver_net.get((instance, "Y"), ""), inverters + master.startswith("INV")))
         return stops
 
-    complete, broken, length = 0, [], []
+    chains = {}
     inputs = sorted((name for name in layout.pins if re.match(r"scan_in\[\d+\]$", unescape(name))), key=lambda name: int(re.search(r"\d+", name)[0]))
     for name in inputs:
         index = int(re.search(r"\[(\d+)\]", name)[1])
-        net, flops, visited, route, last = port_net.get(name), 0, set(), [], ""
+        net, flops, visited, route, last, fault, inverters = port_net.get(name), 0, set(), [], "", None, 0
         while net:
-            stops = [stop for stop in next_stops(net) if stop not in visited]
+            stops = [(stop, count) for stop, count in next_stops(net) if stop not in visited]
             if len(stops) != 1:
-                broken.append(f"{name} after {flops} registers ({len(stops)} next stops)")
+                fault = f"{name} after {flops} registers ({len(stops)} next stops)"
                 break
-            instance, pin = stops[0]
-            visited.add(stops[0])
+            (instance, pin), count = stops[0]
+            inverters += count
+            visited.add((instance, pin))
             if instance == "out":
                 if unescape(pin) != f"scan_out[{index}]":
-                    broken.append(f"{name} ends at {unescape(pin)}")
+                    fault = f"{name} ends at {unescape(pin)}"
                 elif re.search(r"\bstage1\b", re.sub(r"[.$\[]", " ", unescape(last))):
-                    broken.append(f"{name} ends on the synchronizer stage {unescape(last)}")
-                else:
-                    complete += 1
-                    length.append(flops)
+                    fault = f"{name} ends on the synchronizer stage {unescape(last)}"
                 break
             master, last = master_of(instance), instance
             if master == PARTITION:
@@ -397,14 +398,23 @@ def check_chains(layout, masters, target, results):
                 out_pin = "Q" if master.startswith("DLL") else next((candidate for candidate in ("QN", "Q") if (instance, candidate) in driver_net), "QN")
             net = driver_net.get((instance, out_pin))
         else:
-            broken.append(f"{name} stops after {flops} registers")
-        if layout.design != PARTITION and len(route) != 1:
-            broken.append(f"{name} passes {len(route)} partitions, not one")
-        elif layout.design != PARTITION:
+            fault = f"{name} stops after {flops} registers"
+        if fault is None and layout.design != PARTITION and len(route) != 1:
+            fault = f"{name} passes {len(route)} partitions, not one"
+        elif fault is None and layout.design != PARTITION:
             wanted = f"[{index // 8}].u_engine.scan_in[{index % 8}]"
             named = f"u_engine_{index // 8}.scan_in[{index % 8}]"
             if not (route[0].endswith(named) or wanted in route[0]):
-                broken.append(f"{name} enters {route[0]}, not partition {index // 8} chain {index % 8}")
+                fault = f"{name} enters {route[0]}, not partition {index // 8} chain {index % 8}"
+        chains[index] = (flops, route, fault, inverters)
+    return chains
+
+
+def check_chains(layout, masters, target, results):
+    chains = trace_chains(layout)
+    broken = [fault for flops, route, fault, inverters in chains.values() if fault]
+    length = [flops for flops, route, fault, inverters in chains.values() if not fault]
+    complete = len(length)
     wanted = target["chains"]
     results.item("chains", complete == wanted and not broken,
                  f"{complete} complete chains of {wanted}" + (f", {min(length)} to {max(length)} registers each" if length else "")
@@ -420,6 +430,8 @@ def main():
     parser.add_argument("--config", required=True, help="the level's flow configuration (config.mk)")
     parser.add_argument("--lef", action="append", default=[], help="more LEF files, such as the partition's abstract at the top")
     parser.add_argument("--final", action="store_true", help="the DEF is the final layout, held to the utilization target itself")
+    parser.add_argument("--only", action="append", choices=["utilization", "aspect", "memories", "partitions", "pins", "layers", "chains"],
+                        help="run this check alone (may be repeated)")
     args = parser.parse_args()
 
     results = Results()
@@ -436,14 +448,17 @@ def main():
         results.item("level", False, f"design {layout.design} is neither level ({', '.join(LEVELS)})")
     else:
         print(f"level {layout.design}, {len(layout.components)} components, {len(layout.pins)} pins")
-        check_utilization(layout, masters, sites, target, FINAL_BAND if args.final else PLACED_BAND, results)
-        check_aspect(layout, target, results)
-        check_memories(layout, masters, settings, results)
-        if layout.design != PARTITION:
-            check_partitions(layout, masters, target, results)
-        check_pins(layout, target, results)
-        check_layers(layout, settings, target, results)
-        check_chains(layout, masters, target, results)
+        checks = {
+            "utilization": lambda: check_utilization(layout, masters, sites, target, FINAL_BAND if args.final else PLACED_BAND, results),
+            "aspect": lambda: check_aspect(layout, target, results),
+            "memories": lambda: check_memories(layout, masters, settings, results),
+            "partitions": lambda: layout.design != PARTITION and check_partitions(layout, masters, target, results),
+            "pins": lambda: check_pins(layout, target, results),
+            "layers": lambda: check_layers(layout, settings, target, results),
+            "chains": lambda: check_chains(layout, masters, target, results),
+        }
+        for name in args.only or checks:
+            checks[name]()
     print(f"{results.passed} passed, {results.failed} failed")
     return 1 if results.failed else 0
 

@@ -1,0 +1,154 @@
+# =====================================================================
+# check_clock_tree.tcl
+# Clock insertion and skew of the built tree against the plan
+# =====================================================================
+
+# Sinks are the register and latch clock pins, the memories' clock pins
+# and, at the top, the partitions' registers: the arrival at a partition
+# pin plus the partition's own insertion, read from its result.
+# Insertion is the latest arrival, skew the latest less the earliest,
+# with the derates of the constraints.
+set level   $::env(CHECK_LEVEL)
+set corner  $::env(TREE_CORNER)
+set verdict [expr {$::env(TREE_VERDICT) ? "check" : "report"}]
+
+foreach lib $::env(CHECK_LIBS) {
+  read_liberty $lib
+}
+# A database, or a DEF with its LEFs for a small case
+if {[info exists ::env(CHECK_DEF)]} {
+  foreach lef $::env(CHECK_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(CHECK_DEF)
+} else {
+  read_db $::env(CHECK_ODB)
+}
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(TREE_SPEF)] && [file exists $::env(TREE_SPEF)]} {
+  read_spef $::env(TREE_SPEF)
+  set parasitics "extracted"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
+
+# Partition insertion by clock, from the partition's own run
+array set partition_early {}
+array set partition_late  {}
+if {[info exists ::env(PARTITION_TREE)] && $::env(PARTITION_TREE) ne ""} {
+  if {![file exists $::env(PARTITION_TREE)]} {
+    puts "FAIL clock_tree $level: partition result $::env(PARTITION_TREE) missing"
+    exit 1
+  }
+  set file [open $::env(PARTITION_TREE)]
+  foreach line [split [read $file] \n] {
+    if {[llength $line] == 3} {
+      lassign $line clock early late
+      set partition_early($clock) $early
+      set partition_late($clock)  $late
+    }
+  }
+  close $file
+}
+
+# ---------------------------------------------------------------------
+# Arrival at each sink
+# ---------------------------------------------------------------------
+# A falling-edge register, or a latch that closes on the falling edge,
+# counts from that edge at half the period.
+proc sink_arrival {pin clock} {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  set edge rise
+  set offset 0.0
+  if {[regexp {^(DFFL|SDFL|DHL)} $cell]} {
+    set edge fall
+    set offset [expr {[get_property [get_clocks $clock] period] / 2.0}]
+  }
+  set early [get_property $pin arrival_min_$edge]
+  set late  [get_property $pin arrival_max_$edge]
+  if {$early eq "" || $late eq "" || $early eq "INF" || $late eq "INF"} { return {} }
+  return [list [expr {$early - $offset}] [expr {$late - $offset}]]
+}
+
+set block  [ord::get_db_block]
+set failed 0
+set result {}
+set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
+foreach clock $clocks {
+  set earliest 1e30
+  set latest   -1e30
+  set first    ""
+  set last     ""
+  set sinks    0
+  set missing  0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[[[$block findInst [get_full_name [$pin instance]]] getMaster] isBlock]} { continue }
+    set arrival [sink_arrival $pin $clock]
+    if {![llength $arrival]} { incr missing; continue }
+    lassign $arrival early late
+    incr sinks
+    if {$early < $earliest} { set earliest $early; set first [get_full_name $pin] }
+    if {$late > $latest}    { set latest $late;    set last  [get_full_name $pin] }
+  }
+
+  # Memories and partitions, whose clock pins carry this clock. The views
+  # let a partition's clock pin carry the other partition clock too.
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} { continue }
+    set pins [get_pins -quiet "[$inst getName]/*" -filter "direction == input"]
+    foreach pin $pins {
+      if {$clock ni [lmap found [get_property $pin clocks] {get_name $found}]} { continue }
+      set early [get_property $pin arrival_min_rise]
+      set late  [get_property $pin arrival_max_rise]
+      if {$early eq "" || $early eq "INF"} { incr missing; continue }
+      if {[$master getName] eq "sge_engine"} {
+        # A partition clock pin takes the clock of its own name, whatever
+        # else the view lets through it
+        set name [get_property $pin name]
+        if {$name ne $clock} { continue }
+        if {![info exists partition_early($name)]} {
+          puts "FAIL clock_tree $level: no partition insertion for pin $name"
+          exit 1
+        }
+        set early [expr {$early + $partition_early($name)}]
+        set late  [expr {$late + $partition_late($name)}]
+      }
+      incr sinks
+      if {$early < $earliest} { set earliest $early; set first [get_full_name $pin] }
+      if {$late > $latest}    { set latest $late;    set last  [get_full_name $pin] }
+    }
+  }
+
+  if {$sinks == 0} {
+    puts "FAIL clock_tree $level $clock: no sink with a propagated arrival"
+    set failed 1
+    continue
+  }
+  set skew [expr {$latest - $earliest}]
+  lappend result [list $clock $earliest $latest]
+  puts [format "clock_tree %s %s %s: %d sinks (%d without arrival), earliest %.1f ps at %s, latest %.1f ps at %s" \
+    $level $corner $clock $sinks $missing $earliest $first $latest $last]
+  if {$verdict eq "report"} {
+    puts [format "REPORT clock_tree %s %s %s: insertion %.1f ps, skew %.1f ps (%s)" \
+      $level $corner $clock $latest $skew $parasitics]
+    continue
+  }
+  set ok [expr {$latest <= $::env(INSERTION_LIMIT_PS) && $skew <= $::env(SKEW_LIMIT_PS) && $missing == 0}]
+  if {!$ok} { set failed 1 }
+  puts [format "%s clock_tree %s %s %s: insertion %.1f ps (limit %.0f), skew %.1f ps (limit %.0f), %d sinks without arrival (%s)" \
+    [expr {$ok ? "PASS" : "FAIL"}] $level $corner $clock $latest $::env(INSERTION_LIMIT_PS) $skew $::env(SKEW_LIMIT_PS) $missing $parasitics]
+}
+
+# Result for the level above
+if {[info exists ::env(TREE_RESULT)]} {
+  set file [open $::env(TREE_RESULT) w]
+  foreach entry $result {
+    puts $file $entry
+  }
+  close $file
+}
+exit $failed
