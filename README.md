@@ -61,12 +61,18 @@ Open, each listed in `signoff/pending` where sign-off checks it:
 - the spine is too small for its registers and buses (design review W5);
 - the top's timing at placement and its hold repair (runs R06, R07);
 - the top's mutant score below its bar (run R08);
-- the partition's sign-off misses of run R09 (setup after the scan enable
-  repair, shift hold at FF, unread inputs, a synchronizer on a chain, a chain
-  input buffer, IR drop on VSS 1.0014%), with flow fixes not yet run whole;
-- the top's detailed route (43 shorts), GDS and whole sign-off run, and the
-  project's own checks of flat timing, hold-buffer area, SLVT share, scan
-  shift and the four-state reset simulation;
+- the partition's two sign-off misses of run R09 (slew on the scan enable
+  tree, unread inputs not yet listed with reasons);
+- the top's detailed route (43 shorts), GDS and whole sign-off run, and flat
+  timing across both levels, which waits for it;
+- the top's clock tree (eng_clk insertion 1,946 ps, skew 685 ps) and its
+  hold-buffer area (13.63% against 10%), from the project's own checks after
+  the top's tree on placed partition views.
+
+The project's own checks (`make checks`; each fails on its faulty case with
+`make checks-bad`) pass on the partition: hold buffers 1.26% of cell area,
+SLVT 3.0%, eng_clk insertion 179.8 ps and skew 35.2 ps, utilization 58.9%
+routed, all eight chains shift, and no control output is unknown after reset.
 - 66- and 67-byte fragments at source offsets 30 and 31 need more read beats
   per cycle than the fabric port gives, so one engine reaches 15.6 to 15.8
   bytes per cycle on them (design review S2).
