@@ -80,7 +80,7 @@ The block has 64 scan chains on ``scan_in[63:0]`` and ``scan_out[63:0]``,
 shifted by scan_clk while ``test_mode`` and ``scan_en`` are high. Chain c runs
 through partition c/8, chain c mod 8, and then through the top's registers
 nearest that partition, of all three clock domains, with a DLLx1 lockup latch
-at every change of domain (8 in each partition, 97 at the top), so the chip
+at every change of domain (8 in each partition, 105 at the top), so the chip
 sees each chain as plain shift-register stages on scan_clk. From the register
 counts of the first syntheses, a chain holds about 1,490 flops on average and
 at most about 1,680, which is at most about 17 us per load at 100 MHz. These

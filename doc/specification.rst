@@ -246,8 +246,12 @@ transfers, and a grant that finds no valid costs one cycle. An idle stage
 rests its grant on the east input (the north input in the last column). No
 ready is given for 3 eng_clk cycles after the flush reset ends.
 
-Column 0 feeds a 64-entry write FIFO. The data goes into four 64x64 regfiles
-and a 16-bit side entry into flops, listed below.
+Column 0 feeds a 64-entry write FIFO through an input register by the
+regfiles, which every beat passes in one eng_clk cycle without a ready. The
+FIFO's ready to column 0 is a register, set while the FIFO and the
+start-address FIFO keep room after this cycle for the beat in the input
+register and the beat taken now, counted as a start. The data goes into four
+64x64 regfiles and a 16-bit side entry into flops, listed below.
 
 .. table:: Write side entry
 
@@ -408,8 +412,8 @@ destination offset needs more beats than its source offset is limited by the
 write ports, not the read port. The merge chain moves one beat per eng_clk
 cycle per segment (1.06 per mesh_clk cycle), more than a port takes, so the
 64-entry write FIFO absorbs the difference and the port stays the limit.
-A beat reaches ``wa_valid`` 5.7 eng_clk cycles after it leaves an engine of
-column 0 and 9.8 cycles after it leaves engine 6 or 7, and a mark at the port
+A beat reaches ``wa_valid`` 6.7 eng_clk cycles after it leaves an engine of
+column 0 and 10.8 cycles after it leaves engine 6 or 7, and a mark at the port
 gives its ``wra_done`` pulse 3.1 to 3.2 cycles later.
 
 The start-address FIFO holds 16 job starts per destination between the merge
@@ -490,14 +494,19 @@ synchronizer. Data-path registers that need no reset have none. In shift,
 ``test_mode`` holds every synchronizer output released.
 
 The top also makes the fab reset, the raw ``eng_rst_n & mesh_rst_n`` into one
-synchronizer per domain (eng_clk and mesh_clk). It resets both sides of every
-crossing FIFO, and each side stays closed for 3 cycles of its own clock after
-it. The mesh-side count of outstanding reads, the ``fr_req`` port register and
-the write port registers are reset by mesh_rst_n alone, so that a beat
-presented on a write port stays until it is taken and the count survives an
-eng_clk reset. A beat kept on a write port through an eng_clk reset loses its
-mark and gives no done pulse. The drain after an eng_clk reset ends when the
-count reaches zero with no request offered.
+synchronizer per domain (eng_clk and mesh_clk). Each unit that takes it (the
+job control, the read request and response crossings, every merge column and
+each write FIFO and mark counter) has a register of its own that copies the
+synchronizer's output and is placed by the unit's loads. Every copy of a
+domain lags its synchronizer by one cycle in assert and release, so the units
+keep their order. The fab reset resets both sides of every crossing FIFO, and
+each side stays closed for 3 cycles of its own clock after it. The mesh-side
+count of outstanding reads, the ``fr_req`` port register and the write port
+registers are reset by mesh_rst_n alone, so that a beat presented on a write
+port stays until it is taken and the count survives an eng_clk reset. A beat
+kept on a write port through an eng_clk reset loses its mark and gives no done
+pulse. The drain after an eng_clk reset ends when the count reaches zero with
+no request offered.
 
 The fabric handshakes are gated by ``mesh_port_rst_n``, a low-fanout
 synchronizer of mesh_rst_n, and ``fr_rsp_ready`` is high whenever mesh_clk is
@@ -556,12 +565,17 @@ global placement. Each partition has eight chains and the top 64. Partition
 chain k runs through ring_clk flops, a DLLx1 lockup latch and then eng_clk
 flops, 8 lockups per partition. Top chain c runs through partition c/8, chain
 c mod 8, and then through top flops of eng_clk, mesh_clk and ring_clk, with a
-lockup latch at each change of domain (97 at the top). Each top flop goes to
-the chain of the nearest partition, and no chain takes more than 1.5 times an
-even share, which brings the mean distance from flop to partition to 58 um
-against 181 um for an even split by name. A piece of a chain made only of
-synchronizer first stages is moved to the front of its chain, so that no chain
-ends on one. ``scan_en`` is distributed by a buffer tree built on 8 um tiles.
+lockup latch at each change of domain, also where a top chain starts in
+another domain than the partition's eng_clk flops (105 at the top). Each top
+flop goes to the chain of the nearest partition, and no chain takes more than
+1.5 times an even share, which brings the mean distance from flop to partition
+to 58 um against 181 um for an even split by name. At the top the
+synchronizers' first stages stay off the chains with SI tied low, because a
+top chain enters from a partition's scan output, which toggles in func, and a
+scan flop checks SI whatever ``scan_en`` holds. In the partition, a piece of a
+chain made only of first stages is moved to the front of its chain, so that no
+chain ends on one. ``scan_en`` is distributed by a buffer tree built on 8 um
+tiles.
 
 The scan ports stand in the RTL of both levels with their outputs tied low,
 and the top's ``scan_in[8p+k]`` feeds partition p's ``scan_in[k]``. The chains
@@ -1028,11 +1042,12 @@ The block's pins are listed below.
 The pass-through runs over the partitions on M7, and both of its register
 pairs are fixed under its pins on the spine's axis. The fabric reset
 synchronizers stand at the east end of the spine by the reset pins, because
-the release of a reset pin is checked within one eng_clk period. The
-broadcast and merge registers are left to the placer, because fixing them in
-the spine made the overflow five times worse. The top's global route reduces
-M6 and M7 by 10% and M2 to M5 by 25%. Partitions route on M1 to M5, the top
-on M1 to M7.
+the release of a reset pin is checked within one eng_clk period, and the units
+take registered copies of their outputs near their own loads (section 5.2).
+The broadcast and merge registers are left to the placer, because fixing them
+in the spine made the overflow five times worse. The top's global route
+reduces M6 and M7 by 10% and M2 to M5 by 25%. Partitions route on M1 to M5,
+the top on M1 to M7.
 
 11. Power grid
 ==============

@@ -33,8 +33,9 @@ detailed routing, so there is no DRC count yet.
    R08   second mutant draw                  both        RTL          n/a         n/a            n/a            n/a         n/a
    R09   first routed partition              sge_engine  GDS          +63.6       0              +2.8 (FF)      0           42,481
    R09   first top route                     alee_sge    det. route   n/a         n/a            n/a            2,849       n/a
+   R10   RTL timing fixes at the top         alee_sge    placement    -314.3      -37,079        n/a            238         126,678
    ====  ==================================  ==========  ===========  ==========  =============  =============  ==========  =======
 
 The records are *R01: first synthesis of the top's crossings and writes*
-through *R09: first routed partition and first top route*, one file each beside
+through *R10: top placement after the RTL timing fixes*, one file each beside
 this table.

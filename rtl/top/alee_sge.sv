@@ -91,6 +91,54 @@ module alee_sge
   );
 
   // ------------------------------------------------------------------
+  // Fabric reset copies
+  // ------------------------------------------------------------------
+  // The fabric reset synchronizers stand at the east end by the reset
+  // pins, and their loads lie mostly in the west band. Every unit takes
+  // a registered copy placed by its own loads. All copies of one domain
+  // lag its synchronizer by the same cycle, so the units stay in step.
+  logic control_fab_rst_n;
+  logic request_eng_fab_rst_n;
+  logic request_mesh_fab_rst_n;
+  logic response_eng_fab_rst_n;
+  logic response_mesh_fab_rst_n;
+
+  sge_reset_copy u_control_fab_rst_copy (
+    .clk       (eng_clk_root),
+    .rst_n_in  (eng_fab_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (control_fab_rst_n)
+  );
+
+  sge_reset_copy u_request_eng_fab_rst_copy (
+    .clk       (eng_clk_root),
+    .rst_n_in  (eng_fab_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (request_eng_fab_rst_n)
+  );
+
+  sge_reset_copy u_request_mesh_fab_rst_copy (
+    .clk       (mesh_clk_root),
+    .rst_n_in  (mesh_fab_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (request_mesh_fab_rst_n)
+  );
+
+  sge_reset_copy u_response_eng_fab_rst_copy (
+    .clk       (eng_clk_root),
+    .rst_n_in  (eng_fab_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (response_eng_fab_rst_n)
+  );
+
+  sge_reset_copy u_response_mesh_fab_rst_copy (
+    .clk       (mesh_clk_root),
+    .rst_n_in  (mesh_fab_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (response_mesh_fab_rst_n)
+  );
+
+  // ------------------------------------------------------------------
   // Engine-facing nets
   // ------------------------------------------------------------------
   logic [ENGINES-1:0]         dsp_valid;
@@ -154,7 +202,7 @@ module alee_sge
   sge_control u_control (
     .clk                 (eng_clk_root),
     .rst_n               (eng_rst_sync_n),
-    .fab_rst_n           (eng_fab_rst_n),
+    .fab_rst_n           (control_fab_rst_n),
     .ring_clk            (ring_clk_root),
     .ring_rst_n          (ring_rst_sync_n),
     .ring_rst_eng_n      (ring_rst_eng_n),
@@ -199,14 +247,14 @@ module alee_sge
   // ------------------------------------------------------------------
   sge_read_request u_read_request (
     .eng_clk         (eng_clk_root),
-    .eng_fab_rst_n   (eng_fab_rst_n),
+    .eng_fab_rst_n   (request_eng_fab_rst_n),
     .rd_req_valid    (rd_req_valid),
     .rd_req_ready    (rd_req_ready),
     .rd_req_addr     (rd_req_addr),
     .mesh_clk        (mesh_clk_root),
     .mesh_rst_n      (mesh_rst_sync_n),
     .mesh_port_rst_n (mesh_port_rst_n),
-    .mesh_fab_rst_n  (mesh_fab_rst_n),
+    .mesh_fab_rst_n  (request_mesh_fab_rst_n),
     .fr_req_valid    (fr_req_valid),
     .fr_req_ready    (fr_req_ready),
     .fr_req_addr     (fr_req_addr),
@@ -218,7 +266,7 @@ module alee_sge
     .mesh_clk        (mesh_clk_root),
     .mesh_rst_n      (mesh_rst_sync_n),
     .mesh_port_rst_n (mesh_port_rst_n),
-    .mesh_fab_rst_n  (mesh_fab_rst_n),
+    .mesh_fab_rst_n  (response_mesh_fab_rst_n),
     .fr_rsp_valid    (fr_rsp_valid),
     .fr_rsp_ready    (fr_rsp_ready),
     .fr_rsp_data     (fr_rsp_data),
@@ -226,7 +274,7 @@ module alee_sge
     .draining        (draining),
     .rsp_taken       (rsp_taken),
     .eng_clk         (eng_clk_root),
-    .eng_fab_rst_n   (eng_fab_rst_n),
+    .eng_fab_rst_n   (response_eng_fab_rst_n),
     .rd_rsp_valid    (rd_rsp_valid),
     .rd_rsp_data     (rd_rsp_data),
     .rd_rsp_fault    (rd_rsp_fault),
@@ -237,6 +285,7 @@ module alee_sge
   // Write paths
   // ------------------------------------------------------------------
   sge_write_path u_write_a (
+    .test_mode       (test_mode),
     .eng_clk         (eng_clk_root),
     .eng_fab_rst_n   (eng_fab_rst_n),
     .wr_valid        (wra_valid),
@@ -260,6 +309,7 @@ module alee_sge
   );
 
   sge_write_path u_write_b (
+    .test_mode       (test_mode),
     .eng_clk         (eng_clk_root),
     .eng_fab_rst_n   (eng_fab_rst_n),
     .wr_valid        (wrb_valid),

@@ -62,6 +62,9 @@ module sge_ctl_chain_stage #(
   logic [WIDTH+2:0]       push_data;
   logic [1:0]             held;
   logic [1:0]             held_next;
+  logic                   held_empty;
+  logic                   held_one;
+  logic                   held_full;
   logic [WIDTH+2:0]       second_data;
 
   // Weighted round robin
@@ -86,7 +89,11 @@ module sge_ctl_chain_stage #(
   assign arrive         = {south_valid, north_valid};
   assign arrive_data[0] = north_data;
   assign arrive_data[1] = south_data;
-  assign move           = grant[1:0] & {full[1][0], full[0][0]};
+
+  // A buffer is granted only while it keeps a record after its cycle,
+  // so a granted buffer always holds one and the grant alone moves it.
+  // That keeps the far side's fill level off the grant's path.
+  assign move           = grant[1:0];
 
   for (genvar side = 0; side < 2; side++) begin : g_side
     assign remaining[side]  = move[side] ? (full[side] >> 1) : full[side];
@@ -120,9 +127,11 @@ module sge_ctl_chain_stage #(
       end
     end
 
-    // The engine sends only against a credit
+    // Grants find a record, and the engine sends only against a credit
     always_ff @(posedge clk) begin
       if (rst_n) begin
+        assert (!(grant[side] && !full[side][0]))
+          else $error("chain column %0d granted the empty buffer of engine %0d", COLUMN, 2 * COLUMN + side);
         assert (!(arrive[side] && remaining[side][DEPTH-1]))
           else $error("chain column %0d took a record from engine %0d while full", COLUMN, 2 * COLUMN + side);
       end
@@ -232,26 +241,41 @@ module sge_ctl_chain_stage #(
   // The head entry drives the stream west, the second one fills only
   // when the head is held.
   assign held_next = held + 2'(push) - 2'(pop);
-  assign out_valid = held != 2'd0;
+  assign out_valid = ~held_empty;
 
+  // The fill level is also kept one-hot, so that the wide selects below
+  // start from registers and the ready from the west alone.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      held <= '0;
+      held       <= '0;
+      held_empty <= 1'b1;
+      held_one   <= 1'b0;
+      held_full  <= 1'b0;
     end else begin
-      held <= held_next;
+      held       <= held_next;
+      held_empty <= held_next == 2'd0;
+      held_one   <= held_next == 2'd1;
+      held_full  <= held_next == 2'd2;
     end
   end
 
+  // The head loads when it leaves or is empty, from the second entry
+  // when that one is full
   always_ff @(posedge clk) begin
-    if (pop && held == 2'd2) begin
-      out_data <= second_data;
-    end else if (pop || held == 2'd0) begin
-      out_data <= push_data;
+    if (out_ready || held_empty) begin
+      if (held_full) begin
+        out_data <= second_data;
+      end else begin
+        out_data <= push_data;
+      end
     end
   end
 
+  // The second entry loads whenever the head holds one and stays. It
+  // matters only once a push fills it, so the engine's valid is kept
+  // off this wide enable.
   always_ff @(posedge clk) begin
-    if (push && held == 2'd1 && !pop) begin
+    if (held_one && !out_ready) begin
       second_data <= push_data;
     end
   end

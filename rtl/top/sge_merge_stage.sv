@@ -46,6 +46,9 @@ module sge_merge_stage #(
   logic [313:0]        push_beat;
   logic [1:0]          held;
   logic [1:0]          held_next;
+  logic                held_empty;
+  logic                held_one;
+  logic                held_full;
   logic [313:0]        second_beat;
 
   logic [2:0]          request;
@@ -156,26 +159,41 @@ module sge_merge_stage #(
   // The head entry drives the stream west, the second one fills only
   // when the head is held.
   assign held_next = held + 2'(push) - 2'(pop);
-  assign out_valid = held != 2'd0;
+  assign out_valid = ~held_empty;
 
+  // The fill level is also kept one-hot, so that the wide selects below
+  // start from registers and the ready from the west alone.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      held <= '0;
+      held       <= '0;
+      held_empty <= 1'b1;
+      held_one   <= 1'b0;
+      held_full  <= 1'b0;
     end else begin
-      held <= held_next;
+      held       <= held_next;
+      held_empty <= held_next == 2'd0;
+      held_one   <= held_next == 2'd1;
+      held_full  <= held_next == 2'd2;
     end
   end
 
+  // The head loads when it leaves or is empty, from the second entry
+  // when that one is full
   always_ff @(posedge clk) begin
-    if (pop && held == 2'd2) begin
-      out_beat <= second_beat;
-    end else if (pop || held == 2'd0) begin
-      out_beat <= push_beat;
+    if (out_ready || held_empty) begin
+      if (held_full) begin
+        out_beat <= second_beat;
+      end else begin
+        out_beat <= push_beat;
+      end
     end
   end
 
+  // The second entry loads whenever the head holds one and stays. It
+  // matters only once a push fills it, so the engine's valid is kept
+  // off this wide enable.
   always_ff @(posedge clk) begin
-    if (push && held == 2'd1 && !pop) begin
+    if (held_one && !out_ready) begin
       second_beat <= push_beat;
     end
   end

@@ -11,6 +11,7 @@ module sge_write_address #(
   input  logic        eng_clk,
   input  logic        eng_fab_rst_n,
   input  logic        start_push,
+  input  logic        start_ahead,
   input  logic [42:0] start_addr,
   output logic        start_room,
 
@@ -32,6 +33,9 @@ module sge_write_address #(
   logic [INDEX_W-1:0] write_address;
   logic [PTR_W-1:0]   write_gray;
   logic [PTR_W-1:0]   read_gray_eng;
+  logic [PTR_W-1:0]   write_binary;
+  logic [PTR_W-1:0]   read_binary_eng;
+  logic [PTR_W-1:0]   used_next;
 
   logic [INDEX_W-1:0] read_address;
   logic [PTR_W-1:0]   read_gray;
@@ -50,7 +54,37 @@ module sge_write_address #(
     .q   (read_gray_eng)
   );
 
-  assign start_room = write_gray != {~read_gray_eng[PTR_W-1:PTR_W-2], read_gray_eng[PTR_W-3:0]};
+  // Room for a start in the next cycle, from this cycle's push, the beat
+  // taken into the write FIFO's input stage now, counted as a start, and
+  // the read pointer seen now, so that the write FIFO's ready leaves a
+  // register. The read pointer only moves on, so the room is never
+  // overstated.
+  sge_gray_decode #(.WIDTH(PTR_W)) u_write_decode (
+    .gray   (write_gray),
+    .binary (write_binary)
+  );
+
+  sge_gray_decode #(.WIDTH(PTR_W)) u_read_decode (
+    .gray   (read_gray_eng),
+    .binary (read_binary_eng)
+  );
+
+  assign used_next = write_binary + PTR_W'(start_push) + PTR_W'(start_ahead) - read_binary_eng;
+
+  always_ff @(posedge eng_clk) begin
+    if (!eng_fab_rst_n) begin
+      start_room <= 1'b0;
+    end else begin
+      start_room <= used_next < PTR_W'(ENTRIES);
+    end
+  end
+
+  always_ff @(posedge eng_clk) begin
+    if (eng_fab_rst_n) begin
+      assert (!(start_push && write_gray == {~read_gray_eng[PTR_W-1:PTR_W-2], read_gray_eng[PTR_W-3:0]}))
+        else $error("start-address FIFO took a start while full");
+    end
+  end
 
   sge_gray_pointer #(.WIDTH(PTR_W)) u_write_ptr (
     .clk     (eng_clk),

@@ -36,15 +36,22 @@ module sge_write_fifo
 
   logic [SIDE_W-1:0]  side_entry [DEPTH];
 
+  logic               accept;
+  logic               stage_valid;
+  logic [313:0]       stage_beat;
   logic [2:0]         in_engine;
   logic               in_start;
   logic [ENGINES-1:0] job_start;
   logic               push;
   logic               full;
   logic               start_room;
+  logic               data_room;
   logic [INDEX_W-1:0] write_address;
   logic [PTR_W-1:0]   write_gray;
   logic [PTR_W-1:0]   read_gray_eng;
+  logic [PTR_W-1:0]   write_binary;
+  logic [PTR_W-1:0]   read_binary_eng;
+  logic [PTR_W-1:0]   used_next;
 
   logic               mesh_open;
   logic [PTR_W-1:0]   write_gray_mesh;
@@ -57,11 +64,13 @@ module sge_write_fifo
   logic [31:0]        pending_strb;
   logic [42:0]        pending_addr;
   logic               load_port;
+  logic               load_beat;
   logic               take;
   logic               taken;
   logic               port_full;
   logic               port_mark;
   logic [2:0]         port_engine;
+  logic [42:0]        port_addr_copy;
 
   // ==================================================================
   // eng_clk side
@@ -75,8 +84,60 @@ module sge_write_fifo
   // No settle on this side: the merge inputs stay closed after a flush
   // until the far pointer copies show their reset values.
   assign full     = write_gray == {~read_gray_eng[PTR_W-1:PTR_W-2], read_gray_eng[PTR_W-3:0]};
-  assign in_ready = ~full & start_room;
-  assign push     = in_valid & in_ready;
+  assign in_ready = data_room & start_room;
+  assign accept   = in_valid & in_ready;
+
+  // ------------------------------------------------------------------
+  // Input stage
+  // ------------------------------------------------------------------
+  // A beat taken from the merge chain waits one cycle in a register by
+  // the macros and is then written without a ready, so that the merge
+  // column and the FIFO need not stand together. The stage loads in
+  // every cycle and carries no enable.
+  always_ff @(posedge eng_clk) begin
+    if (!eng_fab_rst_n) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge eng_clk) begin
+    stage_beat <= in_beat;
+  end
+
+  assign push = stage_valid;
+
+  // Room in the next cycle for one more beat, counting the beat in the
+  // stage and the one taken now. The read pointer only moves on, so the
+  // room is never overstated, and the ready leaves a register, which
+  // keeps the pointer compare off the merge column's wide select.
+  sge_gray_decode #(.WIDTH(PTR_W)) u_write_decode (
+    .gray   (write_gray),
+    .binary (write_binary)
+  );
+
+  sge_gray_decode #(.WIDTH(PTR_W)) u_read_decode (
+    .gray   (read_gray_eng),
+    .binary (read_binary_eng)
+  );
+
+  assign used_next = write_binary + PTR_W'(push) + PTR_W'(accept) - read_binary_eng;
+
+  always_ff @(posedge eng_clk) begin
+    if (!eng_fab_rst_n) begin
+      data_room <= 1'b0;
+    end else begin
+      data_room <= used_next < PTR_W'(DEPTH);
+    end
+  end
+
+  always_ff @(posedge eng_clk) begin
+    if (eng_fab_rst_n) begin
+      assert (!(push && full))
+        else $error("write FIFO took a beat while full");
+    end
+  end
 
   sge_gray_pointer #(.WIDTH(PTR_W)) u_write_ptr (
     .clk     (eng_clk),
@@ -91,7 +152,7 @@ module sge_write_fifo
   // ------------------------------------------------------------------
   // A beat starts a job when its engine's previous beat on this port
   // carried the mark, or when none passed since the flush.
-  assign in_engine = in_beat[313:311];
+  assign in_engine = stage_beat[313:311];
   assign in_start  = job_start[in_engine];
 
   always_ff @(posedge eng_clk) begin
@@ -100,7 +161,7 @@ module sge_write_fifo
     end else begin
       for (int engine = 0; engine < ENGINES; engine++) begin
         if (push && in_engine == 3'(engine)) begin
-          job_start[engine] <= in_beat[310];
+          job_start[engine] <= stage_beat[310];
         end
       end
     end
@@ -108,7 +169,7 @@ module sge_write_fifo
 
   always_ff @(posedge eng_clk) begin
     if (push) begin
-      side_entry[write_address] <= {in_start, in_beat[313:311], in_beat[310:299]};
+      side_entry[write_address] <= {in_start, stage_beat[313:311], stage_beat[310:299]};
     end
   end
 
@@ -120,7 +181,7 @@ module sge_write_fifo
       .write_clk    (eng_clk),
       .write_enable (push),
       .write_addr   (write_address),
-      .write_data   (in_beat[64*slice +: 64]),
+      .write_data   (stage_beat[64*slice +: 64]),
       .read_clk     (mesh_clk),
       .read_enable  (read_enable),
       .read_addr    (read_address),
@@ -135,7 +196,8 @@ module sge_write_fifo
     .eng_clk        (eng_clk),
     .eng_fab_rst_n  (eng_fab_rst_n),
     .start_push     (push & in_start),
-    .start_addr     (in_beat[298:256]),
+    .start_ahead    (accept),
+    .start_addr     (stage_beat[298:256]),
     .start_room     (start_room),
     .mesh_clk       (mesh_clk),
     .mesh_fab_rst_n (mesh_fab_rst_n),
@@ -144,7 +206,7 @@ module sge_write_fifo
     .take_engine    (pending_side[14:12]),
     .take_addr      (pending_addr),
     .port_engine    (port_engine),
-    .port_addr      (port_addr)
+    .port_addr      (port_addr_copy)
   );
 
   // ==================================================================
@@ -167,7 +229,8 @@ module sge_write_fifo
   // issued when that stage is free or moves to the port in this cycle.
   assign taken       = port_valid & port_ready;
   assign load_port   = ~port_full | port_ready;
-  assign take        = load_port & pending & mesh_fab_rst_n;
+  assign load_beat   = load_port & pending;
+  assign take        = load_beat & mesh_fab_rst_n;
   assign read_enable = mesh_open & (write_gray_mesh != read_gray) & (~pending | load_port);
 
   sge_gray_pointer #(.WIDTH(PTR_W)) u_read_ptr (
@@ -217,12 +280,17 @@ module sge_write_fifo
     end
   end
 
+  // The word registers load without the flush term, because a beat
+  // loaded during a flush leaves port_full low and is never offered.
+  // The address has a second copy for the counters, so that the copy at
+  // the pins carries no adder.
   always_ff @(posedge mesh_clk) begin
-    if (take) begin
-      port_data   <= read_data;
-      port_addr   <= pending_addr;
-      port_strb   <= pending_strb;
-      port_engine <= pending_side[14:12];
+    if (load_beat) begin
+      port_data      <= read_data;
+      port_addr      <= pending_addr;
+      port_addr_copy <= pending_addr;
+      port_strb      <= pending_strb;
+      port_engine    <= pending_side[14:12];
     end
   end
 

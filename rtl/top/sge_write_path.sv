@@ -6,6 +6,8 @@
 module sge_write_path
   import sge_pkg::*;
 (
+  input  logic                      test_mode,
+
   // eng_clk side
   input  logic                      eng_clk,
   input  logic                      eng_fab_rst_n,
@@ -45,6 +47,46 @@ module sge_write_path
   logic                        mark_sent;
   logic [2:0]                  mark_engine;
 
+  logic [COLUMNS-1:0]          column_rst_n;
+  logic                        fifo_eng_rst_n;
+  logic                        fifo_mesh_rst_n;
+  logic                        marks_mesh_rst_n;
+
+  // ------------------------------------------------------------------
+  // Fabric reset copies
+  // ------------------------------------------------------------------
+  // One registered copy per merge column and per unit, each placed by
+  // its loads. The copies of a domain all lag by the same cycle.
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_column_rst
+    sge_reset_copy u_copy (
+      .clk       (eng_clk),
+      .rst_n_in  (eng_fab_rst_n),
+      .test_mode (test_mode),
+      .rst_n_out (column_rst_n[column])
+    );
+  end
+
+  sge_reset_copy u_fifo_eng_rst_copy (
+    .clk       (eng_clk),
+    .rst_n_in  (eng_fab_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (fifo_eng_rst_n)
+  );
+
+  sge_reset_copy u_fifo_mesh_rst_copy (
+    .clk       (mesh_clk),
+    .rst_n_in  (mesh_fab_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (fifo_mesh_rst_n)
+  );
+
+  sge_reset_copy u_marks_mesh_rst_copy (
+    .clk       (mesh_clk),
+    .rst_n_in  (mesh_fab_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (marks_mesh_rst_n)
+  );
+
   // ------------------------------------------------------------------
   // Engine inputs
   // ------------------------------------------------------------------
@@ -52,7 +94,7 @@ module sge_write_path
   // seen dsp_flush, so no ready is granted in the first cycles after it.
   sge_gray_settle u_input_settle (
     .clk   (eng_clk),
-    .rst_n (eng_fab_rst_n),
+    .rst_n (fifo_eng_rst_n),
     .open  (input_open)
   );
 
@@ -75,7 +117,7 @@ module sge_write_path
       .EAST_WEIGHT (2 * (COLUMNS - 1 - column))
     ) u_stage (
       .clk         (eng_clk),
-      .rst_n       (eng_fab_rst_n),
+      .rst_n       (column_rst_n[column]),
       .open        (input_open),
       .north_valid (wr_valid[2*column]),
       .north_beat  (engine_beat[2*column]),
@@ -97,14 +139,14 @@ module sge_write_path
   // ------------------------------------------------------------------
   sge_write_fifo u_fifo (
     .eng_clk         (eng_clk),
-    .eng_fab_rst_n   (eng_fab_rst_n),
+    .eng_fab_rst_n   (fifo_eng_rst_n),
     .in_valid        (column_valid[0]),
     .in_beat         (column_beat[0]),
     .in_ready        (column_ready[0]),
     .mesh_clk        (mesh_clk),
     .mesh_rst_n      (mesh_rst_n),
     .mesh_port_rst_n (mesh_port_rst_n),
-    .mesh_fab_rst_n  (mesh_fab_rst_n),
+    .mesh_fab_rst_n  (fifo_mesh_rst_n),
     .port_valid      (port_valid),
     .port_ready      (port_ready),
     .port_addr       (port_addr),
@@ -116,7 +158,7 @@ module sge_write_path
 
   // The last column has no east input and never grants it
   always_ff @(posedge eng_clk) begin
-    if (eng_fab_rst_n) begin
+    if (fifo_eng_rst_n) begin
       assert (!column_ready[COLUMNS])
         else $error("merge chain granted the stream east of its last column");
     end
@@ -124,11 +166,11 @@ module sge_write_path
 
   sge_write_marks #(.ENGINES(ENGINES)) u_marks (
     .mesh_clk       (mesh_clk),
-    .mesh_fab_rst_n (mesh_fab_rst_n),
+    .mesh_fab_rst_n (marks_mesh_rst_n),
     .mark_sent      (mark_sent),
     .mark_engine    (mark_engine),
     .eng_clk        (eng_clk),
-    .eng_fab_rst_n  (eng_fab_rst_n),
+    .eng_fab_rst_n  (fifo_eng_rst_n),
     .done           (wr_done)
   );
 
