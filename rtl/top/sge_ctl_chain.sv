@@ -71,8 +71,17 @@ module sge_ctl_chain
   assign column_ready[0] = out_ready;
 
   // The last column has no east input and never grants it
+  // Checked from the first reset on, since the state is arbitrary before it
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!column_ready[COLUMNS])
         else $error("chain granted the stream east of its last column");
     end

@@ -128,8 +128,17 @@ module sge_ctl_chain_stage #(
     end
 
     // Grants find a record, and the engine sends only against a credit
+    // Checked from the first reset on, since the state is arbitrary before it
+    logic reset_seen = 1'b0;
+
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (!rst_n) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n && reset_seen) begin
         assert (!(grant[side] && !full[side][0]))
           else $error("chain column %0d granted the empty buffer of engine %0d", COLUMN, 2 * COLUMN + side);
         assert (!(arrive[side] && remaining[side][DEPTH-1]))
@@ -281,8 +290,17 @@ module sge_ctl_chain_stage #(
   end
 
   // Grants need room, so a push never meets a full buffer
+  // Checked from the first reset on, since the state is arbitrary before it
+  logic reset_seen_2 = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen_2 <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen_2) begin
       assert (!(push && held == 2'd2))
         else $error("chain column %0d moved a record while full", COLUMN);
     end

@@ -199,8 +199,17 @@ module sge_merge_stage #(
   end
 
   // Ready is granted only with room, so a push never meets a full buffer
+  // Checked from the first reset on, since the state is arbitrary before it
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && held == 2'd2))
         else $error("merge column %0d took a beat while full", COLUMN);
     end

@@ -79,8 +79,17 @@ module sge_write_address #(
     end
   end
 
+  // Checked from the first reset on, since the state is arbitrary before it
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge eng_clk) begin
-    if (eng_fab_rst_n) begin
+    if (!eng_fab_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge eng_clk) begin
+    if (eng_fab_rst_n && reset_seen) begin
       assert (!(start_push && write_gray == {~read_gray_eng[PTR_W-1:PTR_W-2], read_gray_eng[PTR_W-3:0]}))
         else $error("start-address FIFO took a start while full");
     end

@@ -132,8 +132,17 @@ module sge_write_fifo
     end
   end
 
+  // Checked from the first reset on, since the state is arbitrary before it
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge eng_clk) begin
-    if (eng_fab_rst_n) begin
+    if (!eng_fab_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge eng_clk) begin
+    if (eng_fab_rst_n && reset_seen) begin
       assert (!(push && full))
         else $error("write FIFO took a beat while full");
     end

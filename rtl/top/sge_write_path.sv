@@ -156,9 +156,19 @@ module sge_write_path
     .mark_engine     (mark_engine)
   );
 
-  // The last column has no east input and never grants it
+  // The last column has no east input and never grants it. The check
+  // starts after the first reset, because the chain's state is
+  // arbitrary before it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge eng_clk) begin
-    if (fifo_eng_rst_n) begin
+    if (!fifo_eng_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge eng_clk) begin
+    if (fifo_eng_rst_n && reset_seen) begin
       assert (!column_ready[COLUMNS])
         else $error("merge chain granted the stream east of its last column");
     end

@@ -19,33 +19,34 @@ macros, eight partitions in two rows of four, and the spine between them.
 ## Status
 
 The design is **not signed off**. The partition is routed to GDS and has
-had whole sign-off runs (run R09): 22 checks pass, among them the bench,
+had whole sign-off runs (run R09): 25 checks pass, among them the bench,
 coverage, mutants, equivalence, gate simulation, LVS, DRC, clocks, routing
 and power; the scan enable slew and the unread inputs are open and
 listed in `signoff/pending`. The top has been detailed-routed once, with 43
 shorts that stop extraction, so it has no GDS and no sign-off run yet.
-Placed figures below come from commit c3fed4b (flow; RTL as of 65f8735);
-each names its run (records in [runs/](runs/runs.rst)).
+Figures below come from commits 3441833 to ac5011f; each names its run (records in [runs/](runs/runs.rst)).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| eng_clk 1.06 GHz at SS with OCV, partition | WNS +32.1 ps, TNS 0 at placement | R07 |
-| eng_clk 1.06 GHz at SS with OCV, top | WNS -577.6 ps, TNS -196,925 ps at placement (not met) | R07 |
-| mesh_clk 1.0 GHz, top | WNS -659.2 ps, TNS -191,271 ps at placement (not met) | R07 |
-| ring_clk 250 MHz | partition +620 ps; top -922.0 ps on the scan-in hop (not met) | R07 |
-| Hold at FF | not run (no routed database) | open |
+| eng_clk 1.06 GHz at SS with OCV, partition | routed, sign-off setup slack +63.6 ps | R09 |
+| eng_clk 1.06 GHz at SS with OCV, top | WNS -314.3 ps, TNS -37,079 ps at placement (not met) | R10 |
+| mesh_clk 1.0 GHz, top | WNS -483.0 ps, TNS -57,690 ps at placement (not met) | R10 |
+| ring_clk 250 MHz | partition met in sign-off; top met at placement (+1,070.3 ps) with a stitching that main does not keep | R09, R10 |
+| Hold at FF, both modes | partition +2.8 ps in sign-off; top not routed clean | R09 |
 | Read beats per 100 mesh cycles, sustained | 100.0 (goal 100) | bench test=workload |
 | Engine bytes per eng_clk cycle, STAGE_DEPTH 3 | 16.00 (goal 16) | bench test=engine |
 | Cells per partition (estimate 26,000) | 40,844 placed (39,217 logic, 1,627 taps) at STAGE_DEPTH 3 | R07 |
-| Top's own cells (estimate 18,000) | 94,466 synthesized (25,124 registers), 126,808 placed | R07 |
-| Utilization 58% partition, 52% top | 57.9% partition, 51.3% top | R07 |
+| Top's own cells (estimate 18,000) | 95,660 synthesized (25,910 registers), 126,678 placed | R10 |
+| Utilization 58% partition, 52% top | 58.9% partition routed, 51.8% top placed | R09, R10 |
 | Rectangle about 1.6:1, channels at most 12 um | 498.42 x 293.76 um (1.70:1), channels 11.88 um, spine 34.56 um | R07 |
-| Routing M1-M5 partition, M1-M7 top | set in the flow; checked on the placed partition | CI |
-| Skew 80/100 ps, insertion 350/600 ps | not measured (no final clock tree) | open |
-| Hold buffers under 8% / 10% of cell area | not met: the top's first tree took 18,421 buffers | R06 |
-| 2.4% partition, 6.0% top at most 35% of cells | 2.4% partition, 6.0% top | R07 |
-| Static IR drop 1.0% partition, 2.0% top | not run | open |
-| Mutants 85% / 70% | partition passes; top 25 of 30 (83.3%, not met), its control draw 20 of 20 | R08 |
+| Routing M1-M5 partition, M1-M7 top | partition routed to M5, sign-off routing passes; top not routed clean | R09 |
+| Skew 80 ps, insertion 350 ps, partition | 35.2 ps, 179.8 ps (own check); sign-off clocks pass | R09 |
+| Skew 100 ps, insertion 600 ps, top | 685 ps, 1,946 ps on eng_clk after a first tree (not met) | own check |
+| Hold buffers under 8% / 10% of cell area | partition 1.26%; top 13.63% after a first tree (not met) | own check |
+| SLVT at most 35% of cells | 3.0% partition, 10.1% top | own check |
+| Static IR drop, partition's share | passes in sign-off | R09 |
+| Global route of the top without overflow | 238 overflow (not met) | R10 |
+| Mutants 85% / 70% | partition passes; top 24 of 30 (80%, not met), its control draw passes | CI on ac5011f |
 
 ## Closed and open
 
@@ -59,7 +60,7 @@ stitched, and the partition's placed netlist proved equal to its RTL.
 Open, each listed in `signoff/pending` where sign-off checks it:
 
 - the spine is too small for its registers and buses (design review W5);
-- the top's timing at placement and its hold repair (runs R06, R07);
+- the top's timing at placement, eng_clk -314 ps and mesh_clk -483 ps (run R10), and its hold repair;
 - the top's mutant score below its bar (run R08);
 - the partition's two sign-off misses of run R09 (slew on the scan enable
   tree, unread inputs not yet listed with reasons);
