@@ -15,9 +15,11 @@ unset_dont_use $::env(HOLD_CELLS)
 
 repair_timing_helper
 
-# Shift paths get hold repair with the enable free, and setup stays with
-# the functional paths, since the enable's own budget is a shift budget.
+# The enable's tree gets slew repair and the shift paths hold repair with
+# the enable free. Setup stays with the functional paths, since the
+# enable's own budget is a shift budget.
 unset_case_analysis [get_ports scan_en]
+repair_design
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement

@@ -57,7 +57,9 @@ export PLACE_DENSITY         = 0.64
 export DONT_BUFFER_PORTS     = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export SCAN_CHAINS           = 8
-export SCAN_EN_TILE          = 8
+# Tiles of 6 um keep the enable's leaf nets within the slew limit once
+# routed (8 um tiles gave 0.343 ns at the SE pins against 0.32)
+export SCAN_EN_TILE          = 6
 
 # ---------------------------------------------------------------------
 # Clock tree
