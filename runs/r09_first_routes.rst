@@ -69,3 +69,10 @@ pass; two checks stay open.
 The slew miss is on the scan enable tree: with the enable held by case
 analysis in the repair steps, its leaf nets got no slew repair. The flow now
 runs slew repair in the window where the enable is free.
+
+A third whole run, with leaves of the enable tree every 6 um and slew repair
+while the enable is free (commit 25acbcc's flow), cleared the slew misses.
+It failed gate simulation, because the assertions that the top's timing
+changes brought in fired on random start states before the first reset. The
+assertions are now checked from the first reset on, and gate simulation
+alone passes on commit 47eb052. The unread inputs stay open.
