@@ -131,3 +131,16 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 what   = "latch"
 names  = ["*lockup*"]
 reason = "DLLx1 lockup latches where a chain changes clock domain"
+
+# ---------------------------------------------------------------------
+# Inputs the partition does not read
+# ---------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["dsp_data[25]", "dsp_data[26]", "dsp_data[27]", "dsp_data[28]", "dsp_data[29]", "dsp_data[30]", "dsp_data[31]"]
+reason = "descriptor record bit 25 is the fence flag, which the top's dispatcher alone acts on, and bits 31:26 are zero; the record keeps one layout for every engine"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ctx_load_data[122]", "ctx_load_data[123]", "ctx_load_data[124]", "ctx_load_data[125]", "ctx_load_data[126]", "ctx_load_data[127]"]
+reason = "context bit 122 is the saved fence state, which the top's fence tracker reads on a resume, and bits 127:123 are zero"
