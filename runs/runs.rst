@@ -10,8 +10,8 @@ Alee-SGE runs
 Every run that decided something is listed below, with its record. Timing is
 at the slow corner with 5% OCV and the specification's uncertainties; WNS and
 TNS are eng_clk's unless marked; hold is the hold-buffer count where a clock
-tree was built; overflow is the global route's total; no run has reached
-detailed routing, so there is no DRC count yet.
+tree was built, or the worst hold slack where sign-off ran; overflow is the
+global route's total.
 
 .. table:: Runs
 
@@ -34,8 +34,9 @@ detailed routing, so there is no DRC count yet.
    R09   first routed partition              sge_engine  GDS          +63.6       0              +2.8 (FF)      0           42,481
    R09   first top route                     alee_sge    det. route   n/a         n/a            n/a            2,849       n/a
    R10   RTL timing fixes at the top         alee_sge    placement    -314.3      -37,079        n/a            238         126,678
+   R11   partition sign-off passes           sge_engine  GDS          +41.7       0              +1.5 (FF)      0           41,622
    ====  ==================================  ==========  ===========  ==========  =============  =============  ==========  =======
 
 The records are *R01: first synthesis of the top's crossings and writes*
-through *R10: top placement after the RTL timing fixes*, one file each beside
+through *R11: partition sign-off passes*, one file each beside
 this table.

@@ -18,33 +18,32 @@ macros, eight partitions in two rows of four, and the spine between them.
 
 ## Status
 
-The design is **not signed off**. The partition is routed to GDS and has
-had whole sign-off runs (run R09): 25 checks pass, among them the bench,
-coverage, mutants, equivalence, gate simulation, LVS, DRC, clocks, routing
-and power; the scan enable slew and the unread inputs are open and
-listed in `signoff/pending`. The top has been detailed-routed once, with 43
+The design is **not signed off**. The partition `sge_engine` is signed
+off: its whole sign-off run on commit f3987f3 ends in SIGNOFF PASS with 27
+checks passed (run R11). The top has been detailed-routed once, with 43
 shorts that stop extraction, so it has no GDS and no sign-off run yet.
-Figures below come from commits 3441833 to ac5011f; each names its run (records in [runs/](runs/runs.rst)).
+Figures below come from commits 3441833 to f3987f3; each names its run
+(records in [runs/](runs/runs.rst)).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| eng_clk 1.06 GHz at SS with OCV, partition | routed, sign-off setup slack +63.6 ps | R09 |
+| eng_clk 1.06 GHz at SS with OCV, partition | sign-off setup slack +41.7 ps (SIGNOFF PASS) | R11 |
 | eng_clk 1.06 GHz at SS with OCV, top | WNS -314.3 ps, TNS -37,079 ps at placement (not met) | R10 |
 | mesh_clk 1.0 GHz, top | WNS -483.0 ps, TNS -57,690 ps at placement (not met) | R10 |
 | ring_clk 250 MHz | partition met in sign-off; top met at placement (+1,070.3 ps) with a stitching that main does not keep | R09, R10 |
-| Hold at FF, both modes | partition +2.8 ps in sign-off; top not routed clean | R09 |
+| Hold at FF, both modes | partition +8.7 ps func, +1.5 ps shift in sign-off; top not routed clean | R11 |
 | Read beats per 100 mesh cycles, sustained | 100.0 (goal 100) | bench test=workload |
 | Engine bytes per eng_clk cycle, STAGE_DEPTH 3 | 16.00 (goal 16) | bench test=engine |
 | Cells per partition (estimate 26,000) | 40,844 placed (39,217 logic, 1,627 taps) at STAGE_DEPTH 3 | R07 |
 | Top's own cells (estimate 18,000) | 95,660 synthesized (25,910 registers), 126,678 placed | R10 |
-| Utilization 58% partition, 52% top | 58.9% partition routed, 51.8% top placed | R09, R10 |
+| Utilization 58% partition, 52% top | 58.8% partition routed (sign-off), 51.8% top placed | R11, R10 |
 | Rectangle about 1.6:1, channels at most 12 um | 498.42 x 293.76 um (1.70:1), channels 11.88 um, spine 34.56 um | R07 |
-| Routing M1-M5 partition, M1-M7 top | partition routed to M5, sign-off routing passes; top not routed clean | R09 |
+| Routing M1-M5 partition, M1-M7 top | partition routed to M5, 0 DRC, LVS clean; top not routed clean | R11 |
 | Skew 80 ps, insertion 350 ps, partition | 35.2 ps, 179.8 ps (own check); sign-off clocks pass | R09 |
 | Skew 100 ps, insertion 600 ps, top | 685 ps, 1,946 ps on eng_clk after a first tree (not met) | own check |
 | Hold buffers under 8% / 10% of cell area | partition 1.26%; top 13.63% after a first tree (not met) | own check |
 | SLVT at most 35% of cells | 3.0% partition, 10.1% top | own check |
-| Static IR drop, partition's share | passes in sign-off | R09 |
+| Static IR drop, partition's share 1.0% | 0.72% | R11 |
 | Global route of the top without overflow | 238 overflow (not met) | R10 |
 | Mutants 85% / 70% | partition passes; top 24 of 30 (80%, not met), its control draw passes | CI on ac5011f |
 
@@ -62,8 +61,6 @@ Open, each listed in `signoff/pending` where sign-off checks it:
 - the spine is too small for its registers and buses (design review W5);
 - the top's timing at placement, eng_clk -314 ps and mesh_clk -483 ps (run R10), and its hold repair;
 - the top's mutant score below its bar (run R08);
-- the partition's two sign-off misses of run R09 (slew on the scan enable
-  tree, unread inputs not yet listed with reasons);
 - the top's detailed route (43 shorts), GDS and whole sign-off run, and flat
   timing across both levels, which waits for it;
 - the top's clock tree (eng_clk insertion 1,946 ps, skew 685 ps) and its
