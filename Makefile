@@ -249,13 +249,17 @@ ci-early-alee_sge:
 	test -f $(BUILD)/alee_sge/1_2_yosys.v
 	signoff run signoff/alee_sge.toml --early $(BUILD)/alee_sge/1_2_yosys.v
 
-# The whole flow of both levels, then the sign-off command on each. The
-# flow reaches global routing so far, so sign-off fails on the files
-# that later stages write.
+# The whole flow of both levels to GDS, the sign-off command on each, then
+# the project's own checks of both levels and the flat timing
+ROUTED_CHECKS := CHECK_STAGE=6_final UTIL_STAGE=6_final SCAN_STAGE=6_final RESET_STAGE=6_final
+
 signoff:
-	$(MAKE) --no-print-directory grt views LEVEL=sge_engine
-	$(MAKE) --no-print-directory grt LEVEL=alee_sge
-	signoff run signoff/sge_engine.toml
-	signoff run signoff/alee_sge.toml
+	$(MAKE) --no-print-directory final views LEVEL=sge_engine
+	$(MAKE) --no-print-directory final LEVEL=alee_sge
+	signoff run signoff/sge_engine.toml; \
+	  status=$$?; signoff run signoff/alee_sge.toml || status=1; \
+	  $(MAKE) --no-print-directory checks LEVEL=sge_engine $(ROUTED_CHECKS) || status=1; \
+	  $(MAKE) --no-print-directory checks flat-timing LEVEL=alee_sge $(ROUTED_CHECKS) || status=1; \
+	  exit $$status
 
 include scripts/checks.mk
