@@ -13,7 +13,13 @@ foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
 read_db $results/$::env(VIEW_STAGE).odb
+
+# The arcs count from the clock pins through the built tree, so that the
+# top sees the partition's insertion in its clock-to-output and setup
+# figures and in the clock tree path that its own tree balances against.
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Extracted parasitics of a routed stage, estimates before routing
