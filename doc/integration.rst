@@ -148,12 +148,15 @@ for each level are listed below, by mode and corner. The corners are SS
 view only, so the timing of every path through a macro carries a 10% derate
 and is an estimate.
 
-As built, the flow runs the partition through placement and the top through
-placement and a global route. The partition's LEF abstract and its Liberty
-views of the slow, typical and fast corners in func are written from the
-placed partition with parasitics estimated from placement, one corner per
-session, and the top is built on them. They are estimates until the
-partition is routed. No view of the block itself is delivered yet.
+As built, the flow takes the partition to GDS. Its LEF abstract and its
+Liberty views of the slow, typical and fast corners in func are written
+from the routed partition with its extracted parasitics, one corner per
+session, from constraints without a driving cell. The clocks are
+propagated through the partition's own tree when a view is written, so
+every arc counts from the clock pin and the views carry the tree's
+insertion as their clock tree path (for eng_clk about 170 to 220 ps at SS and 110 to
+120 ps at FF). The top's tree balances the partitions' clock
+pins against that insertion. No view of the block itself is delivered yet.
 
 .. table:: Views
 
