@@ -35,8 +35,9 @@ global route's total.
    R09   first top route                     alee_sge    det. route   n/a         n/a            n/a            2,849       n/a
    R10   RTL timing fixes at the top         alee_sge    placement    -314.3      -37,079        n/a            238         126,678
    R11   partition sign-off passes           sge_engine  GDS          +41.7       0              +1.5 (FF)      0           41,622
+   R12   top RTL timing trials, not adopted  alee_sge    placement    -378.2      -52,179        n/a            n/a         132,489
    ====  ==================================  ==========  ===========  ==========  =============  =============  ==========  =======
 
 The records are *R01: first synthesis of the top's crossings and writes*
-through *R11: partition sign-off passes*, one file each beside
+through *R12: top RTL timing trials, not adopted*, one file each beside
 this table.
