@@ -131,14 +131,16 @@ proc bus_ports {pattern} {
 set middle_left  [expr {$columns_left + $partition_width + $channel}]
 set middle_right [expr {$middle_left + 2 * $partition_width + $channel}]
 # A pin's location is its centre, so it stands half its length inside
-# the edge; at the edge itself half of it lies outside the die.
+# the edge; at the edge itself half of it lies outside the die. The pin
+# is one track wide, since M7's width table allows 0.032 um and 0.16 um
+# but nothing between.
 set pin_length 0.256
 foreach {pattern edge_y} [list {pt_in_*} [expr {$pin_length / 2}] {pt_out_*} [expr {$die_height - $pin_length / 2}]] {
   set names [bus_ports $pattern]
   set step [snap [expr {($middle_right - $middle_left) / [llength $names]}] 0.064]
   set x [snap [expr {$middle_left + $step / 2}] 0.064]
   foreach name $names {
-    place_pin -pin_name $name -layer M7 -location [list [expr {$x + 0.016}] $edge_y] -pin_size [list 0.064 $pin_length]
+    place_pin -pin_name $name -layer M7 -location [list [expr {$x + 0.016}] $edge_y] -pin_size [list 0.032 $pin_length]
     set x [expr {$x + $step}]
   }
 }
