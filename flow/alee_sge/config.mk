@@ -67,7 +67,7 @@ export FASTROUTE_TCL         = $(FLOW_DIR)/alee_sge/fastroute.tcl
 # Placement
 # ---------------------------------------------------------------------
 export PLACE_DENSITY                = 0.60
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/alee_sge/spine_registers.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/alee_sge/pre_place.tcl
 export POST_GLOBAL_PLACE_TCL        = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export SCAN_CHAINS                  = 64
 export SCAN_EN_TILE                 = 8
@@ -75,6 +75,12 @@ export SCAN_EN_TILE                 = 8
 # ---------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------
+# The tree's own skew is bounded well below the specification's 100 ps
+# across the hierarchy, because the partitions' own 31 ps, the early and
+# late derates and the routing come on top of it. At 60 ps the
+# partitions farthest from the root came 122 ps after the earliest top
+# register; at 25 ps the spread is 95.7 ps at 528 ps of insertion.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 15

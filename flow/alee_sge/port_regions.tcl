@@ -1,0 +1,52 @@
+# =====================================================================
+# port_regions.tcl
+# Write port registers kept beside their pins
+# =====================================================================
+
+# The word registers of each write port drive only the west pins, with
+# 450 ps of the mesh_clk period left for them. Left free, the placer drew
+# the address word into the channels by the address counters, 290 um from
+# its pins (-94 ps). Each port's registers get a region over its own
+# write FIFO memories, up to the descriptor queue's memories, so the long
+# wire moves onto the register-to-register path before them.
+set block [ord::get_db_block]
+
+set queue_west 1000000000
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+    set queue_west [expr {min($queue_west, [[$inst getBBox] xMin])}]
+  }
+}
+set halo [ord::microns_to_dbu 2.16]
+set core [$block getCoreArea]
+
+foreach port {a b} {
+  set x_min 1000000000
+  set y_min 1000000000
+  set y_max -1000000000
+  foreach inst [$block getInsts] {
+    if {[string match "u_write_$port.u_fifo.g_data*u_macro" [$inst getName]]} {
+      set box [$inst getBBox]
+      set x_min [expr {min($x_min, [$box xMin])}]
+      set y_min [expr {min($y_min, [$box yMin])}]
+      set y_max [expr {max($y_max, [$box yMax])}]
+    }
+  }
+  set x_min [expr {max([$core xMin], $x_min - $halo)}]
+  set y_min [expr {max([$core yMin], $y_min - $halo)}]
+  set y_max [expr {min([$core yMax], $y_max + $halo)}]
+
+  set region [odb::dbRegion_create $block "write_${port}_port"]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x_min $y_min [expr {$queue_west - $halo}] $y_max
+
+  set pattern [format {^u_write_%s\.u_fifo\.port_((addr|data|strb)\\?\[|(full|mark)\$)} $port]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      $region addInst $inst
+      incr members
+    }
+  }
+  puts "port_regions: write $port port, $members registers in [format %.1f [expr {($queue_west - $halo - $x_min) / 1000.0}]] x [format %.1f [expr {($y_max - $y_min) / 1000.0}]] um"
+}
