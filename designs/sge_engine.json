@@ -33,7 +33,8 @@
       "+test=eng_reset",
       "+test=mesh_reset",
       "+test=ring_reset",
-      "+test=ring_registers"
+      "+test=ring_registers",
+      "+test=fault_spread"
     ]
   },
   "spec": "doc/specification.rst",

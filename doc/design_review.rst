@@ -81,7 +81,7 @@ A second review of the plan worked five cases through it. Their outcome is
 listed below. The rules are in the *Alee-SGE block specification* and the
 interface description, and every case has a bench run and a broken copy of a
 model that shows the failure it guards against. Every case now runs on the
-RTL as built, and all eleven runs of the bench pass from seeds 1 to 3. The
+RTL as built, and all twelve runs of the bench pass from seeds 1 to 3. The
 workload run measures 100.0 read beats per 100 mesh_clk cycles and the engine
 run 16.00 bytes per eng_clk cycle at STAGE_DEPTH 3.
 
@@ -162,8 +162,8 @@ failing case. Run names are again those of *Alee-SGE verification*.
    W2  side FIFOs of 64 x 58 bits in flops with     serious   16-bit side entry, start-address FIFO of   workload, write_backpressure,
        64:1 read muxes held 7,400 flops                       16 x 43 bits, per-engine address counters  mesh_reset, eng_reset
                                                               on the mesh side (section 4.1)
-   W3  a fault in a fragment with two more taken    serious   the completion also waits until the        fault_single, fault_double (weak, see
-       up: the FAULT completion left while their              intake has taken every beat of the job's   below)
+   W3  a fault in a fragment with two more taken    serious   the completion also waits until the        fault_single, fault_double,
+       up: the FAULT completion left while their              intake has taken every beat of the job's   fault_spread
        reads were still issued, a read came after             records
        the completion and one took the fault
        armed for the resume
@@ -195,9 +195,9 @@ fault meant for the resume, and the resume read the page without a fault. The
 engine now also waits for the job's last record and for every beat of its
 records at the intake, so no read of a job follows its completion. The
 fabric model has since been changed to fault an armed beat until it is
-disarmed, and the bench still allows reads of the two fragments after a
-FAULT completion, so a return of this failure would not be caught by the
-bench. The check must be tightened to no read after any completion.
+disarmed, and the bench now fails on any read of a job after its OK or FAULT
+completion. The fault_single and fault_double runs fail on a copy of the
+engine whose FAULT completion does not wait for the intake.
 
 *W4.* A fragment of 4 KB takes 129 beats, more than READ_CAP. While its
 record was held back until its last read, the engine could not take its

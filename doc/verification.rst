@@ -28,7 +28,8 @@ The testbench models the block's surroundings as listed below.
    ===================  ==========  =================================================
    descriptor driver    eng_clk     offers the descriptors of the case back to back
    completion sink      eng_clk     takes completions, with ``cpl_ready`` throttled
-                                    in the fault, fence and mesh_clk reset runs
+                                    in the fault_single, fault_double, fence and
+                                    mesh_reset runs
    fabric               mesh_clk    accepts reads with fixed or random
                                     ``fr_req_ready``, answers in order after a set
                                     latency in mesh_clk cycles, faults every read
@@ -98,10 +99,11 @@ at the first beat of one of its fragments. That fragment lies at most three past
 the one holding the tenth read after the last read seen, because the top
 rewinds to the first record not yet sent, holds up to three records in its
 read scheduler, and can lose up to ten issued reads in the request crossing. An OK completion must follow the last read of the job,
-and no read of the job may follow it. After a FAULT completion, the job may
-still read to their end the fragment in progress and the next two. A beat that
+and no read of the job may follow an OK or a FAULT completion. A beat that
 is armed must have faulted at least once before it is disarmed, and no beat
-may be left armed at the end. Where only one engine
+may be left armed at the end. A job that ends with ABORT after a mesh_clk
+reset must not have had any byte taken on either port since that reset, because
+an aborted job writes only its empty end beats. Where only one engine
 is enabled, the engine of each job is known, and its completions must leave in
 the order of acceptance. A fenced job's first read request and first write
 beat must both come after every job accepted before it has completed, or has
@@ -168,6 +170,11 @@ rate.
    ring_registers      every register of every node, absent registers and nodes,       R9
                        ENABLE steering and stalling, CONTROL.hold, a fault and its
                        resume on each engine with FAULTS and JOBS_DONE
+   fault_spread        16 faulting jobs in a burst while port B takes nothing, so      R8, C2
+                       that the least-loaded choice gives each engine two, checked
+                       in FAULTS and JOBS_DONE of every node; each engine saves two
+                       contexts, and the 16 resumes run on other engines than the
+                       ones that saved them
    ==================  ==============================================================  ===============
 
 The pass-through check runs in every run. Findings R10 and R12 to R16 concern
@@ -200,4 +207,6 @@ reset, and one more beat per port after that. A ring request in the first
 cycle after a ring_clk reset may go unanswered, because no outcome is given
 for it. The engine that takes a job is not visible at the ports, so the
 completion order of one engine is checked only while a single engine is
-enabled.
+enabled. The order of beats of different jobs on a port is free, so the bench
+does not check the weights of the merge chains, and a column that favours one
+of its engines changes no checked outcome.

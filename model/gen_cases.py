@@ -618,8 +618,49 @@ def ring_registers():
     return case
 
 
+def fault_spread():
+    case = Case("fault_spread", 0x100C, scramble=True)
+    case.set(SET_LATENCY, 60)
+
+    # Port B holds every beat, so no job completes during a burst and the
+    # least-loaded choice deals the sixteen jobs to engines 0 to 7 twice.
+    # Each engine then saves two contexts, the second once the first job's
+    # FAULT completion has left.
+    case.set(SET_WB_READY, 0)
+    records = []
+    for index in range(16):
+        source, dst_a, dst_b = case.region()
+        fragments = case.fragments(source, [case.random.randint(70, 260) for _ in range(3)])
+        all_beats = beats(fragments)
+        position = (0, len(all_beats) // 2, len(all_beats) - 1)[index % 3]
+        case.arm(all_beats[position].address)
+        records.append(case.job(fragments, dst_a, dst_b))
+    case.quiet(600)
+    case.set(SET_WB_READY, 100)
+    for record in records:
+        case.handle(record)
+    for engine_id in range(8):
+        case.ring_read(engine_id + 1, REG_FAULTS, 2)
+        case.ring_read(engine_id + 1, REG_JOBS_DONE, 2)
+
+    # Resumes in reverse order, so that every job resumes on another engine
+    # than the one that saved its context
+    case.set(SET_WB_READY, 0)
+    for record in reversed(records):
+        case.resume(record)
+    case.quiet(400)
+    case.set(SET_WB_READY, 100)
+    case.wait_all()
+    for engine_id in range(8):
+        case.ring_read(engine_id + 1, REG_FAULTS, 2)
+        case.ring_read(engine_id + 1, REG_JOBS_DONE, 4)
+    case.ring_read(NODE_TOP, REG_JOBS_ACCEPTED, 32)
+    return case
+
+
 RUNS = [workload, long_job_first, engine, fault_single, fault_double, fence,
-        write_backpressure, eng_reset, mesh_reset, ring_reset, ring_registers]
+        write_backpressure, eng_reset, mesh_reset, ring_reset, ring_registers,
+        fault_spread]
 
 
 def main():

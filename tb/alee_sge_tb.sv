@@ -237,6 +237,7 @@ module alee_sge_tb;
   int           job_first_frag   [JOBS];
   int           job_frags        [JOBS];
   int unsigned  job_written      [2][JOBS];
+  int unsigned  job_reset_bytes  [2][JOBS];
   int           job_top_offset   [2][JOBS];
   logic [42:0]  job_last_beat    [2][JOBS];
   bit           job_wrote        [2][JOBS];
@@ -247,7 +248,6 @@ module alee_sge_tb;
   int           job_read_beat    [JOBS];
   bit           job_read_rewind  [JOBS];
   logic [1:0]   job_end_status   [JOBS];
-  int           job_end_frag     [JOBS];
 
   int           frag_count       = 0;
   logic [47:0]  frag_source      [FRAGMENTS];
@@ -479,13 +479,13 @@ module alee_sge_tb;
     job_read_beat[job]  = 0;
     job_read_rewind[job] = 1'b0;
     job_end_status[job] = STATUS_OK;
-    job_end_frag[job]   = 0;
     for (int port = 0; port < 2; port++) begin
-      job_written[port][job]    = 0;
-      job_top_offset[port][job] = -1;
-      job_last_beat[port][job]  = '0;
-      job_wrote[port][job]      = 1'b0;
-      job_cursor[port][job]     = 0;
+      job_written[port][job]     = 0;
+      job_reset_bytes[port][job] = 0;
+      job_top_offset[port][job]  = -1;
+      job_last_beat[port][job]   = '0;
+      job_wrote[port][job]       = 1'b0;
+      job_cursor[port][job]      = 0;
     end
     for (int index = 0; index < engine_measures; index++) begin
       if (engine_job[index] < 0 && engine_tag[index] == data[7:0]) begin
@@ -531,7 +531,6 @@ module alee_sge_tb;
   task automatic close_job(input int job, input int state, input logic [1:0] status);
     if (job_fence[job] && job_open(job)) fenced_active--;
     job_end_status[job] = status;
-    job_end_frag[job]   = job_read_frag[job];
     job_state[job] = state;
     remove_active(job);
   endtask
@@ -637,6 +636,12 @@ module alee_sge_tb;
       end else if (data[79:16] != '0) begin
         fail($sformatf("completion tag %02x: ABORT with crc %08x bytes %0d, expected zero",
                        data[7:0], data[47:16], data[79:48]));
+      end
+      for (int port = 0; port < 2; port++) begin
+        if (job_reset_bytes[port][job] != 0) begin
+          fail($sformatf("completion tag %02x: ABORT, but port %s took %0d of its bytes after the mesh_clk reset",
+                         data[7:0], port ? "B" : "A", job_reset_bytes[port][job]));
+        end
       end
       ended_abnormally++;
       aborts_seen++;
@@ -771,9 +776,8 @@ module alee_sge_tb;
         break;
       end
     end
-    // A faulted job still reads to their end the fragments that its
-    // scheduler had taken up, at most two past the one in progress. An
-    // aborted job's reads may be issued again after the flush.
+    // A job reads nothing after its OK or FAULT completion. An aborted
+    // job's reads may be issued again after the flush.
     if (owner < 0) begin
       fail($sformatf("read request for beat %011x, which is no job's next read", addr));
       return;
@@ -785,12 +789,9 @@ module alee_sge_tb;
         fail($sformatf("read request for beat %011x of job tag %02x, lost to the eng_clk reset, after the flush",
                        addr, job_tag[owner]));
       end
-    end else if (job_end_status[owner] == STATUS_OK) begin
-      fail($sformatf("read request for beat %011x of job tag %02x after its OK completion",
-                     addr, job_tag[owner]));
-    end else if (job_end_status[owner] == STATUS_FAULT && fragment > job_end_frag[owner] + 2) begin
-      fail($sformatf("read request for beat %011x of job tag %02x, fragment %0d, after its FAULT completion in fragment %0d",
-                     addr, job_tag[owner], fragment, job_end_frag[owner]));
+    end else if (job_end_status[owner] != STATUS_ABORT) begin
+      fail($sformatf("read request for beat %011x of job tag %02x, fragment %0d, after its %s completion",
+                     addr, job_tag[owner], fragment, job_end_status[owner] == STATUS_OK ? "OK" : "FAULT"));
     end
   endtask
 
@@ -877,6 +878,7 @@ module alee_sge_tb;
                        data[8*index +: 8], source_byte(source)));
       end
       job_written[port][job]++;
+      job_reset_bytes[port][job]++;
       if (int'(offset) > job_top_offset[port][job]) job_top_offset[port][job] = int'(offset);
     end
 
@@ -1170,9 +1172,12 @@ module alee_sge_tb;
            @(posedge mesh_clk);
            #(RELEASE_NS);
            mesh_rst_n = 1'b0;
+           // An aborted job writes nothing but its empty end beats from here on
            foreach (active_jobs[index]) begin
-             job_may_abort[active_jobs[index]]   = 1'b1;
-             job_read_rewind[active_jobs[index]] = 1'b1;
+             job_may_abort[active_jobs[index]]      = 1'b1;
+             job_read_rewind[active_jobs[index]]    = 1'b1;
+             job_reset_bytes[0][active_jobs[index]] = 0;
+             job_reset_bytes[1][active_jobs[index]] = 0;
            end
            repeat (cycles) @(posedge mesh_clk);
            #(RELEASE_NS);
