@@ -45,14 +45,14 @@ Figures below come from commits 3441833 to f3987f3; each names its run
 | SLVT at most 35% of cells | 3.0% partition, 10.1% top | own check |
 | Static IR drop, partition's share 1.0% | 0.72% | R11 |
 | Global route of the top without overflow | 238 overflow (not met) | R10 |
-| Mutants 85% / 70% | partition passes; top 24 of 30 (80%, not met), its control draw passes | CI on ac5011f |
+| Mutants 85% / 70% | partition 29 of 30 and 19 of 20; top 27 of 30 (90%) and 19 of 20 | sign-off mutants check, twelve bench runs |
 
 ## Closed and open
 
 Closed: the specification, interface and plan review; the Murphi models of
 the fault, resume and fence protocol and of the engine's context pipeline; the
 full RTL of both levels; the reference model and the self-checking bench,
-whose eleven runs pass; constraints of both modes at both levels, which pass
+whose twelve runs pass; constraints of both modes at both levels, which pass
 sign-off's early checks; the flow through placement at both levels with scan
 stitched, and the partition's placed netlist proved equal to its RTL.
 
@@ -60,7 +60,6 @@ Open, each listed in `signoff/pending` where sign-off checks it:
 
 - the spine is too small for its registers and buses (design review W5);
 - the top's timing at placement, eng_clk -314 ps and mesh_clk -483 ps (run R10), and its hold repair;
-- the top's mutant score below its bar (run R08);
 - the top's detailed route (43 shorts), GDS and whole sign-off run, and flat
   timing across both levels, which waits for it;
 - the top's clock tree (eng_clk insertion 1,946 ps, skew 685 ps) and its
