@@ -6,14 +6,16 @@
 include = "signoff/alee_sge.limits.toml"
 design  = "design.json"
 
-# The partition's views, from its own build unless -D names another
+# The partition's views and the top's layout, from their own builds unless
+# -D names others
 [vars]
 engine_views = "build/sge_engine"
+top_build    = "build/alee_sge"
 
 [files]
-synth = "build/alee_sge/1_2_yosys.v"
-def   = "build/alee_sge/6_final.def"
-gds   = "build/alee_sge/6_final.gds"
+synth = "$top_build/1_2_yosys.v"
+def   = "$top_build/6_final.def"
+gds   = "$top_build/6_final.gds"
 
 # ---------------------------------------------------------------------
 # Modes
