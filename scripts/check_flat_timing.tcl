@@ -45,6 +45,9 @@ if {![llength $missing]} {
   }
 }
 
+# Port budgets count from the mean arrival of the built trees, which the
+# constraints find only with the tree marked as built
+set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
