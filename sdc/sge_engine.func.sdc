@@ -179,13 +179,14 @@ dict for {clock pins} $chain_pins {
 }
 
 # The scan flops check SI against the clock whatever SE holds, so scan_en
-# at 0 leaves every hop timed. The hops carry data only in shift, which
-# times each of them for setup and hold in its own mode. Only hops within
-# one clock are cut here, and those through a lockup latch into another
-# domain keep a crossing bound.
+# at 0 leaves every hop timed. The hops carry data only in shift, so their
+# setup is cut here. Their hold stays timed, because shift runs on the
+# same trees behind the clock muxes, and the flow repairs hold with these
+# constraints. Only hops within one clock are cut, and those through a
+# lockup latch into another domain keep a crossing bound.
 dict for {clock pins} $chain_pins {
   if {[dict exists $chain_sources $clock]} {
-    set_false_path -from [dict get $chain_sources $clock] -to $pins
+    set_false_path -setup -from [dict get $chain_sources $clock] -to $pins
   }
 }
 

@@ -43,15 +43,17 @@ export HOLD_CELLS     = HB1xp67* HB2xp67* HB3xp67* HB4xp67*
 # Floorplan
 # ---------------------------------------------------------------------
 # West band of 93 um, four columns of 91.8 um partitions with 12 um
-# channels, two rows of 127.44 um around a 34.56 um spine (1.70:1). The
-# spine and channels are set by the top's placed utilization, 50% here
-# against 57% with a 30 um spine and 6 um channels.
-export DIE_AREA  = 0 0 498.42 293.76
-export CORE_AREA = 1.08 1.08 497.34 292.68
+# channels, two rows of 127.44 um around a 46.44 um spine (1.63:1). The
+# spine and channels are set by the top's routed utilization: the tree,
+# hold and timing repair add about 3,100 um2 to the placed cells, which
+# filled a 34.56 um spine to 57.9% against the specification's 52%.
+export DIE_AREA  = 0 0 498.42 305.64
+export CORE_AREA = 1.08 1.08 497.34 304.56
 
 export FOOTPRINT_TCL      = $(FLOW_DIR)/alee_sge/floorplan.tcl
 export KEEP_VARS          = 1
 export PDN_TCL            = $(FLOW_DIR)/alee_sge/pdn.tcl
+export POST_PDN_TCL       = $(FLOW_DIR)/alee_sge/pdn_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/alee_sge/post_floorplan.tcl
 
 export MACRO_PLACE_HALO  = 2.16 2.16
@@ -84,6 +86,18 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 15
+
+# ---------------------------------------------------------------------
+# Global routing repair
+# ---------------------------------------------------------------------
+# Setup repair after the tree aims 20 ps beyond zero for the wires and
+# couplings that detailed routing adds: one broadcast end missed by
+# 25 ps after a flow with no margin. The repair on the global route is
+# left out. On the global route's parasitics it buffered 124,756 nets
+# against coupling and slew margins (145,013 buffers) and the route
+# overflowed, where with no margin it changed nothing.
+export SETUP_SLACK_MARGIN     = 20
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # ---------------------------------------------------------------------
 # Reports

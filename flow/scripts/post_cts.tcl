@@ -15,11 +15,16 @@ unset_dont_use $::env(HOLD_CELLS)
 
 repair_timing_helper
 
-# The enable's tree gets slew repair and the shift paths hold repair with
-# the enable free. Setup stays with the functional paths, since the
-# enable's own budget is a shift budget.
-unset_case_analysis [get_ports scan_en]
-repair_design
+# The test inputs' nets (the enable's tree, the chain inputs and the
+# test mode select) get slew and load repair with their case analysis
+# lifted, since sign-off measures them in every mode. The shift paths get
+# hold repair with the enable free. Setup stays with the functional paths,
+# since the enable's own budget is a shift budget. The margins cover the
+# wires that routing adds to the estimates.
+set test_inputs [get_ports {scan_en scan_in* test_mode}]
+unset_case_analysis $test_inputs
+repair_design -case_ports -slew_margin 10 -cap_margin 15
+set_case_analysis 0 [get_ports {test_mode scan_in*}]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement

@@ -139,6 +139,13 @@ proc attach_chain_end {bterm net} {
   set old_net [$sink getNet]
   $sink disconnect
   $sink connect $net
+
+  # Synthesis may have named the shared tie-low net after the port it
+  # tied. Left with that name, the netlist writer joins it to the port
+  # again, and the port gets two drivers.
+  if {$old_net != "NULL" && ![llength [$old_net getBTerms]] && [$old_net getName] eq [$bterm getName]} {
+    $old_net rename "[string map {\[ _ \] {}} [$bterm getName]]_tie"
+  }
   remove_dead_drivers $old_net
 }
 
