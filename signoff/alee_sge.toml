@@ -58,6 +58,22 @@ lib  = { slow = "$engine_views/sge_engine_slow.lib", typical = "$engine_views/sg
 # ---------------------------------------------------------------------
 # Crossings and asynchronous inputs
 # ---------------------------------------------------------------------
+# The chain outputs come first, since a chain may end on any domain's
+# register, a Gray source among them
+[[crossing]]
+scheme = "other"
+from   = ["*"]
+to     = ["scan_out*"]
+modes  = ["func"]
+reason = "stitched chain outputs carry the last register of each chain, and nothing reads them outside shift"
+
+# The partitions take the raw resets before the top's synchronizers
+[[crossing]]
+scheme = "other"
+from   = ["eng_rst_n", "ring_rst_n"]
+to     = ["u_engine_*"]
+reason = "raw resets into each partition, which releases them through its own synchronizers, judged in the partition's sign-off"
+
 [[crossing]]
 scheme = "reset"
 from   = ["eng_rst_n", "mesh_rst_n", "ring_rst_n"]
@@ -72,6 +88,31 @@ reason = "Gray pointers of the request, response and write FIFOs, each into the 
 scheme = "synchroniser"
 from   = ["*u_marks.sent_gray*"]
 reason = "Gray counts of end-of-job marks sent on each write port, back into eng_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.u_ring.request_toggle*"]
+reason = "ring request toggle into eng_clk through u_control.u_ring.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.u_ring.ack_toggle*"]
+reason = "acknowledge toggle back into ring_clk through u_control.u_ring.u_ack_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.u_ring.request_write*", "u_control.u_ring.request_reg*", "u_control.u_ring.request_value*"]
+reason = "request word held in ring_clk registers from the toggle until the acknowledge; eng_clk reads it only when the synchronized toggle differs"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.u_ring.response_data*"]
+reason = "response word held in eng_clk registers; the ring node sends it only once the synchronized acknowledge arrives"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*u_fifo.u_address.entry*"]
+reason = "start addresses of the write side FIFO in flip-flops, read in mesh_clk only below the synchronized write pointer"
 
 [[crossing]]
 scheme = "qualified"
@@ -96,3 +137,23 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 what   = "latch"
 names  = ["*lockup*"]
 reason = "DLLx1 lockup latches where a chain changes clock domain"
+
+# ---------------------------------------------------------------------
+# Inputs the top does not read
+# ---------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = [
+          "desc_data[172]", "desc_data[173]", "desc_data[174]", "desc_data[175]", "desc_data[176]", "desc_data[177]", "desc_data[178]",
+          "desc_data[179]", "desc_data[180]", "desc_data[181]", "desc_data[182]", "desc_data[183]", "desc_data[184]", "desc_data[185]",
+          "desc_data[186]", "desc_data[187]", "desc_data[188]", "desc_data[189]", "desc_data[190]", "desc_data[191]", "desc_data[192]",
+          "desc_data[193]", "desc_data[194]", "desc_data[195]", "desc_data[196]", "desc_data[197]", "desc_data[198]", "desc_data[199]",
+          "desc_data[200]", "desc_data[201]", "desc_data[202]", "desc_data[203]", "desc_data[204]", "desc_data[205]", "desc_data[206]",
+          "desc_data[207]", "desc_data[208]", "desc_data[209]", "desc_data[210]", "desc_data[211]", "desc_data[212]", "desc_data[213]",
+          "desc_data[214]", "desc_data[215]", "desc_data[216]", "desc_data[217]", "desc_data[218]", "desc_data[219]", "desc_data[220]",
+          "desc_data[221]", "desc_data[222]", "desc_data[223]", "desc_data[224]", "desc_data[225]", "desc_data[226]", "desc_data[227]",
+          "desc_data[228]", "desc_data[229]", "desc_data[230]", "desc_data[231]", "desc_data[232]", "desc_data[233]", "desc_data[234]",
+          "desc_data[235]", "desc_data[236]", "desc_data[237]", "desc_data[238]", "desc_data[239]", "desc_data[240]", "desc_data[241]",
+          "desc_data[242]", "desc_data[243]", "desc_data[244]", "desc_data[245]", "desc_data[246]", "desc_data[247]", "desc_data[248]",
+          "desc_data[249]", "desc_data[250]", "desc_data[251]", "desc_data[252]", "desc_data[253]", "desc_data[254]", "desc_data[255]"]
+reason = "descriptor bits 255:172 are reserved and must be zero; the ingress register keeps only the decoded fields"

@@ -6,10 +6,14 @@
 include = "signoff/sge_engine.limits.toml"
 design  = "designs/sge_engine.json"
 
+# The partition's layout, from its own build unless -D names another
+[vars]
+engine_build = "build/sge_engine"
+
 [files]
-synth = "build/sge_engine/1_2_yosys.v"
-def   = "build/sge_engine/6_final.def"
-gds   = "build/sge_engine/6_final.gds"
+synth = "$engine_build/1_2_yosys.v"
+def   = "$engine_build/6_final.def"
+gds   = "$engine_build/6_final.gds"
 
 # ---------------------------------------------------------------------
 # Modes
