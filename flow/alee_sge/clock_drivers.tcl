@@ -34,3 +34,26 @@ foreach inst [$block getInsts] {
 }
 global_connect
 puts "clock_drivers: $drivers memory clock drivers"
+
+# ---------------------------------------------------------------------
+# Clock port buffers
+# ---------------------------------------------------------------------
+# Each clock input meets a buffer before the test clock muxes, as every
+# other input meets its port buffer.
+set port_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set buffered 0
+foreach name {eng_clk mesh_clk ring_clk scan_clk} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  set buffer [odb::dbInst_create $block $port_buffer "${name}_port_buffer"]
+  set inner [odb::dbNet_create $block "${name}_buffered"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  incr buffered
+}
+global_connect
+puts "clock_drivers: $buffered clock port buffers"

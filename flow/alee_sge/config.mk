@@ -43,12 +43,11 @@ export HOLD_CELLS     = HB1xp67* HB2xp67* HB3xp67* HB4xp67*
 # Floorplan
 # ---------------------------------------------------------------------
 # West band of 93 um, four columns of 91.8 um partitions with 12 um
-# channels, two rows of 127.44 um around a 46.44 um spine (1.63:1). The
-# spine and channels are set by the top's routed utilization: the tree,
-# hold and timing repair add about 3,100 um2 to the placed cells, which
-# filled a 34.56 um spine to 57.9% against the specification's 52%.
-export DIE_AREA  = 0 0 498.42 305.64
-export CORE_AREA = 1.08 1.08 497.34 304.56
+# channels, two rows of 127.44 um around a 34.56 um spine (1.70:1). The
+# spine and channels are set by the top's routed utilization, 52% here.
+# A 46.44 um spine left it at 46.9%.
+export DIE_AREA  = 0 0 498.42 293.76
+export CORE_AREA = 1.08 1.08 497.34 292.68
 
 export FOOTPRINT_TCL      = $(FLOW_DIR)/alee_sge/floorplan.tcl
 export KEEP_VARS          = 1
@@ -64,6 +63,7 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export FASTROUTE_TCL         = $(FLOW_DIR)/alee_sge/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/alee_sge/port_net_names.tcl
 
 # ---------------------------------------------------------------------
 # Placement
@@ -84,7 +84,7 @@ export SCAN_EN_TILE                 = 8
 # register; at 25 ps the spread is 95.7 ps at 528 ps of insertion.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 25
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/alee_sge/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 15
 
 # ---------------------------------------------------------------------
