@@ -182,13 +182,16 @@ congestion: $(B)/$(ROUTE_STAGE).odb
 	@grep -E "^congestion:|GRT-0096" -A0 $(B)/logs/congestion_$(ROUTE_STAGE).log
 	@grep -A10 "GRT-0096" $(B)/logs/congestion_$(ROUTE_STAGE).log | tail -9
 
-picture: $(B)/3_place.def
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(B))/3_place.def PICTURE_FILE=$(abspath $(B))/$(LEVEL)_placed.png \
-	  PICTURE_DENSITY=$(if $(LEVEL_VIEWS),1,0) \
+# The placed stage shows the density at the top, a routed stage its wires
+PICTURE_STAGE ?= 3_place
+picture: $(B)/$(PICTURE_STAGE).def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(B))/$(PICTURE_STAGE).def PICTURE_FILE=$(abspath $(B))/$(LEVEL)_$(PICTURE_STAGE).png \
+	  PICTURE_DENSITY=$(if $(filter 3_place,$(PICTURE_STAGE)),$(if $(LEVEL_VIEWS),1,0),0) \
+	  PICTURE_WIRES=$(if $(filter 3_place,$(PICTURE_STAGE)),0,1) \
 	  PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  $(if $(LEVEL_VIEWS),$(foreach m,$(MEMORIES),$(PLATFORM_DIR)/lef/$(m).lef) $(abspath $(BUILD))/sge_engine/sge_engine.lef)" \
 	  openroad -no_init -no_splash -exit flow/scripts/save_picture.tcl > $(B)/logs/picture.log 2>&1
-	@ls -l $(B)/$(LEVEL)_placed.png
+	@ls -l $(B)/$(LEVEL)_$(PICTURE_STAGE).png
 
 # ---------------------------------------------------------------------
 # Model, bench, CI and sign-off

@@ -1,6 +1,6 @@
 # =====================================================================
 # save_picture.tcl
-# Layout picture of a placed level
+# Layout picture of a placed or routed level
 # =====================================================================
 
 foreach lef $::env(PICTURE_LEFS) {
@@ -13,7 +13,8 @@ set pixels [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 8
 # Display controls apply only through save_image without a window. At
 # the top's scale the cells are too small to draw, so the placement
 # density is shown instead.
-set options {{Nets/Signal false} {Nets/Clock false} {Nets/Power false} {Nets/Ground false} {{Misc/Scale bar} true}}
+set wires [expr {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES)}]
+set options [list [list Nets/Signal $wires] [list Nets/Clock $wires] {Nets/Power false} {Nets/Ground false} {{Misc/Scale bar} true}]
 if {[info exists ::env(PICTURE_DENSITY)] && $::env(PICTURE_DENSITY)} {
   lappend options {{Heat Maps/Placement Density} true}
 }
