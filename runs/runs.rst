@@ -36,8 +36,11 @@ global route's total.
    R10   RTL timing fixes at the top         alee_sge    placement    -314.3      -37,079        n/a            238         126,678
    R11   partition sign-off passes           sge_engine  GDS          +41.7       0              +1.5 (FF)      0           41,622
    R12   top RTL timing trials, not adopted  alee_sge    placement    -378.2      -52,179        n/a            n/a         132,489
+   R13   first clean top route, sign-off     alee_sge    GDS          -24.8       n/a            3.91% area     633         n/a
+   R14   partition sign-off, second flow     sge_engine  GDS          +36.7       0              +7.7 (FF)      n/a         42,241
+   R14   top layout L5, whole sign-off       alee_sge    GDS          -239.2      n/a            3.40% area     n/a         n/a
    ====  ==================================  ==========  ===========  ==========  =============  =============  ==========  =======
 
 The records are *R01: first synthesis of the top's crossings and writes*
-through *R12: top RTL timing trials, not adopted*, one file each beside
+through *R14: top sign-off fixes and the last whole run*, one file each beside
 this table.
