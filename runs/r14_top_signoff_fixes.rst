@@ -77,9 +77,10 @@ little about the next.
 3. Sign-off of L5
 -----------------
 
-The run on L5 passed lock, design, bench, placement, structure, coverage,
-grid, crossings, equivalence, rtl, macros, gate simulation, parasitics,
-power, corners, LVS and routing. It failed these:
+The run on L5 ended in ``SIGNOFF FAIL alee_sge: 20 passed``. It passed
+lock, design, bench, placement, structure, coverage, grid, crossings,
+equivalence, rtl, macros, gate simulation, parasitics, power, corners,
+LVS, routing, mutants, DRC (after 81 minutes) and goals. It failed these:
 
 .. table:: Top sign-off misses, L5
 
@@ -97,6 +98,11 @@ power, corners, LVS and routing. It failed these:
                 -13.8 ps on pass-through inputs; output hold shift -13.2 ps on
                 fr_req_addr
    ir           VDD 6.06%, VSS 8.61% against 2%, at the write FIFO memories
+   clocks, sdc, the timing audit did not finish within its 60 minutes
+   constrained,
+   exceptions
+   levels       no run of the partition had judged the partition GDS that the
+                top took, a copy in the layout's own build folder
    ===========  ==============================================================
 
 The reset and chain input nets run 400 um from the east pins to the west

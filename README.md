@@ -24,9 +24,10 @@ The design is **not signed off**. The partition `sge_engine` is signed
 off: its whole sign-off run on the flow of commit 4b32ca1 ends in SIGNOFF
 PASS with 28 checks passed (run R14). The top `alee_sge` is routed to GDS
 with no router violation, and its whole sign-off run (run R14, layout L5)
-passes 17 checks, LVS and routing among them, and fails size, electrical,
-slack and IR drop; its DRC had not finished when these figures were
-taken. Every miss is listed in `signoff/pending`. Figures come from
+passes 20 checks, DRC, LVS and routing among them, and fails size,
+electrical, slack, IR drop, levels, and four checks whose timing audit
+did not finish within its time. Every miss is listed in
+`signoff/pending`. Figures come from
 commits 4b32ca1 to a7a86e7 and name their runs (records in
 [runs/](runs/runs.rst)).
 
