@@ -110,30 +110,68 @@ $(B)/%.def: $(B)/%.odb
 	DEF_ODB=$(abspath $<) DEF_FILE=$(abspath $@) $(LAYOUT_SCRIPT) flow/scripts/write_def.tcl > $(B)/logs/$*_def.log 2>&1
 
 # ---------------------------------------------------------------------
-# Partition views for the top
+# Views
 # ---------------------------------------------------------------------
-# The top sees the partition as a macro, with the LEF and the Liberty of
-# each corner written from the partition's own routed database.
-VIEW_STAGE ?= 6_final
-SLOW_VIEW_LIBS = $(SLOW_STD_LIBS)
-FAST_VIEW_LIBS = $(subst _SS_,_FF_,$(SLOW_STD_LIBS))
-TYPICAL_VIEW_LIBS = $(subst _SS_,_TT_,$(SLOW_STD_LIBS))
+# The LEF abstract and the Liberty of each corner, written from the
+# level's own routed database. The top's views see each partition
+# through the partition's views of the same corner.
+VIEW_STAGE   ?= 6_final
+VIEW_CORNERS := slow typical fast
+
+VIEW_LIBS_slow    = $(SLOW_STD_LIBS)
+VIEW_LIBS_typical = $(subst _SS_,_TT_,$(SLOW_STD_LIBS))
+VIEW_LIBS_fast    = $(subst _SS_,_FF_,$(SLOW_STD_LIBS))
+view_libs = $(VIEW_LIBS_$(1)) $(if $(LEVEL_VIEWS),$(abspath $(MEMORY_LIBS) $(BUILD)/sge_engine/sge_engine_$(1).lib))
+
+PARTITION_LIBS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/sge_engine/sge_engine_$(corner).lib)
+
+# One corner a session, because with several corners loaded the fast
+# view takes the slow clock-to-output and hides hold at the level above
+define write_view
+	VIEW_NAME=$(LEVEL) VIEW_CORNER=$(1) VIEW_LIBS="$(call view_libs,$(1))" VIEW_STAGE=$(VIEW_STAGE) \
+	  VIEW_SDC=$(abspath $(B))/views.sdc RESULTS_DIR=$(abspath $(B)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYOUT_SCRIPT) flow/scripts/write_views.tcl > $(B)/logs/views_$(1).log 2>&1
+
+endef
 
 .PHONY: views partition-views
-views: $(B)/sge_engine.lef
+views: $(B)/$(LEVEL).lef
 
-$(B)/sge_engine.lef: $(B)/$(VIEW_STAGE).odb
+# The driving cell would count into every arc of the views
+$(B)/$(LEVEL).lef: $(B)/$(VIEW_STAGE).odb $(if $(LEVEL_VIEWS),$(PARTITION_LIBS))
 	@mkdir -p $(B)/logs
 	grep -v set_driving_cell $(LEVEL_SDC) > $(B)/views.sdc
-	for corner in slow typical fast; do \
-	  case $$corner in slow) libs="$(SLOW_VIEW_LIBS)";; fast) libs="$(FAST_VIEW_LIBS)";; *) libs="$(TYPICAL_VIEW_LIBS)";; esac; \
-	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_STAGE=$(VIEW_STAGE) VIEW_SDC=$(abspath $(B))/views.sdc \
-	  RESULTS_DIR=$(abspath $(B)) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(LAYOUT_SCRIPT) flow/scripts/write_views.tcl > $(B)/logs/views_$$corner.log 2>&1 || exit 1; \
-	done
+	$(foreach corner,$(VIEW_CORNERS),$(call write_view,$(corner)))
 
 partition-views:
 	$(MAKE) --no-print-directory views LEVEL=sge_engine
+
+# ---------------------------------------------------------------------
+# Hand-off
+# ---------------------------------------------------------------------
+# The routed level as the next level up or the chip takes it. The SDC of
+# each mode is written back from the routed database, so that every port
+# budget names the register that stood at the mean clock arrival.
+HANDOFF       := $(BUILD)/handoff/$(LEVEL)
+HANDOFF_MODES := func shift
+
+define write_mode_sdc
+	SDC_LIBS="$(call view_libs,slow)" SDC_STAGE=6_final SDC_IN=$(abspath sdc/$(LEVEL).$(1).sdc) \
+	  SDC_OUT=$(abspath $(HANDOFF))/$(LEVEL).$(1).sdc RESULTS_DIR=$(abspath $(B)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYOUT_SCRIPT) flow/scripts/write_mode_sdc.tcl > $(B)/logs/handoff_$(1).log 2>&1
+
+endef
+
+.PHONY: handoff
+handoff: views $(B)/6_final.gds $(B)/6_final.v
+	rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF) $(B)/logs
+	$(foreach mode,$(HANDOFF_MODES),$(call write_mode_sdc,$(mode)))
+	cp $(B)/6_final.gds $(HANDOFF)/$(LEVEL).gds
+	cp $(B)/6_final.v $(HANDOFF)/$(LEVEL).v
+	cp $(B)/6_final.spef $(HANDOFF)/$(LEVEL).spef
+	cp $(B)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(B)/$(LEVEL)_$(corner).lib) $(HANDOFF)
+	@ls -l $(HANDOFF)
 
 # ---------------------------------------------------------------------
 # Checks and reports

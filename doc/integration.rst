@@ -142,35 +142,64 @@ synthesis estimate. Both must be closed before the budgets above hold.
 5. Hand-off views
 =================
 
-Every view is built from the repository by its Makefile. The views planned
-for each level are listed below, by mode and corner. The corners are SS
-(0.63 V, 100 C, with 5% OCV) and FF. The SRAM macros have a typical Liberty
-view only, so the timing of every path through a macro carries a 10% derate
-and is an estimate.
+Every view is built from the repository by its Makefile. ``make handoff
+LEVEL=alee_sge`` collects the block's views from its routed layout into
+``build/handoff/alee_sge``, and ``LEVEL=sge_engine`` does the same for the
+partition. The corners are SS (0.63 V, 100 C, with 5% OCV), TT and FF. The
+SRAM macros have a typical Liberty view only, so the timing of every path
+through a macro carries a 10% derate and is an estimate.
 
-As built, the flow takes the partition to GDS. Its LEF abstract and its
-Liberty views of the slow, typical and fast corners in func are written
-from the routed partition with its extracted parasitics, one corner per
-session, from constraints without a driving cell. The clocks are
-propagated through the partition's own tree when a view is written, so
-every arc counts from the clock pin and the views carry the tree's
-insertion as their clock tree path (for eng_clk about 170 to 220 ps at SS and 110 to
-120 ps at FF). The top's tree balances the partitions' clock
-pins against that insertion. No view of the block itself is delivered yet.
+The views of each level are listed below. Each file is named after the
+level, with CORNER one of slow, typical and fast, and MODE one of func and
+shift.
 
 .. table:: Views
 
-   ============  =======================================  ==========================  ==========================================
-   View          alee_sge                                 sge_engine                  Use
-   ============  =======================================  ==========================  ==========================================
-   GDS           merged with the partitions and macros    own                         tape-out, DRC and LVS
-   LEF abstract  pins, M1 to M7 obstruction, supply pins  pins, M1 to M5 obstruction  chip floorplan and routing
-   Liberty       SS and FF, func and shift                SS and FF, func and shift   chip timing with the insertion inside
-   netlist       with the partitions as cells             flat                        chip netlist, equivalence
-   SPEF          SS and FF                                SS and FF                   timing of the block's own paths
-   SDC           func and shift                           func and shift              the block's constraints, one file per mode
-   ============  =======================================  ==========================  ==========================================
+   ============  ========================================  ==========================  ================================
+   File          alee_sge                                  sge_engine                  Use
+   ============  ========================================  ==========================  ================================
+   .gds          merged with the partitions, SRAMs empty   own                         tape-out, DRC and LVS
+   .lef          pins, M1 to M7 obstruction, supply pins   pins, M1 to M5 obstruction  floorplan and routing
+   _CORNER.lib   func, partitions by their own views       func                        timing with the insertion inside
+   .v            routed, with the partitions as cells      routed, flat                netlist, equivalence
+   .spef         own nets, one extraction                  own nets, one extraction    timing of the level's own paths
+   .MODE.sdc     func and shift                            func and shift              constraints, one file per mode
+   ============  ========================================  ==========================  ================================
 
+The Liberty views are written from the routed layout with its extracted
+parasitics, one corner per session, because with several corners loaded
+the fast view takes the slow clock-to-output and hides hold misses at the
+level above. Their constraints are the functional SDC without its driving
+cell, whose delay would otherwise be counted into every arc. The clocks
+are propagated through the level's own tree, so every arc counts from the
+clock pin and the views carry the tree's insertion as their clock tree
+path (for the partition's eng_clk about 170 to 220 ps at SS and 110 to
+120 ps at FF). The top's tree balances the partitions' clock pins against
+that insertion, and the block's views are written with the partitions'
+views of the same corner. Path exceptions with ``-to`` or ``-through``
+are left out of the views, so the views are tighter than the level's own
+constraints where such an exception applies. The scan_out pins, for
+example, keep their clock-to-output arcs in func.
+
+The SDC of each mode is written back from the routed layout. Each port
+budget then names the register nearest its clock's mean arrival as its
+reference pin, and the file needs none of the sign-off helpers that the
+project's own constraints source. The constraints that go with each view
+and mode are listed below.
+
+.. table:: Constraints by view and mode
+
+   =====  ==============  ==========================================================
+   Mode   SDC             Views
+   =====  ==============  ==========================================================
+   func   ``.func.sdc``   netlist with SPEF, and the Liberty views of every corner
+   shift  ``.shift.sdc``  netlist with SPEF only
+   =====  ==============  ==========================================================
+
+No Liberty view is written for shift. In shift, scan_clk reaches both
+clock pins of every partition through the clock muxes, which the
+partition's functional view cannot model, so shift is timed on the
+netlists with their SPEF.
 
 The block's abstract blocks M1 to M7 over its whole area, so the chip routes
 over it on M8 and above only. Its pins stand on the edges of the port table,

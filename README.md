@@ -96,7 +96,10 @@ equivalence proof of that netlist against the RTL, sign-off's early checks of
 both levels, and the floorplan and scan check. `make signoff` takes both
 levels to GDS, runs the sign-off command on each and then the project's own
 checks on the routed stages; `make model` runs the Murphi models; `make
-bench` runs one bench run in the simulator.
+bench` runs one bench run in the simulator. `make handoff LEVEL=alee_sge`
+(or `LEVEL=sge_engine`) collects a routed level's GDS, LEF, Liberty views
+of three corners, netlist, SPEF and the SDC of both modes into
+`build/handoff/LEVEL`, as the integration notes describe in section 5.
 
 Tools the project needs: the machine's `signoff` command (sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform,
