@@ -54,6 +54,11 @@ LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            OBJECTS_DIR=$(abspath $(B))/objects \
            $(LAYOUT_VARIABLES)
 
+# Hooks that use the router's own commands: settings kept in the top's
+# database from the floorplan on, and the repair on the routed database
+LAYOUT_HOOKS := tools/layout_parts.tcl
+ROUTE_HOOKS  := tools/post_route_repair.tcl
+
 # One script of OpenROAD commands in a session of its own
 LAYOUT_SCRIPT = $(LAYOUT_EXE) -exit -no_init
 
