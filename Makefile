@@ -60,13 +60,16 @@ $(B)/stamps/netlist: FORCE $(LEVEL_VIEWS)
 	$(call content_stamp,$(LEVEL_RTL) $(LEVEL_STUBS) tools/synth.tcl $(LEVEL_SDC) $(LEVEL_MACRO_LIBS),$(LEVEL) $(SYNTH_DONT_USE))
 
 $(B)/stamps/floorplan: $(B)/stamps/netlist FORCE
-	$(call content_stamp,$< $(wildcard flow/$(LEVEL)/*) flow/scripts/scan_swap.tcl $(if $(LEVEL_VIEWS),$(BUILD)/sge_engine/sge_engine.lef))
+	$(call content_stamp,$< $(wildcard flow/$(LEVEL)/*) flow/scripts/scan_swap.tcl $(if $(LEVEL_VIEWS),$(LAYOUT_HOOKS) $(BUILD)/sge_engine/sge_engine.lef))
 
 $(B)/stamps/place: $(B)/stamps/floorplan FORCE
 	$(call content_stamp,$< flow/scripts/scan_stitch.tcl)
 
 $(B)/stamps/cts: $(B)/stamps/place FORCE
 	$(call content_stamp,$< flow/scripts/post_cts.tcl)
+
+$(B)/stamps/route: $(B)/stamps/cts FORCE
+	$(call content_stamp,$< $(ROUTE_HOOKS))
 
 # ---------------------------------------------------------------------
 # Stages
@@ -96,7 +99,8 @@ $(B)/4_cts.odb: $(B)/stamps/cts $(B)/3_place.odb
 $(B)/5_1_grt.odb: $(B)/4_cts.odb
 	$(LAYOUT) do-5_1_grt
 
-$(B)/5_route.odb: $(B)/5_1_grt.odb
+# Only the top has hooks of its own in the routing stage
+$(B)/5_route.odb: $(if $(LEVEL_VIEWS),$(B)/stamps/route) $(B)/5_1_grt.odb
 	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Fill, final report with the extracted parasitics, DEF, netlist and GDS

@@ -39,7 +39,8 @@ puts "clock_drivers: $drivers memory clock drivers"
 # Clock port buffers
 # ---------------------------------------------------------------------
 # Each clock input meets a buffer before the test clock muxes, as every
-# other input meets its port buffer.
+# other input meets its port buffer. They are held, because the placement
+# repair takes out a buffer that drives a single mux.
 set port_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set buffered 0
 foreach name {eng_clk mesh_clk ring_clk scan_clk} {
@@ -53,6 +54,7 @@ foreach name {eng_clk mesh_clk ring_clk scan_clk} {
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $inner
+  $buffer setDoNotTouch 1
   incr buffered
 }
 global_connect

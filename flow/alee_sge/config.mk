@@ -49,6 +49,7 @@ export HOLD_CELLS     = HB1xp67* HB2xp67* HB3xp67* HB4xp67*
 export DIE_AREA  = 0 0 498.42 293.76
 export CORE_AREA = 1.08 1.08 497.34 292.68
 
+export PRE_FLOORPLAN_TCL  = $(PROJECT)/tools/layout_parts.tcl
 export FOOTPRINT_TCL      = $(FLOW_DIR)/alee_sge/floorplan.tcl
 export KEEP_VARS          = 1
 export PDN_TCL            = $(FLOW_DIR)/alee_sge/pdn.tcl
@@ -87,17 +88,23 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/alee_sge/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 15
 
+# Test inputs and resets run 400 um from the east pins to the west
+# partitions and the band. The repair after the tree cuts such wires,
+# which the later repairs would leave whole once routed. Slew margins
+# there stayed with the repair on the global route and made it buffer
+# 124,756 nets.
+export TEST_REPAIR_ARGS = -max_wire_length 100
+
 # ---------------------------------------------------------------------
-# Global routing repair
+# Routing repair
 # ---------------------------------------------------------------------
 # Setup repair after the tree aims 20 ps beyond zero for the wires and
 # couplings that detailed routing adds: one broadcast end missed by
-# 25 ps after a flow with no margin. The repair on the global route is
-# left out. On the global route's parasitics it buffered 124,756 nets
-# against coupling and slew margins (145,013 buffers) and the route
-# overflowed, where with no margin it changed nothing.
-export SETUP_SLACK_MARGIN     = 20
-export SKIP_INCREMENTAL_REPAIR = 1
+# 25 ps after a flow with no margin. The repair on the global route
+# runs with the same margins. The last slew, load, setup and hold misses
+# are repaired on the routed database with extracted parasitics.
+export SETUP_SLACK_MARGIN    = 20
+export POST_DETAIL_ROUTE_TCL = $(PROJECT)/tools/post_route_repair.tcl
 
 # ---------------------------------------------------------------------
 # Reports

@@ -19,11 +19,12 @@ repair_timing_helper
 # test mode select) get slew and load repair with their case analysis
 # lifted, since sign-off measures them in every mode. The shift paths get
 # hold repair with the enable free. Setup stays with the functional paths,
-# since the enable's own budget is a shift budget. The margins cover the
-# wires that routing adds to the estimates.
+# since the enable's own budget is a shift budget. The partition keeps
+# margins for the wires that routing adds; the top cuts long wires
+# instead, since its margins stay with the later repairs.
 set test_inputs [get_ports {scan_en scan_in* test_mode}]
 unset_case_analysis $test_inputs
-repair_design -case_ports -slew_margin 10 -cap_margin 15
+repair_design -case_ports {*}$::env(TEST_REPAIR_ARGS)
 set_case_analysis 0 [get_ports {test_mode scan_in*}]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set_case_analysis 0 [get_ports scan_en]

@@ -67,6 +67,7 @@ export SCAN_EN_TILE          = 6
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 15
+export TEST_REPAIR_ARGS       = -slew_margin 10 -cap_margin 15
 export SETUP_SLACK_MARGIN     = 0
 
 # ---------------------------------------------------------------------
