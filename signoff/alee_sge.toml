@@ -6,6 +6,9 @@
 include = "signoff/alee_sge.limits.toml"
 design  = "design.json"
 
+# The timing audit of the top takes over an hour
+patience = 3
+
 # The partition's views and the top's layout, from their own builds unless
 # -D names others
 [vars]
