@@ -9,12 +9,29 @@
 # in rounds, and takes back a round that lost.
 unset_dont_use $::env(HOLD_CELLS)
 
-# Slew gets a margin for the difference between this extraction and
-# sign-off's, which left 62 pins over the limit where this one saw 5.
-# Setup repair runs its rounds for any gain, since the broadcasts to the
-# far partitions missed by 171 ps and the rounds stopped short.
+# Shift mode times the reset pins with scan_clk's 300 ps of uncertainty,
+# and ring_rst_n into the far partitions missed by 14 ps there. ring_clk
+# takes that uncertainty for the repair, which its 4 ns period leaves
+# unfelt elsewhere. Its own 120 ps is set back after the repair.
+set_clock_uncertainty -setup 300.0 [get_clocks ring_clk]
+
+# The chain inputs and the scan enable tree are constant in the
+# functional constraints, so the repair would leave their slew alone,
+# and all 113 slew misses of sign-off sat on them. Their case analysis
+# is lifted for the repair, and a false path from the ports keeps their
+# shift budget out of the functional setup repair.
+set test_ports [get_ports {scan_en scan_in*}]
+unset_case_analysis $test_ports
+set_false_path -from $test_ports
+
+# Slew keeps a margin, because sign-off read up to 2.3 times this tool's
+# slew on long wires of the same extraction (489 against 214 ps at a
+# repeater 89 um behind a BUFx2). Setup runs its rounds for any gain.
 repair_routed_timing -setup_margin 10 -hold_margin 5 -all_gains \
-  -design_args {-slew_margin 15} \
+  -design_args {-slew_margin 30 -case_ports} \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
+unset_path_exceptions -from $test_ports
+set_case_analysis 0 $test_ports
+set_clock_uncertainty -setup 120.0 [get_clocks ring_clk]
 set_dont_use $::env(HOLD_CELLS)
