@@ -165,16 +165,19 @@ set_false_path -hold -from $eng_registers -to $mesh_registers
 # mesh_clk to eng_clk: Gray pointers of the response and write FIFOs and
 # the Gray counts of marks sent, all through synchronizers
 set_max_delay 900.0 -ignore_clock_latency -from $mesh_registers -to $eng_registers
+# Asynchronous clocks, so hold is not checked
 set_false_path -hold -from $mesh_registers -to $eng_registers
 
 # ring_clk to eng_clk: request toggle through a synchronizer, request
 # word held in ring_clk registers until the toggle is seen
 set_max_delay 900.0 -ignore_clock_latency -from $ring_registers -to $eng_registers
+# Asynchronous clocks, so hold is not checked
 set_false_path -hold -from $ring_registers -to $eng_registers
 
 # eng_clk to ring_clk: acknowledge toggle through a synchronizer, response
 # word held in eng_clk registers
 set_max_delay 900.0 -ignore_clock_latency -from $eng_registers -to $ring_registers
+# Asynchronous clocks, so hold is not checked
 set_false_path -hold -from $eng_registers -to $ring_registers
 
 # ---------------------------------------------------------------------

@@ -137,12 +137,15 @@ set_false_path -hold -from $eng_registers -to $mesh_inputs
 
 # Gray pointers and mark counts, mesh_clk tree to eng_clk tree
 set_max_delay 900.0 -ignore_clock_latency -from $mesh_registers -to $eng_inputs
+# No data crosses in shift, so hold is not checked
 set_false_path -hold -from $mesh_registers -to $eng_inputs
 
 # Ring request toggle and held word, ring_clk tree to eng_clk tree
 set_max_delay 900.0 -ignore_clock_latency -from $ring_registers -to $eng_inputs
+# No data crosses in shift, so hold is not checked
 set_false_path -hold -from $ring_registers -to $eng_inputs
 
 # Acknowledge toggle and held response word, eng_clk tree to ring_clk tree
 set_max_delay 900.0 -ignore_clock_latency -from $eng_registers -to $ring_inputs
+# No data crosses in shift, so hold is not checked
 set_false_path -hold -from $eng_registers -to $ring_inputs
