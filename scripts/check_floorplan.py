@@ -366,8 +366,8 @@ def trace_chains(layout):
                     stops.append((("out", pin), inverters))
                 elif pin == "SI" or pin == "D" and master.startswith("DLL") or master == PARTITION and re.match(r"scan_in\[\d+\]$", pin):
                     stops.append(((instance, pin), inverters))
-                elif re.match(r"(BUF|HB\d|INV)", master) and pin == "A":
-                    waiting.append((driver_net.get((instance, "Y"), ""), inverters + master.startswith("INV")))
+                elif re.match(r"(BUF|HB\d|INV|CKINV)", master) and pin == "A":
+                    waiting.append((driver_net.get((instance, "Y"), ""), inverters + bool(re.match(r"(INV|CKINV)", master))))
         return stops
 
     chains = {}
