@@ -217,7 +217,8 @@ above.
 =======================
 
 The block has one supply pair (VDD, VSS). Its grid has M1 and M2 rails and M5,
-M6 and M7 straps (M7 0.544 um wide at a 21.6 um pitch), and each partition
+M6 and M7 straps (M7 0.544 um wide at a 21.6 um pitch), denser M5 and M6 over
+the west band's register files, and each partition
 brings its own M1 to M5 grid with M5 straps as its supply pins. The block's
 supply pins are its M7 straps across the whole block, and each of them must be
 connected to the chip's grid. They are the sources of the block's static IR

@@ -8,10 +8,10 @@ Alee-SGE runs
 =============
 
 Every run that decided something is listed below, with its record. Timing is
-at the slow corner with 5% OCV and the specification's uncertainties; WNS and
-TNS are eng_clk's unless marked; hold is the hold-buffer count where a clock
-tree was built, or the worst hold slack where sign-off ran; overflow is the
-global route's total.
+at the slow corner with 5% OCV and the specification's uncertainties. WNS and
+TNS are eng_clk's unless marked (sh for shift mode). Hold is the hold-buffer
+count where a clock tree was built, or the worst hold slack where sign-off
+ran, and overflow is the global route's total.
 
 .. table:: Runs
 
@@ -39,8 +39,11 @@ global route's total.
    R13   first clean top route, sign-off     alee_sge    GDS          -24.8       n/a            3.91% area     633         n/a
    R14   partition sign-off, second flow     sge_engine  GDS          +36.7       0              +7.7 (FF)      n/a         42,241
    R14   top layout L5, whole sign-off       alee_sge    GDS          -239.2      n/a            3.40% area     n/a         n/a
+   R15   partition in the top's folder       sge_engine  GDS          +36.7       0              +7.7 (FF)      n/a         42,241
+   R15   top layout L9, functional met       alee_sge    GDS          -14.1 sh    n/a            4.93% area     n/a         n/a
+   R15   top layout L11, whole sign-off      alee_sge    GDS          -104.3 sh   -352           6.84% area     n/a         n/a
    ====  ==================================  ==========  ===========  ==========  =============  =============  ==========  =======
 
 The records are *R01: first synthesis of the top's crossings and writes*
-through *R14: top sign-off fixes and the last whole run*, one file each beside
+through *R15: top closure by repair on the routed top*, one file each beside
 this table.
