@@ -110,7 +110,11 @@ The project's own checks on L11: hold buffers 6.84% of cell area (eng_clk
 chains shift after exactly their length (1,348 to 1,752 cycles), no
 control output unknown after reset in the RTL or the routed netlist
 (eight partitions on their own routed netlist), mesh_clk 469.8 / 90.6 ps
-and ring_clk 417.7 / 71.0 ps pass. The chain trace first stopped on one
+and ring_clk 417.7 / 71.0 ps pass. eng_clk misses: its spread runs from
+the write FIFO's side entries in the west band (426.2 ps) to the registers
+of u_engine_6 in the east column (568.8 ps, the partition's own 182.5 ps
+included), and leaving the lockup latches out does not change it. The
+chain trace first stopped on one
 chain at a clock inverter that the routed repair had used as a repeater,
 and now follows such cells.
 
