@@ -122,3 +122,31 @@ The whole timing audit (clocks, sdc, constrained, exceptions) ran to its
 end on L5 with three times the time-out: it took 7,267 s, passed clocks,
 sdc and constrained, and found six hold waivers of the crossings without
 a reason beside them, which commit c849232 adds.
+
+4. Sign-off of L11
+------------------
+
+The whole run on L11 passed lock, design, bench, coverage, mutants (27 of
+30, and 19 of 20 in the control draw), gate simulation, placement,
+structure, crossings, equivalence, rtl, macros, grid, parasitics, corners,
+power, LVS, routing and DRC (after 84 minutes). These are open, each with
+its row in signoff/pending:
+
+.. table:: Top sign-off misses, L11
+
+   ===========  ==============================================================
+   Check        Figure
+   ===========  ==============================================================
+   size         95,943 cells, at most 54,000
+   electrical   9 pins over the slew limit at SS, the worst 370 ps on the
+                context save and completion wires into u_engine_0
+   slack        shift SS only: ring_rst_n into u_engine_1 -104.3 ps, recovery
+                of mesh_rst_n into its port synchronizer -75.8 ps
+   ir           VDD 3.08% (21.5 mV, spine rows under the north partitions),
+                VSS 3.95% (27.7 mV, band rows east of the register files)
+   ===========  ==============================================================
+
+The four mutants that survive are the same as in R14: the job CRC select
+of a finished slot in the engine, the address counter load of write FIFO
+A, the round start of the east merge stage, and the second entry of a save
+chain stage held against a stalled output. Each needs a sharper test.
