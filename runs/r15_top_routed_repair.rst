@@ -126,11 +126,18 @@ a reason beside them, which commit c849232 adds.
 4. Sign-off of L11
 ------------------
 
-The whole run on L11 passed lock, design, bench, coverage, mutants (27 of
-30, and 19 of 20 in the control draw), gate simulation, placement,
-structure, crossings, equivalence, rtl, macros, grid, parasitics, corners,
-power, LVS, routing and DRC (after 84 minutes). These are open, each with
-its row in signoff/pending:
+The whole run on L11 ended in ``SIGNOFF FAIL alee_sge (not signed off):
+24 passed; failed: levels, record; open: size, ir, slack, electrical``. It
+passed lock, design, bench, coverage, mutants (27 of 30, and 19 of 20 in
+the control draw), gate simulation, placement, structure, crossings,
+equivalence, rtl, macros, grid, parasitics, corners, power, LVS, routing,
+DRC (after 84 minutes), goals, and the timing audit's clocks, sdc,
+constrained and exceptions (after 107 minutes). levels found no partition
+run on the partition's GDS, although the partition's whole run in the same
+folder passes: both runs named that folder outside the project, which is
+the one difference from the intended ``make signoff``. record failed
+because the figures moved from layout L5's, as the layout changed. These
+are open, each with its row in signoff/pending:
 
 .. table:: Top sign-off misses, L11
 
@@ -146,7 +153,7 @@ its row in signoff/pending:
                 VSS 3.95% (27.7 mV, band rows east of the register files)
    ===========  ==============================================================
 
-The four mutants that survive are the same as in R14: the job CRC select
+Four mutants survive: the job CRC select
 of a finished slot in the engine, the address counter load of write FIFO
 A, the round start of the east merge stage, and the second entry of a save
 chain stage held against a stalled output. Each needs a sharper test.

@@ -25,10 +25,13 @@ off: its whole sign-off run ends in SIGNOFF PASS with 28 checks passed
 (run R15, the same routed netlist as R14, in the build folder that the top
 takes its views from). The top `alee_sge` is routed to GDS with no router
 violation on layout L11 (flow of commit c849232), and meets functional
-setup and hold at SS and FF. Its whole sign-off run (run R15) is listed
-in [runs/r15_top_routed_repair.rst](runs/r15_top_routed_repair.rst); it
-misses the top's cell count, the static IR drop, nine slew pins and two
-reset release paths in shift mode. Every miss is listed in
+setup and hold at SS and FF. Its whole sign-off run (run R15, record in
+[runs/r15_top_routed_repair.rst](runs/r15_top_routed_repair.rst)) ends in
+SIGNOFF FAIL with 24 checks passed, DRC, LVS, routing and the timing audit
+among them. It misses the top's cell count, the static IR drop, nine slew
+pins and two reset release paths in shift mode, and fails levels (the
+partition's run, on the same GDS, named a build folder outside the project)
+and record (the figures moved with the new layout). Every miss is listed in
 `signoff/pending`. Figures name their runs (records in
 [runs/](runs/runs.rst)).
 
@@ -53,7 +56,7 @@ reset release paths in shift mode. Every miss is listed in
 | Static IR drop, 1.0% partition, 2.0% top | partition 0.70%; top 3.08% VDD, 3.95% VSS (not met; 6.06% and 8.61% before the band grid) | R15 |
 | Scan: every register on a chain, shift through every chain | 8 partition chains and 64 top chains shift after exactly their length | R15, own check |
 | No control output unknown after reset | partition and top, RTL and routed netlists | R15, own check |
-| Mutants 85% / 70% | partition 29 of 30 and 19 of 20; top 27 of 30 (90%) and 19 of 20 | R14 |
+| Mutants 85% / 70% | partition 29 of 30 and 19 of 20; top 27 of 30 (90%) and 19 of 20 | R15 |
 
 ## Closed and open
 
