@@ -9,12 +9,6 @@
 # in rounds, and takes back a round that lost.
 unset_dont_use $::env(HOLD_CELLS)
 
-# Shift mode times the reset pins with scan_clk's 300 ps of uncertainty,
-# and ring_rst_n into the far partitions missed by 14 ps there. ring_clk
-# takes that uncertainty for the repair, which its 4 ns period leaves
-# unfelt elsewhere. Its own 120 ps is set back after the repair.
-set_clock_uncertainty -setup 300.0 [get_clocks ring_clk]
-
 # The chain inputs and the scan enable tree are constant in the
 # functional constraints, so the repair would leave their slew alone,
 # and all 113 slew misses of sign-off sat on them. Their case analysis
@@ -33,5 +27,4 @@ repair_routed_timing -setup_margin 10 -hold_margin 5 -all_gains \
 
 unset_path_exceptions -from $test_ports
 set_case_analysis 0 $test_ports
-set_clock_uncertainty -setup 120.0 [get_clocks ring_clk]
 set_dont_use $::env(HOLD_CELLS)
