@@ -43,11 +43,12 @@ export HOLD_CELLS     = HB1xp67* HB2xp67* HB3xp67* HB4xp67*
 # Floorplan
 # ---------------------------------------------------------------------
 # West band of 93 um, four columns of 91.8 um partitions with 12 um
-# channels, two rows of 127.44 um around a 34.56 um spine (1.70:1). The
-# spine and channels are set by the top's routed utilization, 52% here.
-# A 46.44 um spine left it at 46.9%.
-export DIE_AREA  = 0 0 498.42 293.76
-export CORE_AREA = 1.08 1.08 497.34 292.68
+# channels, two rows of 127.44 um around a 36.72 um spine (1.68:1). The
+# spine and channels are set by the top's routed utilization. A 46.44 um
+# spine left it at 46.9%, and a 34.56 um spine at 54.3% once routed and
+# repaired (layout L11).
+export DIE_AREA  = 0 0 498.42 295.92
+export CORE_AREA = 1.08 1.08 497.34 294.84
 
 export PRE_FLOORPLAN_TCL  = $(PROJECT)/tools/layout_parts.tcl
 export FOOTPRINT_TCL      = $(FLOW_DIR)/alee_sge/floorplan.tcl

@@ -16,19 +16,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the whole die. The M7 straps are the block's supply pins, standing
 # for the chip grid's connections.
 #
-# The register files are 8.36 um wide, so the 10.8 um M5 straps cross
+# The M5 straps come every 5.4 um. At 10.8 um the rails between them
+# dropped 20 to 28 mV in the spine and the band (layout L11), against
+# 14 mV for the top's 2% share.
+#
+# The register files are 8.36 um wide, so the core's M5 straps cross
 # their M4 pins once at most. A second M5 set, a pair every 1.08 um from
 # x = 3.06 to 26.4 um, crosses each register file seven or eight times
-# per net and takes its pins up to M6. Where a pair falls on a 10.8 um
-# strap of the other net, the grid keeps the 10.8 um strap. The set
+# per net and takes its pins up to M6. Where a pair falls on a core
+# strap of the other net, the grid keeps the core strap. The set
 # stops east of the two register file columns, so the rest of the band
-# and the partitions keep the 10.8 um straps alone. The band's extra M6
+# and the spine keep the core straps alone. The band's extra M6
 # pairs are drawn after the grid.
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54  -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54  -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 1.5
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 1.5
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.42  -pitch 1.08 -offset 2.04 -number_of_straps 22
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset 3.0
