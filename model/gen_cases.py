@@ -54,6 +54,7 @@ RING_ALTERNATE = 4
 
 MEASURE_READ = 0
 MEASURE_ENGINE = 1
+MEASURE_INTERLEAVE = 2
 
 FIGURE_READ_BEATS = 0
 FIGURE_LONG_JOB_READ_BEATS = 1
@@ -208,8 +209,12 @@ class Case:
     def quiet(self, cycles):
         self.emit(OP_WAIT, WAIT_QUIET, cycles)
 
-    def reset(self, domain, cycles):
-        self.emit(OP_RESET, domain, cycles)
+    def reset(self, domain, cycles, race=None):
+        data = cycles
+        if race is not None:
+            request, expected, alternate = race
+            data |= (request << 32) | (expected << 64) | (alternate << 96)
+        self.emit(OP_RESET, domain, data)
 
     def stall(self, cycles):
         self.emit(OP_STALL, 0, cycles)
@@ -233,6 +238,10 @@ class Case:
 
     def measure_engine(self, tag, low, high):
         self.emit(OP_MEASURE, MEASURE_ENGINE, tag | (low << 32) | (high << 64))
+
+    def measure_interleave(self, first, second, max_run, min_beats):
+        self.emit(OP_MEASURE, MEASURE_INTERLEAVE,
+                  first | (second << 8) | (max_run << 32) | (min_beats << 64))
 
 
 def beat_of(record, index):
@@ -322,6 +331,21 @@ def fault_single():
         case.handle(record)
         case.resume(record)
         background(case, 1)
+    case.wait_all()
+
+    # Engine 0 alone: a fault on a job's last beat with the next job's beats
+    # close behind, so that the next job's windows follow the end at once
+    case.set(SET_REQ_READY, 100)
+    case.set(SET_CPL_READY, 100)
+    case.ring_write(NODE_TOP, REG_ENABLE, 0x0001)
+    source, dst_a, dst_b = case.region()
+    fragments = case.fragments(source, [200, 160])
+    case.arm(beats(fragments)[-1].address)
+    faulted = case.job(fragments, dst_a, dst_b)
+    case.simple_job([480, 480])
+    case.handle(faulted)
+    case.resume(faulted)
+    steer(case, 0x00FF)
     case.wait_all()
     return case
 
@@ -464,6 +488,22 @@ def write_backpressure():
             case.simple_job([case.random.randint(20, 90)])
         case.wait_all()
     case.set(SET_WA_READY, 100)
+
+    # Engines 6 and 7 share merge column 3. The two jobs go to them in turn
+    # and run side by side, and while the ports take a quarter of the
+    # cycles their beats alternate on each port.
+    case.set(SET_WA_READY, 25)
+    case.set(SET_WB_READY, 25)
+    first = case.tag()
+    second = case.tag()
+    case.measure_interleave(first, second, 4, 48)
+    steer(case, 0x00C0)
+    case.simple_job([1536, 1536], tag=first)
+    case.simple_job([1536, 1536], tag=second)
+    steer(case, 0x00FF)
+    case.wait_all()
+    case.set(SET_WA_READY, 100)
+    case.set(SET_WB_READY, 100)
     return case
 
 
@@ -485,6 +525,20 @@ def eng_reset():
     case.ring_read(NODE_TOP, REG_ENABLE, 0x00FF)
     case.ring_read(NODE_TOP, REG_JOBS_ACCEPTED, accepted)
     case.ring_read(NODE_TOP, REG_QUEUE_FREE, QUEUE_ENTRIES)
+
+    # A CONTROL write that engine 0's node takes in the first cycle after the
+    # release finds the engine still in reset and is dropped. Its answer
+    # carries the node's last response, the ENGINE_ID read before the reset.
+    case.ring_read(1, REG_ENGINE_ID, 0)
+    request = model.pack_ring(model.RING_WRITE, 1, REG_CONTROL, 1)
+    case.reset(DOMAIN_ENG, 8, race=(request,
+                                    model.pack_ring(model.RING_WRITE_ACK, 1, REG_CONTROL, 1),
+                                    model.pack_ring(model.RING_WRITE_ACK, 1, REG_CONTROL, 0)))
+    case.ring_read(1, REG_CONTROL, 0)
+    for _ in range(8):
+        case.simple_job([case.random.randint(64, 200)])
+    case.wait_all()
+    case.ring_read(1, REG_JOBS_DONE, 1)
     return case
 
 
@@ -519,6 +573,17 @@ def mesh_reset():
     case.set(SET_WB_READY, 100)
     for _ in range(8):
         case.simple_job([case.random.randint(64, 400)], must_run=True)
+    case.wait_all()
+
+    # Completions held: the completion FIFO and chain fill, and each engine
+    # then holds jobs whose bytes and marks are all in and whose completions
+    # wait for a credit. They keep their results through a reset of one cycle.
+    case.set(SET_CPL_READY, 0)
+    for _ in range(64):
+        case.simple_job([case.random.randint(40, 160)])
+    case.wait_cycles(1500)
+    case.reset(DOMAIN_MESH, 1)
+    case.set(SET_CPL_READY, 100)
     case.wait_all()
     return case
 

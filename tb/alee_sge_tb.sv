@@ -24,6 +24,9 @@ module alee_sge_tb;
   localparam real RING_HALF_NS   = 2.000;
   localparam real DRIVE_NS       = 0.100;
   localparam real RELEASE_NS     = 0.050;
+  localparam real ENG_PERIOD_NS  = ENG_HIGH_NS + ENG_LOW_NS;
+  localparam real RING_PERIOD_NS = 2.0 * RING_HALF_NS;
+  localparam real RACE_MARGIN_NS = 0.200;
 
   localparam int  PROGRESS_LIMIT = 20000;
   localparam int  RING_LIMIT     = 400;
@@ -49,6 +52,10 @@ module alee_sge_tb;
   localparam int SET_WB_READY  = 4;
   localparam int SET_CPL_READY = 5;
   localparam int SET_SEED      = 6;
+
+  localparam int MEASURE_READ       = 0;
+  localparam int MEASURE_ENGINE     = 1;
+  localparam int MEASURE_INTERLEAVE = 2;
 
   localparam int WAIT_ALL       = 0;
   localparam int WAIT_TAG       = 1;
@@ -169,10 +176,13 @@ module alee_sge_tb;
   // The three functional clocks start at unrelated phases, and scan_clk is
   // held low because test_mode stays 0.
 
+  realtime eng_edge_time = 0.0;
+
   initial begin
     #0.13;
     forever begin
       eng_clk = 1'b1;
+      eng_edge_time = $realtime;
       #(ENG_HIGH_NS);
       eng_clk = 1'b0;
       #(ENG_LOW_NS);
@@ -217,6 +227,7 @@ module alee_sge_tb;
   logic [31:0]  data_seed        = 32'h0;
 
   longint       eng_cycle        = 0;
+  int           eng_release_edge = 0;
   longint       mesh_cycle       = 0;
   longint       ring_cycle       = 0;
   longint       last_progress    = 0;
@@ -327,6 +338,16 @@ module alee_sge_tb;
   int unsigned  engine_bytes_low     [MEASURES];
   int unsigned  engine_bytes_high    [MEASURES];
   int           engine_phase         [MEASURES];
+
+  // Two jobs on engines of one merge column, interleaved on each write port
+  bit           pair_on              = 1'b0;
+  logic [7:0]   pair_tag             [2];
+  int           pair_job             [2];
+  int unsigned  pair_max_run         = 0;
+  int unsigned  pair_min_beats       = 0;
+  int           pair_last            [2];
+  int unsigned  pair_run             [2];
+  int unsigned  pair_beats           [2];
 
   // Pass-through history, indexed by mesh cycle
   logic [511:0] pt_data_history [4];
@@ -486,6 +507,12 @@ module alee_sge_tb;
       job_last_beat[port][job]   = '0;
       job_wrote[port][job]       = 1'b0;
       job_cursor[port][job]      = 0;
+    end
+    for (int side = 0; side < 2; side++) begin
+      if (pair_on && pair_job[side] < 0 && pair_tag[side] == data[7:0]) begin
+        pair_job[side] = job;
+        break;
+      end
     end
     for (int index = 0; index < engine_measures; index++) begin
       if (engine_job[index] < 0 && engine_tag[index] == data[7:0]) begin
@@ -690,6 +717,17 @@ module alee_sge_tb;
         continue;
       end
 
+      // The logic leaves reset two cycles after the release, so desc_ready
+      // stays low up to the third edge
+      if (eng_reset_seen) begin
+        eng_release_edge = 1;
+      end else if (eng_release_edge < 3) begin
+        eng_release_edge++;
+        if (desc_ready !== 1'b0) begin
+          fail($sformatf("desc_ready high at eng_clk edge %0d after the release", eng_release_edge));
+        end
+      end
+
       // Nothing is accepted or offered while eng_clk was in reset at the last edge
       if (eng_reset_seen) begin
         if (desc_ready !== 1'b0) fail("desc_ready not low in eng_clk reset");
@@ -858,6 +896,7 @@ module alee_sge_tb;
     end
     job_wrote[port][job]     = 1'b1;
     job_last_beat[port][job] = addr;
+    if (!lost) interleave_step(port, job);
 
     for (int index = 0; index < 32; index++) begin
       logic [47:0] byte_address;
@@ -883,6 +922,32 @@ module alee_sge_tb;
     end
 
     if (port == 0 && job_measure[job] >= 0) measure_engine_step(job);
+  endtask
+
+  // A beat of one job of the pair while the other has begun on the port and
+  // still has bytes to write counts toward a run. The merge column shares
+  // its grants between both engines, so a long run means one engine starved.
+  task automatic interleave_step(input int port, input int job);
+    int side;
+    int other;
+    if (!pair_on || (job != pair_job[0] && job != pair_job[1])) return;
+    side  = (job == pair_job[1]) ? 1 : 0;
+    other = pair_job[1 - side];
+    if (other < 0 || !job_wrote[port][other] || job_written[port][other] >= job_length[other]) begin
+      pair_last[port] = -1;
+      return;
+    end
+    if (pair_last[port] == side) begin
+      pair_run[port]++;
+    end else begin
+      pair_run[port] = 1;
+    end
+    pair_last[port] = side;
+    pair_beats[port]++;
+    if (pair_run[port] > pair_max_run) begin
+      fail($sformatf("port %s: %0d beats of tag %02x in a row while tag %02x waited to write",
+                     port ? "B" : "A", pair_run[port], job_tag[job], job_tag[other]));
+    end
   endtask
 
   task automatic measure_engine_step(input int job);
@@ -1092,7 +1157,6 @@ module alee_sge_tb;
 
   task automatic ring_transaction(input logic [31:0] request, input logic [31:0] expected,
                                   input logic [55:0] flags, input logic [31:0] alternate);
-    longint deadline;
     // A request that follows a ring reset goes out in the first cycle after it
     if ($realtime == ring_released) begin
       #(DRIVE_NS - RELEASE_NS);
@@ -1113,7 +1177,12 @@ module alee_sge_tb;
       ring_ignore = 1'b1;
       return;
     end
+    ring_response(request, expected, flags, alternate);
+  endtask
 
+  task automatic ring_response(input logic [31:0] request, input logic [31:0] expected,
+                               input logic [55:0] flags, input logic [31:0] alternate);
+    longint deadline;
     deadline = ring_cycle + RING_LIMIT;
     while (ring_words.size() == 0 && ring_cycle < deadline) @(posedge ring_clk);
     #(DRIVE_NS);
@@ -1141,7 +1210,46 @@ module alee_sge_tb;
   // Resets
   // ===========================================================================
 
-  task automatic pulse_reset(input int domain, input int unsigned cycles);
+  // A ring request that an engine node takes in the first eng_clk cycle
+  // after eng_rst_n rises meets engine logic that stays in reset for two
+  // cycles, and the node drops it on leaving reset. The request goes out on
+  // a ring edge that puts the take away from any eng_clk edge, and the
+  // release follows the last eng_clk edge before the take.
+  task automatic release_eng_racing(input logic [31:0] request, input logic [31:0] expected,
+                                    input logic [31:0] alternate);
+    realtime taken;
+    realtime phase;
+    forever begin
+      @(posedge ring_clk);
+      taken = $realtime + RING_PERIOD_NS * real'(int'(request[29:26]) + 1);
+      phase = taken - eng_edge_time;
+      phase = phase - ENG_PERIOD_NS * $floor(phase / ENG_PERIOD_NS);
+      if (phase > RACE_MARGIN_NS && phase < ENG_PERIOD_NS - RACE_MARGIN_NS) break;
+    end
+
+    #(DRIVE_NS);
+    ring_ignore   = 1'b0;
+    ring_words.delete();
+    ring_waiting  = 1'b1;
+    ring_in_valid = 1'b1;
+    ring_in_data  = request;
+    @(posedge ring_clk);
+    #(DRIVE_NS);
+    ring_in_valid = 1'b0;
+    ring_in_data  = '0;
+
+    forever begin
+      @(posedge eng_clk);
+      if ($realtime + ENG_PERIOD_NS > taken) break;
+    end
+    #(RELEASE_NS);
+    eng_rst_n = 1'b1;
+    ring_response(request, expected, 56'd4, alternate);
+  endtask
+
+  task automatic pulse_reset(input int domain, input int unsigned cycles,
+                             input logic [31:0] race_request, input logic [31:0] race_expected,
+                             input logic [31:0] race_alternate);
     case (domain)
       0: begin
            @(posedge eng_clk);
@@ -1165,8 +1273,12 @@ module alee_sge_tb;
            accept_count = 0;
            enable_mask  = 16'h00FF;
            repeat (cycles) @(posedge eng_clk);
-           #(RELEASE_NS);
-           eng_rst_n = 1'b1;
+           if (race_request != '0) begin
+             release_eng_racing(race_request, race_expected, race_alternate);
+           end else begin
+             #(RELEASE_NS);
+             eng_rst_n = 1'b1;
+           end
          end
       1: begin
            @(posedge mesh_clk);
@@ -1305,17 +1417,29 @@ module alee_sge_tb;
 
         OP_RESET: begin
           while (desc_queue.size() != 0) @(posedge eng_clk);
-          pulse_reset(int'(arg), data[31:0]);
+          pulse_reset(int'(arg), data[31:0], data[63:32], data[95:64], data[127:96]);
         end
 
         OP_RING: ring_transaction(data[31:0], data[63:32], arg, data[95:64]);
 
         OP_MEASURE: begin
-          if (arg == 0) begin
+          if (arg == MEASURE_READ) begin
             read_measure_delay  = data[31:0];
             read_measure_window = data[63:32];
             read_measure_figure = data[71:64];
             read_measure_state  = 1;
+          end else if (arg == MEASURE_INTERLEAVE) begin
+            pair_on        = 1'b1;
+            pair_tag[0]    = data[7:0];
+            pair_tag[1]    = data[15:8];
+            pair_max_run   = data[63:32];
+            pair_min_beats = data[95:64];
+            for (int side = 0; side < 2; side++) pair_job[side] = -1;
+            for (int port = 0; port < 2; port++) begin
+              pair_last[port]  = -1;
+              pair_run[port]   = 0;
+              pair_beats[port] = 0;
+            end
           end else if (engine_measures < MEASURES) begin
             engine_tag[engine_measures]   = data[7:0];
             engine_low[engine_measures]   = data[63:32];
@@ -1358,6 +1482,14 @@ module alee_sge_tb;
   endtask
 
   task automatic final_checks();
+    if (pair_on) begin
+      for (int port = 0; port < 2; port++) begin
+        if (pair_beats[port] < pair_min_beats) begin
+          fail($sformatf("port %s: %0d beats of tags %02x and %02x while both wrote, expected at least %0d",
+                         port ? "B" : "A", pair_beats[port], pair_tag[0], pair_tag[1], pair_min_beats));
+        end
+      end
+    end
     foreach (armed[addr]) begin
       fail($sformatf("beat %011x is still armed at the end", addr));
     end
