@@ -115,7 +115,12 @@ offered out of reset. In the cycle after a reset has been seen at a clock
 edge, ``desc_ready``, ``cpl_valid``, ``fr_req_valid``, ``fr_rsp_ready``,
 ``wa_valid``, ``wb_valid`` and ``ring_out_valid`` of that domain must be low,
 and ``pt_out_ctrl`` must be zero. ``pt_out_data`` and ``pt_out_ctrl`` must
-equal the inputs of two mesh_clk cycles earlier at every other time.
+equal the inputs of two mesh_clk cycles earlier at every other time. The
+logic leaves reset two cycles after ``eng_rst_n`` rises, so ``desc_ready``
+must also stay low up to the third eng_clk edge after the release. While two
+jobs measured for interleave both have bytes left to write on a port, no more
+than four beats of one may pass in a row, and at least 48 such beats must be
+seen on each port.
 
 A check that fails prints ``BENCH FAIL`` with the run, the time, the value seen
 and the value expected, and calls ``$error``. A run ends with ``BENCH PASS``
@@ -143,7 +148,9 @@ rate.
    engine              one engine, jobs of 192 fragments of 64, 65 and 100 bytes and   R2, R5, R17, C5
                        of 68 bytes at offset 29
    long_job_first      a job of four 4 KB fragments ahead of 150 short jobs            R3
-   fault_single        faults on the first, a middle and the last beat, each resumed   C2
+   fault_single        faults on the first, a middle and the last beat, each resumed;  C2
+                       on engine 0 alone, a fault on a job's last beat with the next
+                       job's beats close behind
    fault_double        a resumed job faulting again on its first, a middle and its     R8
                        last beat, then resumed again
    fence               a fenced job behind a faulting job, and the fenced resume; a    R7, C1, C4
@@ -155,15 +162,20 @@ rate.
    write_backpressure  port B taking 25% of cycles; a fault and a fenced job while     R4, C3
                        port B is stalled, with no completion allowed; 32 short
                        jobs over all engines with port B, then port A, taking
-                       10% of cycles, so that later jobs wait on their marks
+                       10% of cycles, so that later jobs wait on their marks; two
+                       jobs side by side on engines 6 and 7 of merge column 3
+                       with both ports taking 25%, their beats interleaved
    eng_reset           eng_rst_n alone with about 100 reads outstanding, a descriptor  R6
                        in the first cycle after release, lost jobs, no stale data,
-                       ENABLE back at its reset value
+                       ENABLE back at its reset value; a second reset whose release
+                       meets a CONTROL write to engine 0, which must be dropped
    mesh_reset          mesh_rst_n alone with reads outstanding, a descriptor in the    R6
                        first cycle after release, ABORT or normal end for jobs in
                        flight, normal end for jobs that had no read; a second
                        reset of one cycle with 48 short jobs on all engines and
-                       both write ports taking 3% of cycles
+                       both write ports taking 3% of cycles; a third of one cycle
+                       with ``cpl_ready`` low, while every engine holds finished
+                       jobs that wait for a completion credit
    ring_reset          ring_rst_n alone with a ring request outstanding and traffic    R9
                        running, a ring request in the first cycle after release,
                        configuration and traffic unchanged
@@ -207,6 +219,15 @@ reset, and one more beat per port after that. A ring request in the first
 cycle after a ring_clk reset may go unanswered, because no outcome is given
 for it. The engine that takes a job is not visible at the ports, so the
 completion order of one engine is checked only while a single engine is
-enabled. The order of beats of different jobs on a port is free, so the bench
-does not check the weights of the merge chains, and a column that favours one
-of its engines changes no checked outcome.
+enabled. The order of beats of different jobs on a port is free, and the
+bench checks the merge weights only in write_backpressure, for the two
+engines of column 3. There a fair column gives runs of up to three beats of
+one job, and a column that always favours engine 6 reached runs of five, so
+the bound of four leaves one beat of margin on each side and may miss such a
+column under another random seed. The weights of
+the other columns and of the completion and save chains are not checked.
+
+A ring write that an engine node takes in the first eng_clk cycle after the
+release of ``eng_rst_n`` is dropped, and its answer carries the node's last
+response. No outcome is given for such a request, and eng_reset checks this
+one case only because it shows whether the engine leaves reset on time.
