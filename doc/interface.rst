@@ -341,7 +341,10 @@ while the logic behind it is in reset.
                 The read response, request and write FIFOs flush on both sides. A beat
                 already presented on a write port stays until it is taken. The
                 mesh side keeps its count of outstanding reads and drops that many
-                responses before it issues a new request.
+                responses before it issues a new request. A ring write that an
+                engine's node takes while that engine is still in reset, up to two
+                cycles after the pin rises, is dropped, and its answer carries the
+                node's last response.
    mesh_rst_n   Every mesh_clk register resets: port outputs go idle, the outstanding
                 read count clears, and the fabric drops its outstanding reads. The
                 crossing FIFOs flush on both sides. The eng side flushes its write path

@@ -229,5 +229,5 @@ the other columns and of the completion and save chains are not checked.
 
 A ring write that an engine node takes in the first eng_clk cycle after the
 release of ``eng_rst_n`` is dropped, and its answer carries the node's last
-response. No outcome is given for such a request, and eng_reset checks this
-one case only because it shows whether the engine leaves reset on time.
+response, as the interface description gives it. eng_reset checks this one
+case, because it shows whether the engine leaves reset on time.
