@@ -304,7 +304,7 @@ signoff:
 	signoff run signoff/sge_engine.toml; \
 	  status=$$?; signoff run signoff/alee_sge.toml || status=1; \
 	  $(MAKE) --no-print-directory checks LEVEL=sge_engine $(ROUTED_CHECKS) || status=1; \
-	  $(MAKE) --no-print-directory checks flat-timing LEVEL=alee_sge $(ROUTED_CHECKS) || status=1; \
+	  $(MAKE) --no-print-directory checks flat-timing ir-cells LEVEL=alee_sge $(ROUTED_CHECKS) || status=1; \
 	  exit $$status
 
 include scripts/checks.mk

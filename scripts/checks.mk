@@ -7,7 +7,7 @@
 # fails the target on a FAIL. checks-bad runs each on its faulty case in
 # tests/cases and fails unless every one of them fails.
 
-.PHONY: checks hold-buffers slvt-share clock-tree utilization flat-timing scan-shift reset-state checks-bad
+.PHONY: checks hold-buffers slvt-share clock-tree utilization ir-cells flat-timing scan-shift reset-state checks-bad
 
 CHECK_STAGE ?= 4_cts
 C := $(B)/checks
@@ -76,6 +76,18 @@ UTIL_STAGE ?= 3_place
 utilization: $(B)/$(UTIL_STAGE).def
 	python3 scripts/check_floorplan.py $< --config flow/$(LEVEL)/config.mk --only utilization \
 	  $(if $(LEVEL_VIEWS),--lef $(BUILD)/sge_engine/sge_engine.lef) $(if $(filter 6_final,$(UTIL_STAGE)),--final)
+
+# ---------------------------------------------------------------------
+# Static drop at the top's own cells
+# ---------------------------------------------------------------------
+# From the voltage files of the level's last whole sign-off run
+IR_OUT       ?= $(BUILD)/signoff/$(LEVEL)/ir
+IR_SUPPLY_V  := 0.7
+IR_LIMIT_PCT := 2.0
+
+ir-cells:
+	python3 scripts/check_ir_cells.py --level $(LEVEL) --supply $(IR_SUPPLY_V) --limit-pct $(IR_LIMIT_PCT) \
+	  --net VDD=$(IR_OUT)/VDD.voltage.csv --net VSS=$(IR_OUT)/VSS.voltage.csv --exclude 'u_engine_[0-7]'
 
 # ---------------------------------------------------------------------
 # Netlists of saved stages
@@ -184,5 +196,8 @@ checks-bad: $(CELL_MODELS) $(CASES)/cells_bad.def $(CASES)/scan_bad.def
 	-$(call check_simulation,scan_shift_tb,$(abspath $(CELL_MODELS) tests/cases/scan_bad/sge_engine.v scripts/scan_shift_tb.sv) +cycles=200) \
 	  > $(CASES)/scan_bad_simulation.log 2>&1
 	$(call expect_failure,scan_shift,python3 scripts/check_scan_shift.py $(CASES)/scan_bad_simulation.log $(CASES)/scan_bad.def)
+	$(call expect_failure,ir_cells,python3 scripts/check_ir_cells.py --level alee_sge --supply $(IR_SUPPLY_V) \
+	  --limit-pct $(IR_LIMIT_PCT) --net VDD=tests/cases/ir_bad/VDD.voltage.csv --net VSS=tests/cases/ir_bad/VSS.voltage.csv \
+	  --exclude 'u_engine_[0-7]')
 	$(call expect_failure,reset_state,$(call check_simulation,reset_state_tb,$(abspath tests/cases/reset_bad/sge_engine.sv scripts/reset_state_tb.sv) +view=rtl))
 	@echo "checks-bad: every check failed on its faulty case"
