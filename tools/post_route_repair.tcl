@@ -12,16 +12,21 @@ unset_dont_use $::env(HOLD_CELLS)
 # The chain inputs and the scan enable tree are constant in the
 # functional constraints, so the repair would leave their slew alone,
 # and all 113 slew misses of sign-off sat on them. Their case analysis
-# is lifted for the repair, and a false path from the ports keeps their
-# shift budget out of the functional setup repair.
+# is lifted for the repair, and a setup false path from the ports keeps
+# their shift budget out of the functional setup repair. Their hold
+# stays timed, since the enable's routed tree missed shift hold at 47
+# scan enable pins by up to 14 ps when it was cut too (layout L12).
 set test_ports [get_ports {scan_en scan_in*}]
 unset_case_analysis $test_ports
-set_false_path -from $test_ports
+set_false_path -setup -from $test_ports
 
-# Slew keeps a margin, because sign-off read up to 2.3 times this tool's
-# slew on long wires of the same extraction (489 against 214 ps at a
-# repeater 89 um behind a BUFx2). Setup runs its rounds for any gain.
-repair_routed_timing -setup_margin 10 -hold_margin 5 -all_gains \
+# Slew keeps a margin of 30%. It was set when sign-off seemed to read 2.3
+# times this tool's slew on long wires, but that reading was taken with
+# an extraction that timing did not see. On layout L11 the two agree
+# within 2% (364 against 370 ps). Setup runs its rounds for any gain,
+# and aims 15 ps beyond zero. With the router's worst setup at +11.6 ps,
+# a cpl_ready path came out at -0.6 ps in sign-off (layout L12).
+repair_routed_timing -setup_margin 15 -hold_margin 5 -all_gains \
   -design_args {-slew_margin 30 -case_ports} \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
