@@ -1076,8 +1076,9 @@ Each macro draws 3 mW, 4.8 mA at 0.63 V, so the band carries about 71 mA of
 macro current, carried by the band's M6 and M7 straps to the nearest supply
 pins.
 
-The register files are 8.36 um wide, so the core's M5 straps, 10.8 um apart,
-cross their M4 pins once at most. Over the two register file columns the top
+The top's core M5 straps come every 5.4 um, because at 10.8 um the rails
+between them dropped up to 28 mV in the band and the spine. The register
+files are 8.36 um wide, so these straps cross their M4 pins twice at most. Over the two register file columns the top
 therefore adds a VDD and VSS pair of M5 straps every 1.08 um, which crosses
 each register file seven or eight times a net, and three more M6 pairs in each
 10.8 um pitch of the band, which carry the current sideways to the M7 pairs
