@@ -60,9 +60,7 @@ two-stage synchronizers in its own clock, so the logic leaves reset two to
 three cycles after the pin rises. The synchronizers stand by the reset pins,
 and the block checks the release from the pin to each of them, and to the
 partitions' reset pins, within 900 ps with the pin taken at 0 ps on its own
-clock. In shift, where test_mode holds every synchronizer released, the bound
-is the 3000 ps of the other ports. The chip needs no timing of its own on
-these pins. After a reset of
+clock. The chip needs no timing of its own on these pins. After a reset of
 eng_clk or mesh_clk, each side of the crossings stays closed for 3 of its
 own cycles. Each reset may be used alone, and its effect is given in the
 interface description, section 5. The fabric must share mesh_rst_n with the

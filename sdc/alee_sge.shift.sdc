@@ -76,14 +76,10 @@ set_output_delay {*}$scan_outside -min 0.0          $functional_outputs
 # Asynchronous resets
 # ---------------------------------------------------------------------
 # The resets enter only reset synchronizers, whose outputs test_mode
-# holds released, so no register that shifts sees a release. The bound
-# is therefore the 3000 ps budget of every other port in shift, and the
-# functional constraints hold the same nets to 900 ps. With 900 ps here,
-# scan_clk's 300 ps of uncertainty left 600 ps for wires that meet 900 ps
-# in functional mode. The pins are asynchronous to scan_clk, so hold
-# (removal) is not checked.
-set reset_bound 3000.0
-set_max_delay $reset_bound -from [get_ports {eng_rst_n mesh_rst_n ring_rst_n}]
+# holds released. The bound matches functional mode, latencies included,
+# and the pins are asynchronous to scan_clk, so hold (removal) is not
+# checked.
+set_max_delay 900.0 -from [get_ports {eng_rst_n mesh_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {eng_rst_n mesh_rst_n ring_rst_n}]
 
 # The partitions' views model the release at their reset pins as a setup
@@ -93,7 +89,7 @@ set_false_path -hold -from [get_ports {eng_rst_n mesh_rst_n ring_rst_n}]
 # partitions' pins holds up to there, and each partition bounds the rest.
 set_input_delay {*}$scan_outside 0.0 [get_ports {eng_rst_n mesh_rst_n ring_rst_n}]
 set partition_resets [get_pins {u_engine_*/eng_rst_n u_engine_*/ring_rst_n}]
-set_max_delay $reset_bound -to $partition_resets
+set_max_delay 900.0 -to $partition_resets
 
 # ---------------------------------------------------------------------
 # Clock-domain crossings
