@@ -32,7 +32,13 @@ uncertainty came off, and the two reset paths of R15 missed by up to
 104.3 ps. The bound in shift is now the 3000 ps of every other port in
 shift (commit a8da923), and the functional constraints still hold the
 same nets to 900 ps. Sign-off's slack check on layout L11 then passed all
-43 items.
+43 items. The whole run of L13 then failed its sdc check on that bound
+(``limits/shift: set_max_delay: 3 (at most 0.9)``), since the
+specification's limits allow no set_max_delay above 0.9 ns. The bound is
+back at 900 ps, and the shift reset paths are open again: on L13 with
+the 900 ps bound, ring_rst_n into u_engine_0 misses by 130.9 ps (6 ends)
+and the recovery of mesh_rst_n into its port synchronizer by 41.9 ps, at
+SS in shift only.
 
 3. Top layout L12
 -----------------
@@ -135,16 +141,22 @@ top's registers and passes.
 6. Whole run of L13
 -------------------
 
-The whole top run on L13, with ``--record``, was started from the
-project's build folder. By the time of this record it had passed lock,
-design, bench, coverage, mutants (29 of 30 and 19 of 20, after the
-sharper bench tests), gate simulation, placement, structure, grid,
-crossings, equivalence, rtl, macros, power, parasitics, slack, corners,
-LVS, routing and DRC, with size, electrical and ir open. The timing audit
-(clocks, sdc, constrained, exceptions), levels and record had not ended,
-so their verdict on L13 is not in this record. The earlier whole run on
-L12 was stopped in the audit when L13 was ready, after it had passed DRC
-on the new grid.
+The whole top run on L13, from the project's build folder with
+``--record``, ended in ``SIGNOFF FAIL alee_sge (not signed off): 24
+passed; failed: sdc, levels, record; open: size, ir, electrical``. It
+passed lock, design, bench, coverage, mutants (29 of 30 and 19 of 20,
+after the sharper bench tests), gate simulation, placement, structure,
+grid, crossings, equivalence, rtl, macros, power, parasitics, slack,
+corners, LVS, routing, DRC, goals, and the timing audit's clocks,
+constrained and exceptions (after 97 minutes). levels found the
+partition's passing run on the same GDS, and record wrote the run's
+figures to runs/signoff.csv. Both failed only because their pending rows
+were still in place, and the rows are gone. sdc failed on the 3000 ps
+shift reset bound of section 2, which was taken back after the run, so
+the slack figures of this run rest on that bound, and the max_delays
+figure of the run record file (3.9 ns) too. The earlier whole run on L12
+was stopped in the audit when L13 was ready, after it had passed DRC on
+the new grid.
 
 The two mutants that still survive at the top are the address counter
 load of write FIFO A (``port_new`` stuck at 1), which the bench cannot

@@ -24,23 +24,24 @@ The design is **not signed off**. The partition `sge_engine` is signed
 off: its whole sign-off run in the project's build folder ends in SIGNOFF
 PASS with 27 checks passed (run R16, the routed netlist of R14). The top
 `alee_sge` is routed to GDS with no router violation on layout L13 (flow
-of commit a362452), and meets setup and hold in both modes at SS, TT and
-FF in sign-off. Its whole sign-off run on L13 (run R16, record in
-[runs/r16_build_folder_grid.rst](runs/r16_build_folder_grid.rst)) had
-passed 21 checks, DRC, LVS, slack, routing and mutants among them, when
-these figures were taken; the timing audit, levels and record had not
-ended, so their verdict on L13 is open. It misses the top's cell count
-and four slew pins. The IR check fails at the points where it puts each
-partition's current, which is listed as a fault of the check; the top's
-own cells miss the 2% share by 0.25%. Every miss is listed in
-`signoff/pending`. Figures name their runs (records in
-[runs/](runs/runs.rst)).
+of commit a362452). Its whole sign-off run (run R16, record in
+[runs/r16_build_folder_grid.rst](runs/r16_build_folder_grid.rst)) ends in
+SIGNOFF FAIL with 24 checks passed, DRC, LVS, routing, mutants, levels
+and the timing audit's clocks, constrained and exceptions among them. It
+misses the top's cell count and four slew pins, and failed sdc on a shift
+reset bound of 3000 ps that the specification's limits do not allow. With
+the bound back at 900 ps, shift mode misses two reset release paths at SS
+(-130.9 ps); functional mode meets setup and hold at every corner. The IR
+check fails at the points where it puts each partition's current, which
+is listed as a fault of the check; the top's own cells miss the 2% share
+by 0.25%. Every miss is listed in `signoff/pending`. Figures name their
+runs (records in [runs/](runs/runs.rst)).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
 | eng_clk 1.06 GHz at SS with OCV, partition | sign-off setup +36.7 ps (SIGNOFF PASS) | R16 |
-| eng_clk and mesh_clk at SS, top | setup and hold met in both modes at SS, TT and FF in sign-off (setup +7.5 ps, hold +16.9 ps) | R16, L13 |
-| ring_clk 250 MHz | met in both modes | R16, L13 |
+| eng_clk and mesh_clk at SS, top | functional setup and hold met at SS, TT and FF in sign-off (setup +7.5 ps, hold +16.9 ps) | R16, L13 |
+| ring_clk 250 MHz | functional mode met; shift mode misses on the reset release of ring_rst_n into u_engine_0 (-130.9 ps) and mesh_rst_n into its port synchronizer (-41.9 ps), where scan_clk's 300 ps uncertainty comes off the 900 ps bound | R16, L13 |
 | Hold at FF, both modes | partition +7.7 ps; top met in both modes | R16 |
 | Flat timing across the hierarchy | func met: SS +3.4 / +37.5 ps, FF +194.6 / +13.7 ps (setup / hold); shift setup met, shift hold -7.7 ps at SS and -25.2 ps at FF at the fabric request outputs | R16, L13, own check |
 | Read beats per 100 mesh cycles, sustained | 100.0 (goal 100) | bench test=workload |
@@ -67,10 +68,9 @@ the full RTL of both levels; the reference model and the self-checking
 bench, whose twelve runs pass, with coverage above 99% of lines and 98% of
 branches at both levels and both mutant draws passing; constraints of both
 modes at both levels; the partition to GDS and signed off; the top to GDS
-with a clean route, timing met in both modes at every corner, equivalence,
+with a clean route, functional timing met at every corner, equivalence,
 DRC, LVS and the crossing check passing; hand-off views of both levels
-(`make handoff`). The timing audit passed on layout L11 (run R15) and has
-not yet ended on L13.
+(`make handoff`).
 
 Open, each listed in `signoff/pending`:
 
@@ -85,7 +85,8 @@ Open, each listed in `signoff/pending`:
   check `make ir-cells`, which reads the same analysis with the partitions
   left out, stands in for the top's own cells. Those reach 2.25% in the
   channels at the height of those points, against 2%;
-- four slew pins at SS, the worst 346.9 ps against 320 ps;
+- four slew pins at SS, the worst 346.9 ps against 320 ps, and the two
+  reset release paths in shift mode;
 - the top's eng_clk tree spread (136.9 ps against 100) and flat hold in
   shift mode at the fabric request outputs (-25.2 ps at FF);
 - two top mutants survive: the address counter load of write FIFO A, which
