@@ -43,7 +43,7 @@ runs (records in [runs/](runs/runs.rst)).
 | eng_clk and mesh_clk at SS, top | functional setup and hold met at SS, TT and FF in sign-off (setup +7.5 ps, hold +16.9 ps) | R16, L13 |
 | ring_clk 250 MHz | functional mode met; shift mode misses on the reset release of ring_rst_n into u_engine_0 (-130.9 ps) and mesh_rst_n into its port synchronizer (-41.9 ps), where scan_clk's 300 ps uncertainty comes off the 900 ps bound | R16, L13 |
 | Hold at FF, both modes | partition +7.7 ps; top met in both modes | R16 |
-| Flat timing across the hierarchy | func met: SS +3.4 / +37.5 ps, FF +194.6 / +13.7 ps (setup / hold); shift setup met, shift hold -7.7 ps at SS and -25.2 ps at FF at the fabric request outputs | R16, L13, own check |
+| Flat timing across the hierarchy | func met: SS +3.4 / +37.5 ps, FF +194.6 / +13.7 ps (setup / hold); shift hold -7.7 ps at SS and -25.2 ps at FF at the fabric request outputs; shift setup was measured with the 3000 ps reset bound that was taken back, and is not measured at 900 ps | R16, L13, own check |
 | Read beats per 100 mesh cycles, sustained | 100.0 (goal 100) | bench test=workload |
 | Engine bytes per eng_clk cycle, STAGE_DEPTH 3 | 16.00 (goal 16) | bench test=engine |
 | Cells per partition (estimate 26,000) | 42,241 placed at STAGE_DEPTH 3 | R14 |
