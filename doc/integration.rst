@@ -57,10 +57,9 @@ below, which the block's Liberty model carries.
 ``eng_rst_n``, ``mesh_rst_n`` and ``ring_rst_n`` are active low and may be
 asserted at any time without a clock. The block releases each through
 two-stage synchronizers in its own clock, so the logic leaves reset two to
-three cycles after the pin rises. The synchronizers stand by the reset pins,
-and the block checks the release from the pin to each of them, and to the
-partitions' reset pins, within 900 ps with the pin taken at 0 ps on its own
-clock. The chip needs no timing of its own on these pins. After a reset of
+three cycles after the pin rises. In function the block checks the release
+from the pin to each of them, and to the partitions' reset pins, within
+900 ps with the pin taken at 0 ps on its own clock. The chip needs no timing of its own on these pins. After a reset of
 eng_clk or mesh_clk, each side of the crossings stays closed for 3 of its
 own cycles. Each reset may be used alone, and its effect is given in the
 interface description, section 5. The fabric must share mesh_rst_n with the
@@ -72,6 +71,11 @@ the port takes it once its ``ready`` rises.
 
 ``test_mode`` is static: 0 in function and 1 in shift. It must not change
 while any functional clock runs.
+
+The three reset pins must be held released (high) while ``test_mode`` is
+high. ``test_mode`` also holds every synchronizer's output released, so a
+reset in shift reaches no register of a chain, and the shift constraints
+time no reset path.
 
 3. Scan
 =======

@@ -491,7 +491,8 @@ Each domain has its own active-low reset (``eng_rst_n``, ``mesh_rst_n``,
 in every level that uses it. Only the synchronizers have an asynchronous
 reset, and every other register takes a synchronous reset from its domain's
 synchronizer. Data-path registers that need no reset have none. In shift,
-``test_mode`` holds every synchronizer output released.
+``test_mode`` holds every synchronizer output released, and the reset pins
+are held released as well, so the top's shift constraints hold them at 1.
 
 The top also makes the fab reset, the raw ``eng_rst_n & mesh_rst_n`` into one
 synchronizer per domain (eng_clk and mesh_clk). Each unit that takes it (the

@@ -75,21 +75,14 @@ set_output_delay {*}$scan_outside -min 0.0          $functional_outputs
 # ---------------------------------------------------------------------
 # Asynchronous resets
 # ---------------------------------------------------------------------
-# The resets enter only reset synchronizers, whose outputs test_mode
-# holds released. The bound matches functional mode, latencies included,
-# and the pins are asynchronous to scan_clk, so hold (removal) is not
-# checked.
-set_max_delay 900.0 -from [get_ports {eng_rst_n mesh_rst_n ring_rst_n}]
-set_false_path -hold -from [get_ports {eng_rst_n mesh_rst_n ring_rst_n}]
-
-# The partitions' views model the release at their reset pins as a setup
-# check against their own clock, and the assert as nothing. Each reset
-# takes scan_clk at the pin, so that those checks have a clock, while
-# the bound and the hold waiver above still decide. The bound to the
-# partitions' pins holds up to there, and each partition bounds the rest.
-set_input_delay {*}$scan_outside 0.0 [get_ports {eng_rst_n mesh_rst_n ring_rst_n}]
-set partition_resets [get_pins {u_engine_*/eng_rst_n u_engine_*/ring_rst_n}]
-set_max_delay 900.0 -to $partition_resets
+# The resets enter only reset synchronizers, top and partition alike, and
+# test_mode holds every synchronizer's output released, so no register of
+# a chain sees a reset in shift. The pins are held released while the
+# chains shift (an integration rule), which leaves no reset path to time.
+# Timed against scan_clk, whose trees all start from one root, a release
+# measured the spread between the domains' trees against a bound that
+# matters only in function.
+set_case_analysis 1 [get_ports {eng_rst_n mesh_rst_n ring_rst_n}]
 
 # ---------------------------------------------------------------------
 # Clock-domain crossings
