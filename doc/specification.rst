@@ -1109,7 +1109,10 @@ block's clock pins. The budgets are listed below.
 With the partition tree at 300 +/- 40 ps and the top driving the partition
 pins at about 200 ps, partition registers see the clock at 460 to 540 ps and
 top registers are balanced to 500 +/- 50 ps, within 100 ps of each other and
-600 ps of the pin. Clock wires are estimated on M5. The HB1xp67 to HB4xp67
+600 ps of the pin. Insertion is the latest arrival with the late derate. Skew is
+the spread of the sinks' arrivals, each taken midway between its early and
+late arrival, because timing applies the derates itself and gives them back
+on the path that two registers share. Clock wires are estimated on M5. The HB1xp67 to HB4xp67
 delay cells are released for hold repair, and hold buffers stay under 8% of
 the cell area in a partition and 10% at the top.
 

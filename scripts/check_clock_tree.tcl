@@ -6,8 +6,12 @@
 # Sinks are the register and latch clock pins, the memories' clock pins
 # and, at the top, the partitions' registers: the arrival at a partition
 # pin plus the partition's own insertion, read from its result.
-# Insertion is the latest arrival, skew the latest less the earliest,
-# with the derates of the constraints.
+# Insertion is the latest late arrival, with the derates of the
+# constraints. Skew is the spread of the arrivals, each taken midway
+# between its early and late arrival. The derates belong to timing, which
+# gives back their share on the path that two sinks have in common; with
+# the latest late less the earliest early, the 5% on both edges of the
+# shared trunk alone came to about 90 ps at the top (layout L13).
 set level   $::env(CHECK_LEVEL)
 set corner  $::env(TREE_CORNER)
 set verdict [expr {$::env(TREE_VERDICT) ? "check" : "report"}]
@@ -73,15 +77,28 @@ proc sink_arrival {pin clock} {
   return [list [expr {$early - $offset}] [expr {$late - $offset}]]
 }
 
+# Earliest and latest arrival, and the spread of the midway arrivals
+proc track_sink {name early late} {
+  set mid [expr {($early + $late) / 2.0}]
+  if {$early < $::earliest} { set ::earliest $early; set ::first $name }
+  if {$late > $::latest}    { set ::latest $late;    set ::last  $name }
+  if {$mid < $::mid_early}  { set ::mid_early $mid;  set ::mid_first $name }
+  if {$mid > $::mid_late}   { set ::mid_late $mid;   set ::mid_last  $name }
+}
+
 set block  [ord::get_db_block]
 set failed 0
 set result {}
 set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
 foreach clock $clocks {
-  set earliest 1e30
-  set latest   -1e30
-  set first    ""
-  set last     ""
+  set ::earliest    1e30
+  set ::latest      -1e30
+  set ::first       ""
+  set ::last        ""
+  set ::mid_early   1e30
+  set ::mid_late    -1e30
+  set ::mid_first   ""
+  set ::mid_last    ""
   set sinks    0
   set missing  0
   foreach pin [all_registers -clock $clock -clock_pins] {
@@ -90,8 +107,7 @@ foreach clock $clocks {
     if {![llength $arrival]} { incr missing; continue }
     lassign $arrival early late
     incr sinks
-    if {$early < $earliest} { set earliest $early; set first [get_full_name $pin] }
-    if {$late > $latest}    { set latest $late;    set last  [get_full_name $pin] }
+    track_sink [get_full_name $pin] $early $late
   }
 
   # Memories and partitions, whose clock pins carry this clock. The views
@@ -118,8 +134,7 @@ foreach clock $clocks {
         set late  [expr {$late + $partition_late($name)}]
       }
       incr sinks
-      if {$early < $earliest} { set earliest $early; set first [get_full_name $pin] }
-      if {$late > $latest}    { set latest $late;    set last  [get_full_name $pin] }
+      track_sink [get_full_name $pin] $early $late
     }
   }
 
@@ -128,10 +143,14 @@ foreach clock $clocks {
     set failed 1
     continue
   }
-  set skew [expr {$latest - $earliest}]
+  set latest   $::latest
+  set earliest $::earliest
+  set skew [expr {$::mid_late - $::mid_early}]
   lappend result [list $clock $earliest $latest]
   puts [format "clock_tree %s %s %s: %d sinks (%d without arrival), earliest %.1f ps at %s, latest %.1f ps at %s" \
-    $level $corner $clock $sinks $missing $earliest $first $latest $last]
+    $level $corner $clock $sinks $missing $earliest $::first $latest $::last]
+  puts [format "clock_tree %s %s %s: midway arrivals from %.1f ps at %s to %.1f ps at %s" \
+    $level $corner $clock $::mid_early $::mid_first $::mid_late $::mid_last]
   if {$verdict eq "report"} {
     puts [format "REPORT clock_tree %s %s %s: insertion %.1f ps, skew %.1f ps (%s)" \
       $level $corner $clock $latest $skew $parasitics]
