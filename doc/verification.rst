@@ -231,3 +231,18 @@ A ring write that an engine node takes in the first eng_clk cycle after the
 release of ``eng_rst_n`` is dropped, and its answer carries the node's last
 response, as the interface description gives it. eng_reset checks this one
 case, because it shows whether the engine leaves reset on time.
+
+Two top-level mutants of the sign-off draw survive. The first holds the
+start flag of write FIFO A's address counter at 1 for engine 3
+(``sge_write_address``), and no bench run tells it apart, because every
+engine's first beat after a reset takes its address from the start FIFO.
+The second loads the second entry of column 1's save chain stage on every
+cycle (``sge_ctl_chain_stage``). It changes a result only if that stage holds
+two saves with its output stalled for two cycles in a row, which needs eight
+saves east of column 0 at once. Only six engines lie east of it, each with
+one save credit that returns once its save is written in the fault store, so
+the state is not reached. No bench run reached it, nor two million random
+cycles of the save chain alone against a model of the fault store and its
+credits, in which the mutant showed within about 1,000 cycles once the
+credits returned early. A formal proof of the chain did not finish in
+20 minutes, so the second survivor is argued, not proved, equivalent.
