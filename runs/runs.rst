@@ -45,8 +45,9 @@ ran, and overflow is the global route's total.
    R16   partition in the project's folder   sge_engine  GDS          +36.7       0              +7.7 (FF)      n/a         42,241
    R16   top layout L12, M5 grid, spine      alee_sge    GDS          -0.6        -0.6           7.78% area     0           n/a
    R16   top layout L13, whole sign-off      alee_sge    GDS          -130.9 sh   -595           7.79% area     0           n/a
+   R17   L13, shift resets held, whole run   alee_sge    GDS          +7.5        0              7.79% area     0           n/a
    ====  ==================================  ==========  ===========  ==========  =============  =============  ==========  =======
 
 The records are *R01: first synthesis of the top's crossings and writes*
-through *R16: both levels in the project's build folder, top grid*, one file each beside
+through *R17: shift reset constraints, clock skew measure and RTL freeze*, one file each beside
 this table.

@@ -7,15 +7,15 @@ alee_sge,bench_steady_start_ns,580
 alee_sge,cell_area_um2,20294.9
 alee_sge,core_area_um2,145781
 alee_sge,die_area_um2,147492
-alee_sge,excepted_endpoints,27851
-alee_sge,exceptions,32
+alee_sge,excepted_endpoints,27775
+alee_sge,exceptions,30
 alee_sge,hold_slack_ns,0.016864
-alee_sge,max_delays_ns,3.9
+alee_sge,max_delays_ns,0.9
 alee_sge,period_ns,0.9434
 alee_sge,power_mw,367.482
 alee_sge,setup_slack_ns,0.007517
 alee_sge,synth_cells,95920
-alee_sge,timed_endpoints,118620
+alee_sge,timed_endpoints,118590
 alee_sge,wire_length_um,2.68637e+06
 sge_engine,bench_engine_bytes_per_cycle,16
 sge_engine,bench_long_job_read_beats_pct,99.9
