@@ -268,8 +268,9 @@ ci:
 	grep ' FAILED' $(BUILD)/ci/steps; \
 	! grep -q ' FAILED' $(BUILD)/ci/steps
 
+# Coverage joins the RTL checks from the RTL freeze on
 ci-rtl-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage
 
 ci-place-sge_engine:
 	$(MAKE) --no-print-directory place LEVEL=sge_engine
