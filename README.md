@@ -58,7 +58,7 @@ Figures name their runs (records in [runs/](runs/runs.rst)).
 | Static IR drop, 1.0% partition, 2.0% top | partition 0.70%; top 5.63% VDD, 5.40% VSS at the points where the check puts each partition's current (a fault of the check); the top's own cells 2.25% and 2.24% (not met) | R16, R17, own check ir_cells |
 | Scan: every register on a chain, shift through every chain | 8 partition chains and 64 top chains shift after exactly their length | R16, own check |
 | No control output unknown after reset | partition and top, RTL and routed netlists | R16, own check |
-| Mutants 85% / 70% | partition 29 of 30 and 19 of 20; top 29 of 30 and 19 of 20 | R16, R17 |
+| Mutants 85% / 70% | partition 30 of 30 and 20 of 20 (29 and 19 in its whole run R16, before the bench tests of commit aa88bb8); top 29 of 30 and 19 of 20 | CI on f0d2275, R16, R17 |
 
 ## Closed and open
 
@@ -106,10 +106,7 @@ Open, each listed in `signoff/pending`:
 - two top mutants survive, and neither is reached by the bench: the address
   counter load of write FIFO A, and the second entry of column 1's save
   chain stage, which only a state that the save credits rule out can
-  change (see the verification plan, section 6). Two partition mutants
-  survive as well: the first stage of the eng_clk reset synchronizer left
-  without its reset, and the load of the combine's job kind on every cycle
-  but the last window's (run R16); both need sharper tests;
+  change (see the verification plan, section 6);
 - 66- and 67-byte fragments at source offsets 30 and 31 need more read
   beats per cycle than the fabric port gives, so one engine reaches 15.6
   to 15.8 bytes per cycle on them (design review S2).
