@@ -174,7 +174,17 @@ cycles of the save chain alone against a model of the fault store did not
 either. A formal proof of the chain did not finish in 20 minutes, so the
 mutant is argued, not proved, equivalent (verification plan, section 6).
 
-5. RTL freeze
+5. Partition run
+----------------
+
+The partition's whole run was made again on commit 9412d5e, from the same
+routed database, since its R16 run predates the bench tests of commit
+aa88bb8. It ended in ``SIGNOFF PASS sge_engine: 27 passed``, with the
+same slack (setup +36.7 ps, hold +7.7 ps at FF in shift) and both mutant
+draws now catching every mutant (30 of 30, 20 of 20). The top's levels
+check of section 4 had found the R16 run on the same GDS and RTL.
+
+6. RTL freeze
 -------------
 
 The RTL is frozen at commit 47eb052, the last change under ``rtl/``. Apart

@@ -45,6 +45,7 @@ ran, and overflow is the global route's total.
    R16   partition in the project's folder   sge_engine  GDS          +36.7       0              +7.7 (FF)      n/a         42,241
    R16   top layout L12, M5 grid, spine      alee_sge    GDS          -0.6        -0.6           7.78% area     0           n/a
    R16   top layout L13, whole sign-off      alee_sge    GDS          -130.9 sh   -595           7.79% area     0           n/a
+   R17   partition whole run, current bench  sge_engine  GDS          +36.7       0              +7.7 (FF)      n/a         42,241
    R17   L13, shift resets held, whole run   alee_sge    GDS          +7.5        0              7.79% area     0           n/a
    ====  ==================================  ==========  ===========  ==========  =============  =============  ==========  =======
 
