@@ -42,7 +42,7 @@ Figures name their runs (records in [runs/](runs/runs.rst)).
 |---|---|---|
 | eng_clk 1.06 GHz at SS with OCV, partition | sign-off setup +36.7 ps (SIGNOFF PASS) | R17 |
 | eng_clk and mesh_clk at SS, top | setup and hold met in both modes at SS, TT and FF in sign-off (setup +7.5 ps, hold +16.9 ps); placed timing before the tree -319.2 ps (eng_clk) and -341.7 ps (mesh_clk) | R17, L13 |
-| ring_clk 250 MHz | met in both modes; the reset pins are held released in shift | R17, L13 |
+| ring_clk 250 MHz | met in function at every corner; in shift every domain runs on scan_clk, which meets setup and hold, with the reset pins held released | R17, L13 |
 | Hold at FF, both modes | partition +7.7 ps; top +16.9 ps in both modes | R17 |
 | Flat timing across the hierarchy | func met: SS +3.4 / +37.5 ps, FF +194.6 / +13.7 ps (setup / hold); shift setup +227.2 ps at SS; shift hold -7.7 ps at SS and -25.2 ps at FF at the fabric request outputs (not met) | R17, L13, own check |
 | Read beats per 100 mesh cycles, sustained | 100.0 (goal 100) | bench test=workload |
