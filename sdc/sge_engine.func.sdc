@@ -41,6 +41,11 @@ set_case_analysis 0 [get_ports scan_in*]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4.0 [all_outputs]
 
+# In the east column the side-edge outputs face the die edge, so their
+# nets cross the partition (92 um of M6 at 0.18 fF/um) to the channel
+# west of it. Those drivers are sized for that wire and a buffer.
+set_load 20.0 [get_ports {scan_out* ring_out_*}]
+
 source /opt/signoff/sdc.tcl
 
 # ---------------------------------------------------------------------
