@@ -9,14 +9,19 @@
 # in rounds, and takes back a round that lost.
 unset_dont_use $::env(HOLD_CELLS)
 
-# The chain inputs and the scan enable tree are constant in the
-# functional constraints, so the repair would leave their slew alone,
-# and all 113 slew misses of sign-off sat on them. Their case analysis
-# is lifted for the repair, and a setup false path from the ports keeps
-# their shift budget out of the functional setup repair. Their hold
-# stays timed, since the enable's routed tree missed shift hold at 47
-# scan enable pins by up to 14 ps when it was cut too (layout L12).
-set test_ports [get_ports {scan_en scan_in*}]
+# The chain inputs, the scan enable tree and the test mode tree are
+# constant in the functional constraints, so the repair reads no slew on
+# them and leaves them alone, while sign-off measures them in every mode.
+# All 113 slew misses of sign-off on layout L11 sat on the first two, and
+# all 15 of a later layout on one test mode net (0.495 ns). Their case
+# analysis is lifted for the repair, and a setup false path from the
+# ports keeps their shift budget out of the functional setup repair.
+# test_mode has no port delay, so it starts no timed path, and the
+# functional clocks still pass the clock muxes. The hold of the chain
+# inputs and the enable stays timed, since the enable's routed tree
+# missed shift hold at 47 scan enable pins by up to 14 ps when it was
+# cut too (layout L12).
+set test_ports [get_ports {scan_en scan_in* test_mode}]
 unset_case_analysis $test_ports
 set_false_path -setup -from $test_ports
 
