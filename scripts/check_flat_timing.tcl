@@ -51,6 +51,31 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
+# Port budgets of the top's own sign-off. In the flat netlist the mean
+# arrival would take in the partitions' registers too, so the budgets are
+# taken again from the top's stage, where each names its reference
+# register.
+if {[info exists ::env(FLAT_PORT_SDC)]} {
+  set port_lines 0
+  foreach clock [all_clocks] {
+    unset_input_delay -clock $clock [all_inputs]
+    unset_output_delay -clock $clock [all_outputs]
+  }
+  set file [open $::env(FLAT_PORT_SDC)]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^set_(input|output)_delay } $line]} {
+      eval $line
+      incr port_lines
+    }
+  }
+  close $file
+  if {$port_lines == 0} {
+    puts "FAIL flat_timing $label: no port delay in $::env(FLAT_PORT_SDC)"
+    exit 1
+  }
+  puts "flat_timing $label: $port_lines port delays from $::env(FLAT_PORT_SDC)"
+}
+
 # ---------------------------------------------------------------------
 # Worst and total negative slack by capturing clock
 # ---------------------------------------------------------------------

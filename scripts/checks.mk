@@ -106,14 +106,29 @@ FLAT_TOP   := $(BUILD)/alee_sge/$(FLAT_STAGE)
 FLAT_PART  := $(BUILD)/sge_engine/$(FLAT_STAGE)
 FLAT_LOGS  := $(BUILD)/alee_sge/checks
 
-flat-timing:
+# The port budgets are those of the top's own sign-off: each mode's SDC
+# as applied to the top's stage at each corner names the register that
+# stood at the mean clock arrival there. In the flat netlist
+# the helper would take the mean over the partitions' registers as well,
+# a later reference than the block's budgets have. The exceptions still
+# come from the project's SDC, which finds the partitions' registers.
+FLAT_SDC_DIR := $(FLAT_LOGS)/sdc
+
+$(FLAT_SDC_DIR)/alee_sge.%.sdc: $(FLAT_TOP).odb $(PARTITION_LIBS) sdc/alee_sge.func.sdc sdc/alee_sge.shift.sdc
+	@mkdir -p $(dir $@) $(B)/logs
+	SDC_LIBS="$(call view_libs,$(lastword $(subst ., ,$*)))" SDC_STAGE=$(FLAT_STAGE) \
+	  SDC_IN=$(abspath sdc/alee_sge.$(firstword $(subst ., ,$*)).sdc) \
+	  SDC_OUT=$(abspath $@) RESULTS_DIR=$(abspath $(BUILD)/alee_sge) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYOUT_SCRIPT) flow/scripts/write_mode_sdc.tcl > $(B)/logs/flat_sdc_$*.log 2>&1
+
+flat-timing: $(foreach mode,func shift,$(foreach corner,slow fast,$(FLAT_SDC_DIR)/alee_sge.$(mode).$(corner).sdc))
 	@mkdir -p $(FLAT_LOGS)
 	@status=0; for corner in slow fast; do for mode in func shift; do \
 	  case $$corner in slow) libs="$(SLOW_STD_LIBS)";; *) libs="$(FAST_STD_LIBS)";; esac; \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs $(abspath $(MEMORY_LIBS))" \
 	  FLAT_TOP_NETLIST=$(abspath $(FLAT_TOP)).v FLAT_TOP_SPEF=$(abspath $(FLAT_TOP)).spef \
 	  FLAT_PARTITION_NETLIST=$(abspath $(FLAT_PART)).v FLAT_PARTITION_SPEF=$(abspath $(FLAT_PART)).spef \
-	  FLAT_SDC=$(abspath sdc/alee_sge.$$mode.sdc) \
+	  FLAT_SDC=$(abspath sdc/alee_sge.$$mode.sdc) FLAT_PORT_SDC=$(abspath $(FLAT_SDC_DIR))/alee_sge.$$mode.$$corner.sdc \
 	  $(LAYOUT_SCRIPT) -threads $(THREADS) scripts/check_flat_timing.tcl > $(FLAT_LOGS)/flat_$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep -E "^(flat_timing|PASS|FAIL)|STA-3440" $(FLAT_LOGS)/flat_$${mode}_$$corner.log || { tail -5 $(FLAT_LOGS)/flat_$${mode}_$$corner.log; status=1; }; \
 	done; done; exit $$status
