@@ -162,6 +162,38 @@ foreach clock $clocks {
     [expr {$ok ? "PASS" : "FAIL"}] $level $corner $clock $latest $::env(INSERTION_LIMIT_PS) $skew $::env(SKEW_LIMIT_PS) $missing $parasitics]
 }
 
+# ---------------------------------------------------------------------
+# Memory clock lead
+# ---------------------------------------------------------------------
+# The plan clocks each memory about 40 ps ahead of the registers that
+# drive its inputs. The lead is reported, midway arrivals against the
+# mean of those registers, and has no limit in the specification.
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "sge_engine"} { continue }
+  foreach pin [get_pins -quiet "[$inst getName]/*" -filter "direction == input"] {
+    set pin_clocks [lmap found [get_property $pin clocks] {get_name $found}]
+    if {[llength $pin_clocks] != 1} { continue }
+    set clock_arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    set data_pins [get_pins -quiet "[$inst getName]/*" -filter "direction == input"]
+    set total 0.0
+    set sources 0
+    foreach source [get_fanin -to $data_pins -flat -startpoints_only] {
+      if {![get_property $source is_register_clock]} { continue }
+      set source_clocks [lmap found [get_property $source clocks] {get_name $found}]
+      if {$source_clocks ne $pin_clocks} { continue }
+      set arrival [sink_arrival $source $pin_clocks]
+      if {![llength $arrival]} { continue }
+      set total [expr {$total + [lindex $arrival 0] + [lindex $arrival 1]}]
+      incr sources
+    }
+    if {$sources == 0} { continue }
+    set lead [expr {$total / (2.0 * $sources) - $clock_arrival}]
+    puts [format "REPORT clock_lead %s %s %s: clock %.1f ps, %d source registers, lead %.1f ps" \
+      $level $corner [get_full_name $pin] $clock_arrival $sources $lead]
+  }
+}
+
 # Result for the level above
 if {[info exists ::env(TREE_RESULT)]} {
   set file [open $::env(TREE_RESULT) w]
