@@ -1145,6 +1145,12 @@ checked flat across the hierarchy at the fast corner, where the read-data
 broadcast to the nearest partitions and the write-side pins of the regfiles
 carry the shortest paths.
 
+Partition inputs are modelled as driven by BUFx4_ASAP7_75t_R and outputs as
+loaded by 4 fF, except the side-edge outputs (scan_out and ring_out). In the
+east column these face the die edge, so their nets cross the partition to
+the channel west of it, about 92 um of M6 at 0.18 fF/um. They are loaded by
+20 fF.
+
 The block's port budgets are listed below. Inputs are driven by
 BUFx4_ASAP7_75t_R and outputs drive 4 fF.
 
