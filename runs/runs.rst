@@ -47,8 +47,11 @@ ran, and overflow is the global route's total.
    R16   top layout L13, whole sign-off      alee_sge    GDS          -130.9 sh   -595           7.79% area     0           n/a
    R17   partition whole run, current bench  sge_engine  GDS          +36.7       0              +7.7 (FF)      n/a         42,241
    R17   L13, shift resets held, whole run   alee_sge    GDS          +7.5        0              7.79% area     0           n/a
+   R18   partition rebuilt, chain outputs    sge_engine  GDS          +74.5       0              +9.0 (FF)      n/a         42,591
+   R18   L14, top rebuilt                    alee_sge    GDS          +9.0        0              n/a            0           n/a
+   R18   L15, test mode slew, whole run      alee_sge    GDS          +13.3       0              6.74% area     0           n/a
    ====  ==================================  ==========  ===========  ==========  =============  =============  ==========  =======
 
 The records are *R01: first synthesis of the top's crossings and writes*
-through *R17: shift reset constraints, clock skew measure and RTL freeze*, one file each beside
+through *R18: both levels rebuilt, chain output drive and the test mode tree*, one file each beside
 this table.

@@ -4,34 +4,34 @@ alee_sge,bench_long_job_read_beats_pct,99.9
 alee_sge,bench_read_beats_pct,100
 alee_sge,bench_steady_end_ns,2580
 alee_sge,bench_steady_start_ns,580
-alee_sge,cell_area_um2,20294.9
+alee_sge,cell_area_um2,19888.9
 alee_sge,core_area_um2,145781
 alee_sge,die_area_um2,147492
-alee_sge,excepted_endpoints,27775
+alee_sge,excepted_endpoints,27776
 alee_sge,exceptions,30
-alee_sge,hold_slack_ns,0.016864
+alee_sge,hold_slack_ns,0.004083
 alee_sge,max_delays_ns,0.9
 alee_sge,period_ns,0.9434
-alee_sge,power_mw,367.482
-alee_sge,setup_slack_ns,0.007517
-alee_sge,synth_cells,95920
-alee_sge,timed_endpoints,118590
-alee_sge,wire_length_um,2.68637e+06
+alee_sge,power_mw,365.445
+alee_sge,setup_slack_ns,0.013335
+alee_sge,synth_cells,95719
+alee_sge,timed_endpoints,118593
+alee_sge,wire_length_um,2.59248e+06
 sge_engine,bench_engine_bytes_per_cycle,16
 sge_engine,bench_long_job_read_beats_pct,99.9
 sge_engine,bench_read_beats_pct,100
 sge_engine,bench_steady_end_ns,2580
 sge_engine,bench_steady_start_ns,580
-sge_engine,cell_area_um2,6603.06
+sge_engine,cell_area_um2,6620.92
 sge_engine,core_area_um2,11230.1
 sge_engine,die_area_um2,11699
 sge_engine,excepted_endpoints,9324
 sge_engine,exceptions,22
-sge_engine,hold_slack_ns,0.007694
+sge_engine,hold_slack_ns,0.009009
 sge_engine,max_delays_ns,0.9
 sge_engine,period_ns,0.9434
-sge_engine,power_mw,19.6169
-sge_engine,setup_slack_ns,0.036712
+sge_engine,power_mw,19.6174
+sge_engine,setup_slack_ns,0.074503
 sge_engine,synth_cells,37541
 sge_engine,timed_endpoints,38315
-sge_engine,wire_length_um,258093
+sge_engine,wire_length_um,257003
