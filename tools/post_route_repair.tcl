@@ -35,6 +35,33 @@ repair_routed_timing -setup_margin 15 -hold_margin 5 -all_gains \
   -design_args {-slew_margin 30 -case_ports} \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
+# Shift mode
+# In shift every register runs on scan_clk, and the port budgets count
+# from its mean arrival over all three trees. The mesh_clk tree reaches
+# the fabric input registers about 68 ps after that mean, so they need
+# more hold than in function: fr_rsp_valid missed flat shift hold at FF
+# by 1.2 ps on layout L15. The shift constraints join as a second mode on
+# the extraction of the first repair, and the repair runs again over both
+# modes. The first named mode replaces the stage's constraints, so the
+# functional ones are read again.
+set_mode func
+read_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+set test_ports [get_ports {scan_en scan_in* test_mode}]
+unset_case_analysis $test_ports
+set_false_path -setup -from $test_ports
+
+set_mode shift
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+set ::clock_tree_built 1
+read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+
+set_mode func
+repair_routed_timing -setup_margin 15 -hold_margin 5 -all_gains \
+  -design_args {-slew_margin 30 -case_ports} \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
 unset_path_exceptions -from $test_ports
 set_case_analysis 0 $test_ports
 set_dont_use $::env(HOLD_CELLS)
