@@ -18,6 +18,7 @@ export FLOW_SCRIPTS = $(FLOW_DIR)/scripts
 export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
 export SDC_FILE      = $(PROJECT)/sdc/alee_sge.func.sdc
 export LEVEL_SDC     = $(SDC_FILE)
+export SHIFT_SDC     = $(PROJECT)/sdc/alee_sge.shift.sdc
 
 # ---------------------------------------------------------------------
 # Libraries, memories and the partition
@@ -73,6 +74,7 @@ export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/alee_sge/port_net_names.tcl
 export PLACE_DENSITY                = 0.60
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/alee_sge/pre_place.tcl
 export POST_GLOBAL_PLACE_TCL        = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL        = $(FLOW_DIR)/alee_sge/post_detail_place.tcl
 export SCAN_CHAINS                  = 64
 export SCAN_EN_TILE                 = 8
 
