@@ -1167,6 +1167,16 @@ BUFx4_ASAP7_75t_R and outputs drive 4 fF.
    ================  ========  ===========================
 
 
+In shift every register runs on scan_clk, and the budgets of every port
+count from its mean arrival over the eng_clk, mesh_clk and ring_clk trees
+together. A port register on a tree that is later or earlier than that
+mean therefore needs more hold than in function, where each budget counts
+from its own clock's mean. The fabric ports see this most: on layouts
+L15 and L16 the mesh_clk tree reached the read response registers
+68 ps after the mean, and the write port registers launched up to 50 ps
+before it. Hold at the ports is therefore repaired with the shift
+constraints loaded beside the functional ones, which keep their setup.
+
 Each of these ports is registered right at the pin, except the valids of
 the fabric and write ports in the first build (section 5.2). Each multiply of
 the combine takes two cycles (section 2.3), and the resume path six
