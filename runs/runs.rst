@@ -50,8 +50,11 @@ ran, and overflow is the global route's total.
    R18   partition rebuilt, chain outputs    sge_engine  GDS          +74.5       0              +9.0 (FF)      n/a         42,591
    R18   L14, top rebuilt                    alee_sge    GDS          +9.0        0              n/a            0           n/a
    R18   L15, test mode slew, whole run      alee_sge    GDS          +13.3       0              6.74% area     0           n/a
+   R19   partition in the same folder        sge_engine  GDS          +74.5       0              +9.0 (FF)      n/a         42,591
+   R19   L16 placed, setup repair there      alee_sge    placement    +38.3       0              n/a            n/a         n/a
+   R19   L16, shift hold repair, whole run   alee_sge    GDS          +17.4       0              8.56% area     2 edges     n/a
    ====  ==================================  ==========  ===========  ==========  =============  =============  ==========  =======
 
 The records are *R01: first synthesis of the top's crossings and writes*
-through *R18: both levels rebuilt, chain output drive and the test mode tree*, one file each beside
+through *R19: setup repair at placement and shift hold at the top*, one file each beside
 this table.

@@ -13,54 +13,52 @@ the fabric ports on mesh_clk at 1.0 GHz and a register ring on ring_clk at
 
 ![Routed top level](doc/images/alee_sge_routed.png)
 
-The picture is the routed top of run R18 (layout L15, flow of commit
-9253052): the west band with the fifteen macros, eight partitions in two
+The picture is the routed top of run R19 (layout L16, flow of commit
+5fa079f): the west band with the fifteen macros, eight partitions in two
 rows of four around the spine, and the pass-through bus on M7 over the
 middle columns.
 
 ## Status
 
-The design is **not signed off**. Both levels were rebuilt from the
-committed files in an empty build folder for run R18 (record in
-[runs/r18_rebuild_chain_outputs.rst](runs/r18_rebuild_chain_outputs.rst)).
-The partition `sge_engine` is signed off: its whole sign-off run on
-commit a3707e6 ends in SIGNOFF PASS with 27 checks passed. The top
-`alee_sge` is routed to GDS with no router violation on layout L15 (flow
-of commit 9253052). Its whole sign-off run on commit a7d40e4 ends in
-SIGNOFF OPEN with 27 checks passed and none failed: setup and hold in
-both modes at every corner, slew and load limits, DRC, LVS, routing,
-levels, mutants and the timing audit pass. Two items stay open in sign-off: the top's cell count
-(95,513 against 54,000), and the IR check, which puts each partition's
-current into one point of one strap and is listed as a fault of the
-check. The project's own checks still miss flat shift hold at FF by
-1.2 ps at one fabric input, and the static drop at the top's own cells
-(2.16% against 2%). Every miss is listed in `signoff/pending`. The RTL is
+The design is **not signed off**. The partition `sge_engine` is signed
+off: its whole sign-off run ends in SIGNOFF PASS with 27 checks passed
+(runs R18 and R19, the same layout). The top `alee_sge` is routed to GDS
+with no router violation on layout L16 (flow of commit 5fa079f, record in
+[runs/r19_placed_repair_shift_hold.rst](runs/r19_placed_repair_shift_hold.rst)).
+Its whole sign-off run ends in SIGNOFF OPEN with 26 checks passed and
+none failed: setup and hold in both modes at every corner, slew and load
+limits, DRC, LVS, routing, levels, mutants and the timing audit pass. Two
+items stay open in sign-off: the top's cell count (95,513 against
+54,000), and the IR check, which puts each partition's current into one
+point of one strap and is listed as a fault of the check. Of the
+project's own checks, only the static drop at the top's own cells misses
+(2.24% against 2%). Every miss is listed in `signoff/pending`. The RTL is
 frozen at commit 47eb052. Figures name their runs (records in
-[runs/](runs/runs.rst)); those marked R18 come from commits a3707e6 to
-02940ec.
+[runs/](runs/runs.rst)); those marked R19 come from commit 5fa079f, and
+the partition's marked R18 from commits a3707e6 to 02940ec.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
 | eng_clk 1.06 GHz at SS with OCV, partition | sign-off setup +74.5 ps (SIGNOFF PASS) | R18 |
-| eng_clk and mesh_clk at SS, top | setup and hold met in both modes at SS, TT and FF in sign-off (setup +13.3 ps, hold +4.1 ps); placed timing before the tree -296.0 ps (eng_clk) and -238.3 ps (mesh_clk) | R18, L15 |
-| ring_clk 250 MHz | met in function at every corner; in shift every domain runs on scan_clk, which meets setup and hold, with the reset pins held released | R18, L15 |
-| Hold at FF, both modes | partition +9.4 ps func, +9.0 ps shift; top +4.1 ps | R18 |
-| Flat timing across the hierarchy | func met: SS +18.1 / +41.2 ps, FF +211.7 / +13.7 ps (setup / hold); shift SS +250.2 / +41.2 ps; shift FF setup +581.9 ps, hold -1.2 ps at one fabric input (not met) | R18, L15, own check |
+| eng_clk and mesh_clk at SS, top | setup and hold met in both modes at SS, TT and FF in sign-off (setup +17.4 ps, hold +9.3 ps); placed timing after the placement's setup repair +38.3 ps (eng_clk), +83.6 ps (mesh_clk), TNS 0 | R19, L16 |
+| ring_clk 250 MHz | met in function at every corner; in shift every domain runs on scan_clk, which meets setup and hold, with the reset pins held released | R19, L16 |
+| Hold at FF, both modes | partition +9.4 ps func, +9.0 ps shift; top +9.3 ps | R18, R19 |
+| Flat timing across the hierarchy | met in both modes: func SS +18.1 / +35.2 ps, FF +223.7 / +10.9 ps; shift SS +226.5 / +41.2 ps, FF +584.2 / +10.9 ps (setup / hold) | R19, L16, own check |
 | Read beats per 100 mesh cycles, sustained | 100.0 (goal 100) | bench test=workload |
 | Engine bytes per eng_clk cycle, STAGE_DEPTH 3 | 16.00 (goal 16) | bench test=engine |
 | Cells per partition (estimate 26,000) | 42,591 placed at STAGE_DEPTH 3 | R18 |
 | Top's own cells (estimate 18,000; sign-off bar 54,000) | 95,513 (not met) | R18 |
-| Utilization 58% partition, 52% top | 59.4% and 53.2% routed (50 to 54% allowed on the final layout) | R18, own check |
+| Utilization 58% partition, 52% top | 59.4% and 53.3% routed (50 to 54% allowed on the final layout) | R18, R19, own check |
 | Rectangle about 1.6:1, channels at most 12 um | 498.42 x 295.92 um (1.68:1), channels 11.88 um, spine 36.72 um | R16 |
-| Routing M1-M5 partition, M1-M7 top | both routed with no violation; DRC and LVS pass at both levels | R18 |
+| Routing M1-M5 partition, M1-M7 top | both routed with no violation; DRC and LVS pass at both levels | R18, R19 |
 | Skew 80 ps, insertion 350 ps, partition | eng_clk 7.8 ps, 177.0 ps; ring_clk 5.7 ps, 100.4 ps | R18, own check |
-| Skew 100 ps, insertion 600 ps, top | eng_clk 63.8 ps, 552.0 ps; mesh_clk 33.2, 526.2; ring_clk 10.5, 404.2 (skew from midway arrivals) | R18, L15, own check |
-| Hold buffers under 8% / 10% of cell area | partition 1.75%; top 6.74% (eng_clk 4.38%, mesh_clk 2.13%, ports 0.16%, ring_clk 0.04%, unloaded 0.04%) | R18, own check |
-| SLVT at most 35% of cells | partition 1.7%, top 10.4% | R18, own check |
-| Static IR drop, 1.0% partition, 2.0% top | partition 0.58%; top 5.63% VDD, 5.40% VSS at the points where the check puts each partition's current (a fault of the check); the top's own cells 2.12% and 2.16% (not met) | R18, own check ir_cells |
-| Scan: every register on a chain, shift through every chain | 8 partition chains and 64 top chains shift after exactly their length | R18, own check |
-| No control output unknown after reset | partition and top, RTL and routed netlists | R18, own check |
-| Mutants 85% / 70% | partition 30 of 30 and 20 of 20; top 29 of 30 and 19 of 20 | R18 |
+| Skew 100 ps, insertion 600 ps, top | eng_clk 28.3 ps, 559.1 ps; mesh_clk 26.1, 482.0; ring_clk 7.3, 405.9 (skew from midway arrivals) | R19, L16, own check |
+| Hold buffers under 8% / 10% of cell area | partition 1.75%; top 8.56% (eng_clk 6.57%, mesh_clk 1.50%, ports 0.44%, ring_clk 0.03%, unloaded 0.03%) | R18, R19, own check |
+| SLVT at most 35% of cells | partition 1.7%, top 9.1% | R18, R19, own check |
+| Static IR drop, 1.0% partition, 2.0% top | partition 0.58%; top 5.63% VDD, 5.40% VSS at the points where the check puts each partition's current (a fault of the check); the top's own cells 2.15% and 2.24% (not met), 2.05% in the spine away from those points | R18, R19, own check ir_cells |
+| Scan: every register on a chain, shift through every chain | 8 partition chains and 64 top chains shift after exactly their length | R18, R19, own check |
+| No control output unknown after reset | partition and top, RTL and routed netlists | R18, R19, own check |
+| Mutants 85% / 70% | partition 30 of 30 and 20 of 20; top 29 of 30 and 19 of 20 | R18, R19 |
 
 ## Closed and open
 
@@ -93,22 +91,15 @@ Open, each listed in `signoff/pending` unless marked otherwise:
   This is listed as a fault of the check (a 'tool:' row), and the project's
   own check `make ir-cells`, which reads the same analysis with the
   partitions left out, stands in for the top's own cells. Those reach
-  2.16% in the channel between columns 1 and 2 at the height of those
-  points, against 2%;
-- flat hold in shift mode at FF, -1.2 ps at one end, the input
-  fr_rsp_valid. In shift the mesh_clk tree reaches its register 68 ps
-  after the port budget's reference register, and the routed repair works
-  on the functional constraints only, so shift hold at the inputs is not
-  repaired. Sign-off's own shift hold has the same path at +4.1 ps;
-- placed timing before the tree is -296.0 ps on eng_clk and -238.3 ps on
-  mesh_clk, against an aim of about 5% of the period; the repairs after the
-  tree close it (not a pending row, since no check fails on it);
-- the memories are clocked from 19.4 ps after to 8.2 ps ahead of the
+  2.24% in the channels at the height of those points, and 2.05% in the
+  spine away from them, against 2%, so the grid over the spine needs
+  more metal;
+- the memories are clocked from 7.0 ps after to 8.9 ps ahead of the
   registers that drive them, where the plan asks about 40 ps ahead (design
   review R13). Hold at their inputs is met by the hold repair within the
   budget. The clock tree check reports the lead without a verdict, since
   the specification sets no limit (not a pending row);
-- two top mutants survive in R17 and R18, and neither is reached by the bench: the
+- two top mutants survive in R17 to R19, and neither is reached by the bench: the
   address counter load of write FIFO A, and the second entry of column 1's
   save chain stage, which only a state that the save credits rule out can
   change (see the verification plan, section 6);
