@@ -138,8 +138,9 @@ current needs more grid than M5 at 5.4 um, M6 at 10.8 um and M7 at
 
 The whole top run on L16 with ``--record`` (commit 5fa079f) was run from
 a second checkout of that commit, whose build folder held both levels.
-There the lock check had no reference to compare with and reports N/A;
-it passes in CI on the same commit.
+There the lock check had no reference to compare with and reports N/A.
+Run alone on the project's own checkout (``--only lock``, commit
+00bda76), it passes at both levels.
 
 It ended in:
 
