@@ -1112,7 +1112,11 @@ top registers are balanced to 500 +/- 50 ps, within 100 ps of each other and
 600 ps of the pin. Insertion is the latest arrival with the late derate. Skew is
 the spread of the sinks' arrivals, each taken midway between its early and
 late arrival, because timing applies the derates itself and gives them back
-on the path that two registers share. Clock wires are estimated on M5. The HB1xp67 to HB4xp67
+on the path that two registers share. The memories' lead is made after
+the tree is built: the tree gives each memory clock pin a leaf buffer of
+its own, and that buffer then takes its input one level further up the
+tree, which skips one buffer stage (18 to 40 ps at SS on layout L17).
+Clock wires are estimated on M5. The HB1xp67 to HB4xp67
 delay cells are released for hold repair, and hold buffers stay under 8% of
 the cell area in a partition and 10% at the top.
 
