@@ -53,8 +53,10 @@ ran, and overflow is the global route's total.
    R19   partition in the same folder        sge_engine  GDS          +74.5       0              +9.0 (FF)      n/a         42,591
    R19   L16 placed, setup repair there      alee_sge    placement    +38.3       0              n/a            n/a         n/a
    R19   L16, shift hold repair, whole run   alee_sge    GDS          +17.4       0              8.56% area     2 edges     n/a
+   R20   partition in the same folder        sge_engine  GDS          +74.5       0              +9.0 (FF)      n/a         42,591
+   R20   L17, memory clock lead, whole run   alee_sge    GDS          +20.3       0              8.22% area     0           n/a
    ====  ==================================  ==========  ===========  ==========  =============  =============  ==========  =======
 
 The records are *R01: first synthesis of the top's crossings and writes*
-through *R19: setup repair at placement and shift hold at the top*, one file each beside
+through *R20: memory clock lead at the top*, one file each beside
 this table.

@@ -13,8 +13,8 @@ the fabric ports on mesh_clk at 1.0 GHz and a register ring on ring_clk at
 
 ![Routed top level](doc/images/alee_sge_routed.png)
 
-The picture is the routed top of run R19 (layout L16, flow of commit
-5fa079f): the west band with the fifteen macros, eight partitions in two
+The picture is the routed top of run R20 (layout L17, flow of commit
+0c99e1b): the west band with the fifteen macros, eight partitions in two
 rows of four around the spine, and the pass-through bus on M7 over the
 middle columns.
 
@@ -22,40 +22,47 @@ middle columns.
 
 The design is **not signed off**. The partition `sge_engine` is signed
 off: its whole sign-off run ends in SIGNOFF PASS with 27 checks passed
-(runs R18 and R19, the same layout). The top `alee_sge` is routed to GDS
-with no router violation on layout L16 (flow of commit 5fa079f, record in
-[runs/r19_placed_repair_shift_hold.rst](runs/r19_placed_repair_shift_hold.rst)).
-Its whole sign-off run ends in SIGNOFF OPEN with 26 checks passed and
-none failed: setup and hold in both modes at every corner, slew and load
-limits, DRC, LVS, routing, levels, mutants and the timing audit pass. Two
+(runs R18 to R20, the same layout). The top `alee_sge` is routed to GDS
+with no router violation on layout L17 (flow of commit 0c99e1b, records in
+[runs/r19_placed_repair_shift_hold.rst](runs/r19_placed_repair_shift_hold.rst)
+and [runs/r20_memory_clock_lead.rst](runs/r20_memory_clock_lead.rst)), on
+which the memories are clocked 18 to 40 ps ahead of their source registers
+at SS (the plan asks about 40 ps).
+Its whole sign-off run passed setup and hold in both modes at every
+corner, slew and load limits, DRC, LVS, routing, mutants and the timing
+audit, and failed only the levels check, because the partition's own run
+was added to that build folder after the top's run had begun; run again
+alone, levels passes, and power and IR were run again with the
+partitions' power in (run R20). Two
 items stay open in sign-off: the top's cell count (95,513 against
 54,000), and the IR check, which puts each partition's current into one
 point of one strap and is listed as a fault of the check. Of the
 project's own checks, only the static drop at the top's own cells misses
-(2.24% against 2%). Every miss is listed in `signoff/pending`. The RTL is
+(2.29% against 2%). Every miss is listed in `signoff/pending`. The RTL is
 frozen at commit 47eb052. Figures name their runs (records in
-[runs/](runs/runs.rst)); those marked R19 come from commit 5fa079f, and
+[runs/](runs/runs.rst)); those marked R20 come from commit 0c99e1b, those
+marked R19 from commit 5fa079f (placed timing, the same placement), and
 the partition's marked R18 from commits a3707e6 to 02940ec.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
 | eng_clk 1.06 GHz at SS with OCV, partition | sign-off setup +74.5 ps (SIGNOFF PASS) | R18 |
-| eng_clk and mesh_clk at SS, top | setup and hold met in both modes at SS, TT and FF in sign-off (setup +17.4 ps, hold +9.3 ps); placed timing after the placement's setup repair +38.3 ps (eng_clk), +83.6 ps (mesh_clk), TNS 0 | R19, L16 |
-| ring_clk 250 MHz | met in function at every corner; in shift every domain runs on scan_clk, which meets setup and hold, with the reset pins held released | R19, L16 |
-| Hold at FF, both modes | partition +9.4 ps func, +9.0 ps shift; top +9.3 ps | R18, R19 |
-| Flat timing across the hierarchy | met in both modes: func SS +18.1 / +35.2 ps, FF +223.7 / +10.9 ps; shift SS +226.5 / +41.2 ps, FF +584.2 / +10.9 ps (setup / hold) | R19, L16, own check |
+| eng_clk and mesh_clk at SS, top | setup and hold met in both modes at SS, TT and FF in sign-off (setup +20.3 ps, hold +12.1 ps); placed timing after the placement's setup repair +38.3 ps (eng_clk), +83.6 ps (mesh_clk), TNS 0 | R19, R20, L17 |
+| ring_clk 250 MHz | met in function at every corner; in shift every domain runs on scan_clk, which meets setup and hold, with the reset pins held released | R20, L17 |
+| Hold at FF, both modes | partition +9.4 ps func, +9.0 ps shift; top +12.1 ps | R18, R20 |
+| Flat timing across the hierarchy | met in both modes: func SS +25.9 / +29.0 ps, FF +195.8 / +13.0 ps; shift SS +230.6 / +24.0 ps, FF +582.1 / +7.4 ps (setup / hold) | R20, L17, own check |
 | Read beats per 100 mesh cycles, sustained | 100.0 (goal 100) | bench test=workload |
 | Engine bytes per eng_clk cycle, STAGE_DEPTH 3 | 16.00 (goal 16) | bench test=engine |
 | Cells per partition (estimate 26,000) | 42,591 placed at STAGE_DEPTH 3 | R18 |
 | Top's own cells (estimate 18,000; sign-off bar 54,000) | 95,513 (not met) | R18 |
-| Utilization 58% partition, 52% top | 59.4% and 53.3% routed (50 to 54% allowed on the final layout) | R18, R19, own check |
+| Utilization 58% partition, 52% top | 59.4% and 53.2% routed (50 to 54% allowed on the final layout) | R18, R20, own check |
 | Rectangle about 1.6:1, channels at most 12 um | 498.42 x 295.92 um (1.68:1), channels 11.88 um, spine 36.72 um | R16 |
 | Routing M1-M5 partition, M1-M7 top | both routed with no violation; DRC and LVS pass at both levels | R18, R19 |
 | Skew 80 ps, insertion 350 ps, partition | eng_clk 7.8 ps, 177.0 ps; ring_clk 5.7 ps, 100.4 ps | R18, own check |
-| Skew 100 ps, insertion 600 ps, top | eng_clk 28.3 ps, 559.1 ps; mesh_clk 26.1, 482.0; ring_clk 7.3, 405.9 (skew from midway arrivals) | R19, L16, own check |
-| Hold buffers under 8% / 10% of cell area | partition 1.75%; top 8.56% (eng_clk 6.57%, mesh_clk 1.50%, ports 0.44%, ring_clk 0.03%, unloaded 0.03%) | R18, R19, own check |
-| SLVT at most 35% of cells | partition 1.7%, top 9.1% | R18, R19, own check |
-| Static IR drop, 1.0% partition, 2.0% top | partition 0.58%; top 5.63% VDD, 5.40% VSS at the points where the check puts each partition's current (a fault of the check); the top's own cells 2.15% and 2.24% (not met), 2.05% in the spine away from those points | R18, R19, own check ir_cells |
+| Skew 100 ps, insertion 600 ps, top | eng_clk 56.3 ps, 552.8 ps; mesh_clk 48.9, 476.3; ring_clk 7.6, 410.7 (skew from midway arrivals, memory clock pins included) | R20, L17, own check |
+| Hold buffers under 8% / 10% of cell area | partition 1.75%; top 8.22% (eng_clk 6.56%, mesh_clk 1.40%, ports 0.21%, ring_clk 0.03%, unloaded 0.03%) | R18, R20, own check |
+| SLVT at most 35% of cells | partition 1.7%, top 9.7% | R18, R20, own check |
+| Static IR drop, 1.0% partition, 2.0% top | partition 0.58%; top 5.63% VDD, 5.39% VSS at the points where the check puts each partition's current (a fault of the check); the top's own cells 2.21% and 2.29% (not met), 2.12% at the spine's north edge from the top's own current alone | R18, R20, own check ir_cells |
 | Scan: every register on a chain, shift through every chain | 8 partition chains and 64 top chains shift after exactly their length | R18, R19, own check |
 | No control output unknown after reset | partition and top, RTL and routed netlists | R18, R19, own check |
 | Mutants 85% / 70% | partition 30 of 30 and 20 of 20; top 29 of 30 and 19 of 20 | R18, R19 |
@@ -71,7 +78,9 @@ passing; constraints of both modes at both levels; the partition to GDS
 and signed off; the top to GDS with a clean route, setup and hold met in
 both modes at every corner, slew and load limits met, equivalence, DRC,
 LVS, the crossing check and the timing audit passing; clock insertion
-and skew within the plan at both levels; hand-off views of both levels
+and skew within the plan at both levels, with the memories clocked 18 to
+40 ps ahead of their source registers at SS (design review R13); placed
+timing within the aim at both levels; hand-off views of both levels
 (`make handoff`).
 
 RTL freeze: the RTL under `rtl/` is frozen at commit 47eb052, its last
@@ -91,15 +100,12 @@ Open, each listed in `signoff/pending` unless marked otherwise:
   This is listed as a fault of the check (a 'tool:' row), and the project's
   own check `make ir-cells`, which reads the same analysis with the
   partitions left out, stands in for the top's own cells. Those reach
-  2.24% in the channels at the height of those points, and 2.05% in the
-  spine away from them, against 2%, so the grid over the spine needs
-  more metal;
-- the memories are clocked from 7.0 ps after to 8.9 ps ahead of the
-  registers that drive them, where the plan asks about 40 ps ahead (design
-  review R13). Hold at their inputs is met by the hold repair within the
-  budget. The clock tree check reports the lead without a verdict, since
-  the specification sets no limit (not a pending row);
-- two top mutants survive in R17 to R19, and neither is reached by the bench: the
+  2.29% in the channels at the height of those points, and 2.12% at the
+  spine's north edge, which the top's own current alone gives, against
+  2%, so the grid over the spine needs more metal;
+- no whole sign-off run of layout L17 has passed every check but the two
+  open items in one go (see the status above; not a pending row);
+- two top mutants survive in R17 to R20, and neither is reached by the bench: the
   address counter load of write FIFO A, and the second entry of column 1's
   save chain stage, which only a state that the save credits rule out can
   change (see the verification plan, section 6);
