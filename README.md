@@ -57,15 +57,15 @@ the partition's marked R18 from commits a3707e6 to 02940ec.
 | Top's own cells (estimate 18,000; sign-off bar 54,000) | 95,513 (not met) | R18 |
 | Utilization 58% partition, 52% top | 59.4% and 53.2% routed (50 to 54% allowed on the final layout) | R18, R20, own check |
 | Rectangle about 1.6:1, channels at most 12 um | 498.42 x 295.92 um (1.68:1), channels 11.88 um, spine 36.72 um | R16 |
-| Routing M1-M5 partition, M1-M7 top | both routed with no violation; DRC and LVS pass at both levels | R18, R19 |
+| Routing M1-M5 partition, M1-M7 top | both routed with no violation; DRC and LVS pass at both levels | R18, R20 |
 | Skew 80 ps, insertion 350 ps, partition | eng_clk 7.8 ps, 177.0 ps; ring_clk 5.7 ps, 100.4 ps | R18, own check |
 | Skew 100 ps, insertion 600 ps, top | eng_clk 56.3 ps, 552.8 ps; mesh_clk 48.9, 476.3; ring_clk 7.6, 410.7 (skew from midway arrivals, memory clock pins included) | R20, L17, own check |
 | Hold buffers under 8% / 10% of cell area | partition 1.75%; top 8.22% (eng_clk 6.56%, mesh_clk 1.40%, ports 0.21%, ring_clk 0.03%, unloaded 0.03%) | R18, R20, own check |
 | SLVT at most 35% of cells | partition 1.7%, top 9.7% | R18, R20, own check |
 | Static IR drop, 1.0% partition, 2.0% top | partition 0.58%; top 5.63% VDD, 5.39% VSS at the points where the check puts each partition's current (a fault of the check); the top's own cells 2.21% and 2.29% (not met), 2.12% at the spine's north edge from the top's own current alone | R18, R20, own check ir_cells |
-| Scan: every register on a chain, shift through every chain | 8 partition chains and 64 top chains shift after exactly their length | R18, R19, own check |
-| No control output unknown after reset | partition and top, RTL and routed netlists | R18, R19, own check |
-| Mutants 85% / 70% | partition 30 of 30 and 20 of 20; top 29 of 30 and 19 of 20 | R18, R19 |
+| Scan: every register on a chain, shift through every chain | 8 partition chains and 64 top chains shift after exactly their length | R18, R20, own check |
+| No control output unknown after reset | partition and top, RTL and routed netlists | R18, R20, own check |
+| Mutants 85% / 70% | partition 30 of 30 and 20 of 20; top 29 of 30 and 19 of 20 | R18, R20 |
 
 ## Closed and open
 
