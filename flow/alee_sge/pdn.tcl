@@ -13,8 +13,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ---------------------------------------------------------------------
 # Rails and M5 straps feed the top's own cells; M6 and M7 straps cross
-# the whole die. The M7 straps are the block's supply pins, standing
-# for the chip grid's connections.
+# the whole die. The M7 straps carry the block's supply pins, segments
+# at a regular pitch drawn after the grid, which stand for the chip
+# grid's connections. The straps themselves are no pins, since a
+# whole-strap pin made every M7 strap an ideal source.
 #
 # The M5 straps come every 5.4 um. At 10.8 um the rails between them
 # dropped 20 to 28 mV in the spine and the band (layout L11), against
@@ -28,14 +30,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # stops east of the two register file columns, so the rest of the band
 # and the spine keep the core straps alone. The band's extra M6
 # pairs are drawn after the grid.
-define_pdn_grid -name top -voltage_domains CORE -pins M7
+define_pdn_grid -name top -voltage_domains CORE
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54  -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54  -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 1.5
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.42  -pitch 1.08 -offset 2.04 -number_of_straps 22
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset 3.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 3.0
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

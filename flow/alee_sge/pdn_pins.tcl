@@ -1,29 +1,18 @@
 # =====================================================================
 # pdn_pins.tcl
-# West band M6 pairs and supply pins on M7
+# Band and spine M6 pairs, supply pins on M7
 # =====================================================================
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 
 # ---------------------------------------------------------------------
-# West band M6
+# Extra M6 pairs
 # ---------------------------------------------------------------------
-# Three more M6 pairs in each 10.8 um core pitch carry the memories'
-# current sideways to the M7 pairs at 4.08 and 25.68 um, which bracket
-# the two register file columns. They end there, so the partitions and
-# the spine keep the core's M6 alone.
-#
 # The pairs are drawn after the grid because a second grid over the
 # existing wires put thin vias beside the core's own at every M6 and M7
 # crossing of the die, which broke the cut spacing. Each crossing here
 # takes a copy of a via that the grid put on the same M5 or M7 strap.
-set m6         [$tech findLayer M6]
-set band_east  [ord::microns_to_dbu 27.0]
-set band_pitch [ord::microns_to_dbu 2.7]
-set core_pitch [ord::microns_to_dbu 10.8]
-set core_top   [[$block getCoreArea] yMax]
-
 # M6 shapes of both nets, which the pairs keep clear of
 set taken {}
 foreach name {VSS VDD} {
@@ -35,10 +24,16 @@ foreach name {VSS VDD} {
     }
   }
 }
-set clearance [ord::microns_to_dbu 0.2]
 
-foreach name {VSS VDD} {
-  set net [$block findNet $name]
+# Pairs of one net at the given pitch between the core M6 straps, over
+# the x range and within the y range, each with vias to the M5 and M7
+# straps that cross it whole, clear of the shapes taken
+proc add_m6_pairs {name x_west x_east y_south y_north pitch taken} {
+  set block      [ord::get_db_block]
+  set m6         [[ord::get_db_tech] findLayer M6]
+  set core_pitch [ord::microns_to_dbu 10.8]
+  set clearance  [ord::microns_to_dbu 0.2]
+  set net        [$block findNet $name]
 
   # Core M6 straps, vertical straps and full-height vias onto M6
   set horizontals {}
@@ -67,20 +62,20 @@ foreach name {VSS VDD} {
 
   # The pairs follow the lowest core strap of the net
   set first [lindex [lsort -integer -index 1 $horizontals] 0]
-  lassign $first band_west first_y
+  set first_y [lindex $first 1]
   set width [expr {[lindex $first 3] - $first_y}]
+  set x_west [expr {max($x_west, [lindex $first 0])}]
 
   set swire [odb::dbSWire_create $net ROUTED]
   set straps 0
-  for {set y [expr {$first_y + $band_pitch}]} {$y + $width <= $core_top} {incr y $band_pitch} {
+  set y [expr {$first_y + (($y_south - $first_y) / $pitch + 1) * $pitch}]
+  for {} {$y + $width <= $y_north} {incr y $pitch} {
     if {($y - $first_y) % $core_pitch == 0} { continue }
 
-    # Clear of the straps that the grid added for the rows north of the
-    # top memories
     set clear 1
     foreach box $taken {
       lassign $box x_min y_min x_max y_max
-      if {$x_min < $band_east && $x_max > $band_west &&
+      if {$x_min < $x_east && $x_max > $x_west &&
           $y_min < $y + $width + $clearance && $y_max > $y - $clearance} {
         set clear 0
         break
@@ -88,14 +83,14 @@ foreach name {VSS VDD} {
     }
     if {!$clear} { continue }
 
-    odb::dbSBox_create $swire $m6 $band_west $y $band_east [expr {$y + $width}] STRIPE
+    odb::dbSBox_create $swire $m6 $x_west $y $x_east [expr {$y + $width}] STRIPE
     incr straps
 
     # Vias where an M5 or M7 strap crosses the whole pair
     set centre [expr {$y + $width / 2}]
     dict for {x entry} $vias {
       lassign $entry via via_y via_centre via_height
-      if {$x < $band_west || $x > $band_east || $via_height != $width} { continue }
+      if {$x < $x_west || $x > $x_east || $via_height != $width} { continue }
       foreach box $verticals {
         lassign $box x_min y_min x_max y_max
         if {$x_min <= $x && $x <= $x_max && $y_min <= $y && $y + $width <= $y_max} {
@@ -105,7 +100,48 @@ foreach name {VSS VDD} {
       }
     }
   }
+  return $straps
+}
+
+# West band: three more pairs in each 10.8 um core pitch carry the
+# memories' current sideways to the M7 straps that bracket the two
+# register file columns, and end east of them
+set core [$block getCoreArea]
+foreach name {VSS VDD} {
+  set straps [add_m6_pairs $name [$core xMin] [ord::microns_to_dbu 27.0] \
+    [$core yMin] [$core yMax] [ord::microns_to_dbu 2.7] $taken]
   puts "pdn_pins: $name $straps M6 straps in the west band"
+}
+
+# Spine edges: the core pitch puts the spine's northernmost M6 straps in
+# the north row's halo, where no M5 strap reaches them, so the strip
+# along that edge was fed from the south only and dropped twice as much
+# as the spine's south edge (layout L17). Each 5.4 um strip along an
+# edge of the spine therefore takes the pair halfway between core
+# straps where it falls inside the strip.
+set south_top    0
+set north_bottom [$core yMax]
+set spine_west   [$core xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] != "sge_engine"} { continue }
+  set box [$inst getBBox]
+  set spine_west [expr {min($spine_west, [$box xMin])}]
+  if {[$box yMin] < [$core yMax] / 2} {
+    set south_top [expr {max($south_top, [$box yMax])}]
+  } else {
+    set north_bottom [expr {min($north_bottom, [$box yMin])}]
+  }
+}
+set halo  [ord::microns_to_dbu 2.16]
+set strip [ord::microns_to_dbu 5.4]
+set spine_south [expr {$south_top + $halo}]
+set spine_north [expr {$north_bottom - $halo}]
+foreach name {VSS VDD} {
+  set straps 0
+  foreach {y_south y_north} [list $spine_south [expr {$spine_south + $strip}] [expr {$spine_north - $strip}] $spine_north] {
+    incr straps [add_m6_pairs $name $spine_west [$core xMax] $y_south $y_north $strip $taken]
+  }
+  puts "pdn_pins: $name $straps M6 straps along the spine's edges"
 }
 
 # ---------------------------------------------------------------------
@@ -122,6 +158,12 @@ set length [ord::microns_to_dbu 1.08]
 foreach name {VDD VSS} {
   set net   [$block findNet $name]
   set bterm [$block findBTerm $name]
+  if {$bterm == "NULL"} {
+    set bterm [odb::dbBTerm_create $net $name]
+    $bterm setIoType INOUT
+    $bterm setSigType [$net getSigType]
+    $bterm setSpecial
+  }
   set pins 0
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
