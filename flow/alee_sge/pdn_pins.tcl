@@ -106,19 +106,21 @@ proc add_m6_pairs {name x_west x_east y_south y_north pitch taken} {
 # West band: three more pairs in each 10.8 um core pitch carry the
 # memories' current sideways to the M7 straps that bracket the two
 # register file columns, and end east of them
-set core [$block getCoreArea]
+set core      [$block getCoreArea]
+set band_east [ord::microns_to_dbu 27.0]
 foreach name {VSS VDD} {
-  set straps [add_m6_pairs $name [$core xMin] [ord::microns_to_dbu 27.0] \
+  set straps [add_m6_pairs $name [$core xMin] $band_east \
     [$core yMin] [$core yMax] [ord::microns_to_dbu 2.7] $taken]
   puts "pdn_pins: $name $straps M6 straps in the west band"
 }
 
-# Spine edges: the core pitch puts the spine's northernmost M6 straps in
+# Edge strips: the core pitch puts the spine's northernmost M6 straps in
 # the north row's halo, where no M5 strap reaches them, so the strip
 # along that edge was fed from the south only and dropped twice as much
-# as the spine's south edge (layout L17). Each 5.4 um strip along an
-# edge of the spine therefore takes the pair halfway between core
-# straps where it falls inside the strip.
+# as the spine's south edge (layout L17). The core's north edge lies
+# 10.3 um beyond the last VDD M6 strap in the same way. Each strip of
+# 6.48 um, just over half the core pitch, along those edges therefore
+# takes the pair halfway between core straps where it falls inside.
 set south_top    0
 set north_bottom [$core yMax]
 set spine_west   [$core xMax]
@@ -133,15 +135,23 @@ foreach inst [$block getInsts] {
   }
 }
 set halo  [ord::microns_to_dbu 2.16]
-set strip [ord::microns_to_dbu 5.4]
+set strip [ord::microns_to_dbu 6.48]
+set half  [ord::microns_to_dbu 5.4]
 set spine_south [expr {$south_top + $halo}]
 set spine_north [expr {$north_bottom - $halo}]
+
+# The spine's two edges, and the core's north edge east of the band's
+# own pairs
+set strips [list \
+  $spine_west [$core xMax] $spine_south [expr {$spine_south + $strip}] \
+  $spine_west [$core xMax] [expr {$spine_north - $strip}] $spine_north \
+  $band_east [$core xMax] [expr {[$core yMax] - $strip}] [$core yMax]]
 foreach name {VSS VDD} {
   set straps 0
-  foreach {y_south y_north} [list $spine_south [expr {$spine_south + $strip}] [expr {$spine_north - $strip}] $spine_north] {
-    incr straps [add_m6_pairs $name $spine_west [$core xMax] $y_south $y_north $strip $taken]
+  foreach {x_west x_east y_south y_north} $strips {
+    incr straps [add_m6_pairs $name $x_west $x_east $y_south $y_north $half $taken]
   }
-  puts "pdn_pins: $name $straps M6 straps along the spine's edges"
+  puts "pdn_pins: $name $straps M6 straps along the spine's and the core's edges"
 }
 
 # ---------------------------------------------------------------------
