@@ -221,12 +221,13 @@ above.
 =======================
 
 The block has one supply pair (VDD, VSS). Its grid has M1 and M2 rails and M5,
-M6 and M7 straps (M7 0.544 um wide at a 21.6 um pitch), denser M5 and M6 over
-the west band's register files, and each partition
-brings its own M1 to M5 grid with M5 straps as its supply pins. The block's
-supply pins are its M7 straps across the whole block, and each of them must be
-connected to the chip's grid. They are the sources of the block's static IR
-analysis, which assumes them ideal. The block holds 3% of the rail inside
+M6 and M7 straps (M7 0.544 um wide at a 10.8 um pitch), denser M5 and M6 over
+the west band's register files, M6 pairs along the spine's edges and the
+core's north edge, and each partition brings its own M1 to M5 grid with M5 straps as its supply
+pins. The block's supply pins are segments of 1.08 um on every M7 strap, one
+every 21.6 um up the strap, which stand for the crossings of the chip grid's
+straps. Each segment must be connected to the chip's grid. The segments are
+the sources of the block's static IR analysis, which assumes them ideal. The block holds 3% of the rail inside
 itself, 2.0% at the top level and 1.0% in a partition, so the chip's grid
 above the pins is budgeted separately. Each of the fifteen macros is taken at
 3 mW, 71 mA for the fifteen at 0.63 V, all in the west band.

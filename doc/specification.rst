@@ -1056,8 +1056,11 @@ the top on M1 to M7.
 The partition has M1 and M2 rails, M3 straps at a 5.4 um pitch and M5 straps
 at a 10.8 um pitch, and its M5 straps are its supply pins. The top has M5, M6
 and M7 straps across the die, with vias onto the partitions' M5 pins and the
-macros' M4 pins. Its supply pins are its M7 straps, which stand for the chip
-grid's connections and are the IR analysis's sources.
+macros' M4 pins. The M7 straps come every 10.8 um, and each carries a supply
+pin segment of 1.08 um every 21.6 um, which stands for a crossing of the chip
+grid's straps. These segments are the block's supply pins and the IR
+analysis's sources. The straps themselves are no pins, because a pin over a
+whole strap makes the analysis take every M7 strap as ideal.
 
 The static drop limit of 3% per rail is shared out between the levels,
 because a partition cell sees the top's drop at its supply pin plus its own.
@@ -1068,7 +1071,7 @@ because a partition cell sees the top's drop at its supply pin plus its own.
    Level      Share  At 0.63 V (mV)  Sources and loads
    =========  =====  ==============  =========================================================
    partition  1.0%   6.3             its M5 supply pins, its own cells
-   top        2.0%   12.6            M7 straps, top cells, 15 macros at 3 mW, eight partitions
+   top        2.0%   12.6            M7 pin segments, top cells, 15 macros at 3 mW, eight partitions
    block      3.0%   18.9
    =========  =====  ==============  =========================================================
 
@@ -1082,8 +1085,15 @@ between them dropped up to 28 mV in the band and the spine. The register
 files are 8.36 um wide, so these straps cross their M4 pins twice at most. Over the two register file columns the top
 therefore adds a VDD and VSS pair of M5 straps every 1.08 um, which crosses
 each register file seven or eight times a net, and three more M6 pairs in each
-10.8 um pitch of the band, which carry the current sideways to the M7 pairs
-beside the columns. The rest of the die keeps the core pitches.
+10.8 um pitch of the band, which carry the current sideways to the nearest M7
+straps. The core pitch puts the spine's northernmost M6 straps
+in the north row's halo, where no M5 strap reaches them, and leaves 10.3 um
+between the last VDD M6 strap and the core's north edge. Each strip of
+6.48 um along the spine's two edges and along the core's north edge
+therefore takes the M6 pair halfway between core straps where it falls
+inside the strip. On layout L17 the strip along the spine's north edge was
+fed from the south only, and its cells dropped 2.1% where those at the south
+edge dropped 0.6% (run R21). The rest of the die keeps the core pitches.
 
 12. Clock trees
 ===============
