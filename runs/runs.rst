@@ -55,8 +55,13 @@ ran, and overflow is the global route's total.
    R19   L16, shift hold repair, whole run   alee_sge    GDS          +17.4       0              8.56% area     2 edges     n/a
    R20   partition in the same folder        sge_engine  GDS          +74.5       0              +9.0 (FF)      n/a         42,591
    R20   L17, memory clock lead, whole run   alee_sge    GDS          +20.3       0              8.22% area     0           n/a
+   R21   L17, whole run, project's folder    alee_sge    GDS          +20.3       0              8.22% area     0           n/a
+   R21   L18, pin segments, spine M6 pairs   alee_sge    GDS          +14.4       0              6.50% area     25 edges    n/a
+   R21   L18, test inputs cut every 60 um    alee_sge    global rte   n/a         n/a            n/a            807 edges   n/a
+   R21   L19, one M6 pair at the spine       alee_sge    GDS          +44.4       0              8.03% area     22 edges    n/a
+   R21   L20, edge strips, whole run         alee_sge    GDS          +9.4        0              8.30% area     26 edges    n/a
    ====  ==================================  ==========  ===========  ==========  =============  =============  ==========  =======
 
 The records are *R01: first synthesis of the top's crossings and writes*
-through *R20: memory clock lead at the top*, one file each beside
+through *R21: supply pins as M7 segments and top grid*, one file each beside
 this table.
