@@ -302,8 +302,8 @@ ROUTED_CHECKS := CHECK_STAGE=6_final UTIL_STAGE=6_final SCAN_STAGE=6_final RESET
 signoff:
 	$(MAKE) --no-print-directory final views LEVEL=sge_engine
 	$(MAKE) --no-print-directory final LEVEL=alee_sge
-	signoff run signoff/sge_engine.toml; \
-	  status=$$?; signoff run signoff/alee_sge.toml || status=1; \
+	signoff run signoff/sge_engine.toml -j $(THREADS); \
+	  status=$$?; signoff run signoff/alee_sge.toml -j $(THREADS) || status=1; \
 	  $(MAKE) --no-print-directory checks LEVEL=sge_engine $(ROUTED_CHECKS) || status=1; \
 	  $(MAKE) --no-print-directory checks flat-timing ir-cells LEVEL=alee_sge $(ROUTED_CHECKS) || status=1; \
 	  exit $$status
