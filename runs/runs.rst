@@ -60,8 +60,10 @@ ran, and overflow is the global route's total.
    R21   L18, test inputs cut every 60 um    alee_sge    global rte   n/a         n/a            n/a            807 edges   n/a
    R21   L19, one M6 pair at the spine       alee_sge    GDS          +44.4       0              8.03% area     22 edges    n/a
    R21   L20, edge strips, whole run         alee_sge    GDS          +9.4        0              8.30% area     26 edges    n/a
+   R22   clean rebuild, partition            sge_engine  GDS          +74.5       0              +9.0 (FF)      n/a         42,591
+   R22   clean rebuild, L20, whole run       alee_sge    GDS          +9.4        0              8.30% area     26 edges    n/a
    ====  ==================================  ==========  ===========  ==========  =============  =============  ==========  =======
 
 The records are *R01: first synthesis of the top's crossings and writes*
-through *R21: supply pins as M7 segments and top grid*, one file each beside
+through *R22: both levels rebuilt from a clean checkout*, one file each beside
 this table.
