@@ -953,6 +953,14 @@ job control meets eng_clk by 3 ps. The datapath misses mesh_clk by 95 ps
 (``wa_ready`` after its 450 ps input delay into the port register's selects)
 and eng_clk by 8 ps (the grant count of column 0).
 
+Clock gating does not bring the top within its sign-off bar of 54,000 cells. A
+synthesis trial that inferred 3,235 clock gates from the registers' enables,
+with the clock multiplexers of shift mode tied to the functional clocks, gave
+74,048 cells (run R23), 22% fewer than the 95,513 of the built top. The 25,910
+registers and their inverters alone take about 44,000 cells, so a top within
+the bar needs fewer registers, which changes the architecture. The design is
+therefore built without clock gates.
+
 9.3 Die, band and spine
 -----------------------
 

@@ -27,15 +27,15 @@ first one without violations.
 
 .. table:: Clock tree of the top, slow corner, own check
 
-   ==================================  ============  ============  ============
-   Layout                              eng_clk       mesh_clk      ring_clk
-   ==================================  ============  ============  ============
-   R10 flow, ideal partition views     590.9 / 266.8 406.6 / 83.0  419.9 / 185.4
-   propagated views                    485.7 / 103.7 401.7 / 81.6  394.8 / 70.7
-   and skew bound 60 ps                467.6 / 122.1 401.9 / 81.9  394.8 / 70.7
-   and skew bound 25 ps                528.0 / 95.7  457.1 / 77.3  395.1 / 68.8
-   routed, extracted (this run)        477.5 / 99.9  390.2 / 78.8  400.8 / 70.7
-   ==================================  ============  ============  ============
+   ==================================  =============  =============  =============
+   Layout                              eng_clk        mesh_clk       ring_clk
+   ==================================  =============  =============  =============
+   R10 flow, ideal partition views     590.9 / 266.8  406.6 / 83.0   419.9 / 185.4
+   propagated views                    485.7 / 103.7  401.7 / 81.6   394.8 / 70.7
+   and skew bound 60 ps                467.6 / 122.1  401.9 / 81.9   394.8 / 70.7
+   and skew bound 25 ps                528.0 / 95.7   457.1 / 77.3   395.1 / 68.8
+   routed, extracted (this run)        477.5 / 99.9   390.2 / 78.8   400.8 / 70.7
+   ==================================  =============  =============  =============
 
 After the tree and its repair, with ideal clocks and placement
 parasitics, the layout with propagated views met every clock: eng_clk
@@ -94,11 +94,11 @@ flat figures of this layout are:
 
 .. table:: Flat timing of the routed top and partitions, WNS in ps
 
-   ======  ======  ===========  ==========  ===========  ==========
-   Mode    Corner  Setup clocks Setup ports Hold clocks  Hold ports
-   ======  ======  ===========  ==========  ===========  ==========
-   func    SS      -39.6        +3.1        +52.4        +109.6
-   func    FF      +184.5       +202.1      +18.7        +49.1
-   shift   SS      -98.0        +5,432.3    +13.6        -17.4
-   shift   FF      +240.3       +5,969.7    -13.8        -27.7
-   ======  ======  ===========  ==========  ===========  ==========
+   ======  ======  ============  ============  ============  ============
+   Mode    Corner  Setup clocks  Setup ports   Hold clocks   Hold ports
+   ======  ======  ============  ============  ============  ============
+   func    SS      -39.6         +3.1          +52.4         +109.6
+   func    FF      +184.5        +202.1        +18.7         +49.1
+   shift   SS      -98.0         +5,432.3      +13.6         -17.4
+   shift   FF      +240.3        +5,969.7      -13.8         -27.7
+   ======  ======  ============  ============  ============  ============

@@ -60,7 +60,8 @@ except L6, which stopped in the final report.
    L4    skew bound 25 ps, port net names           n/a          645.8 / 149.7 ps      n/a
    L5    chain inputs released after the tree,      52.9%        645.8 / 149.7 ps      3.40%
          clock port buffers (adopted)
-   L6    M5 straps every 2.16 um over memories      stopped: rows between memories cut off VDD
+   L6    M5 straps every 2.16 um over memories;     n/a          n/a                   n/a
+         stopped, rows between memories lost VDD
    L7    repair on the global route again, no       58.2%        534.6 / 126.4 ps      4.63%
          post-tree repair margins
    ====  =========================================  ===========  ====================  ===========
@@ -98,9 +99,8 @@ LVS, routing, mutants, DRC (after 81 minutes) and goals. It failed these:
                 -13.8 ps on pass-through inputs; output hold shift -13.2 ps on
                 fr_req_addr
    ir           VDD 6.06%, VSS 8.61% against 2%, at the write FIFO memories
-   clocks, sdc, the timing audit did not finish within its 60 minutes
-   constrained,
-   exceptions
+   clocks       the timing audit did not finish within its 60 minutes, and
+                sdc, constrained and exceptions with it
    levels       no run of the partition had judged the partition GDS that the
                 top took, a copy in the layout's own build folder
    ===========  ==============================================================

@@ -62,8 +62,9 @@ ran, and overflow is the global route's total.
    R21   L20, edge strips, whole run         alee_sge    GDS          +9.4        0              8.30% area     26 edges    n/a
    R22   clean rebuild, partition            sge_engine  GDS          +74.5       0              +9.0 (FF)      n/a         42,591
    R22   clean rebuild, L20, whole run       alee_sge    GDS          +9.4        0              8.30% area     26 edges    n/a
+   R23   clock gates inferred, trial         alee_sge    synthesis    -26         n/a            n/a            n/a         74,048
    ====  ==================================  ==========  ===========  ==========  =============  =============  ==========  =======
 
 The records are *R01: first synthesis of the top's crossings and writes*
-through *R22: both levels rebuilt from a clean checkout*, one file each beside
+through *R23: top synthesis with inferred clock gates*, one file each beside
 this table.

@@ -33,7 +33,8 @@ SIGNOFF OPEN with 26 checks passed and nothing failed, among them setup
 and hold in both modes at every corner, slew and load limits, DRC, LVS,
 routing, mutants and the timing audit. Three items stay open, each in
 `signoff/pending`: the top's cell count (95,513 against 54,000), which
-needs a change of the architecture; the IR check, which puts each
+three attempts have missed and which needs a change of the architecture
+(R23); the IR check, which puts each
 partition's current into one point of one strap and is listed as a fault
 of the check, with the project's check of the top's own cells standing in;
 and the rtl check, which leaves 1,570 registers of the owner queue and the
@@ -54,7 +55,7 @@ at commit 47eb052. Figures name their runs (records in
 | Read beats per 100 mesh cycles, sustained | 100.0 (goal 100) | bench test=workload |
 | Engine bytes per eng_clk cycle, STAGE_DEPTH 3 | 16.00 (goal 16) | bench test=engine |
 | Cells per partition (estimate 26,000) | 42,591 placed at STAGE_DEPTH 3 | R22 |
-| Top's own cells (estimate 18,000; sign-off bar 54,000) | 95,513 (not met) | R22 |
+| Top's own cells (estimate 18,000; sign-off bar 54,000) | 95,513 (not met); 74,048 in a synthesis trial with clock gates | R22, R23 |
 | Utilization 58% partition, 52% top | 59.4% and 53.5% routed (50 to 54% allowed on the final layout) | R22, own check |
 | Rectangle about 1.6:1, channels at most 12 um | 498.42 x 295.92 um (1.68:1), channels 11.88 um, spine 36.72 um | R16 |
 | Routing M1-M5 partition, M1-M7 top | both routed with no violation; DRC and LVS pass at both levels | R22 |
@@ -93,8 +94,11 @@ Open, each listed in `signoff/pending` unless marked otherwise:
 
 - the top's size, 95,513 cells against 54,000: 25,910 registers, most of
   them in the merge stages, side FIFOs, chains and pass-through, at about
-  3.7 cells each. The write-path rework and the compressed side FIFO are
-  built, and a smaller top needs a change of the architecture;
+  3.7 cells each. Three attempts missed the bar: the write-path rework and
+  the compressed side FIFO, which are built, and clock gates inferred in a
+  synthesis trial, which reached 74,048 cells (R23). A smaller top needs
+  fewer registers, which is a change of the architecture, so the hand-off
+  goes on from layout L20;
 - the top's static IR drop. The sign-off check puts each partition's whole
   current into one point of one of its pin straps, and reads 5.16% there.
   This is listed as a fault of the check (a 'tool:' row), and the project's
