@@ -567,7 +567,8 @@ chain k runs through ring_clk flops, a DLLx1 lockup latch and then eng_clk
 flops, 8 lockups per partition. Top chain c runs through partition c/8, chain
 c mod 8, and then through top flops of eng_clk, mesh_clk and ring_clk, with a
 lockup latch at each change of domain, also where a top chain starts in
-another domain than the partition's eng_clk flops (105 at the top). Each top
+another domain than the partition's eng_clk flops (110 at the top on layout
+L20). Each top
 flop goes to the chain of the nearest partition, and no chain takes more than
 1.5 times an even share, which brings the mean distance from flop to partition
 to 58 um against 181 um for an even split by name. At the top the
@@ -577,6 +578,22 @@ scan flop checks SI whatever ``scan_en`` holds. In the partition, a piece of a
 chain made only of first stages is moved to the front of its chain, so that no
 chain ends on one. ``scan_en`` is distributed by a buffer tree built on 8 um
 tiles.
+
+In shift every register runs on scan_clk, so the crossing exceptions that the
+shift constraints keep lie inside one clock. Their hold waivers rest on the
+following argument. Each waiver runs from one domain's registers to the data
+pins of another domain's registers, leaving out clock, SI and SE pins.
+Throughout a shift ``scan_en`` is 1, so every scan flop loads SI and never its
+D pin, and a hold miss at a D pin can change no register. The argument holds
+only where every such pin that a register of the source domain reaches is the
+D pin of a scan flop, and not the D pin of a lockup latch or of a reset
+synchronizer's flop, which have no scan input. The project's check ``make
+shift-waivers`` finds these pins in a layout and fails on any other kind. In
+run R24 it finds, on layout L20, 265 pins from eng_clk to mesh_clk, 101 from
+mesh_clk to eng_clk, 25 from ring_clk to eng_clk and 17 from eng_clk to
+ring_clk at the top, and 18 and 17 between ring_clk and eng_clk in the
+partition's routed layout, all of them scan flops' D pins. Setup of the same
+paths keeps the functional bound.
 
 The scan ports stand in the RTL of both levels with their outputs tied low,
 and the top's ``scan_in[8p+k]`` feeds partition p's ``scan_in[k]``. The chains

@@ -63,8 +63,9 @@ ran, and overflow is the global route's total.
    R22   clean rebuild, partition            sge_engine  GDS          +74.5       0              +9.0 (FF)      n/a         42,591
    R22   clean rebuild, L20, whole run       alee_sge    GDS          +9.4        0              8.30% area     26 edges    n/a
    R23   clock gates inferred, trial         alee_sge    synthesis    -26         n/a            n/a            n/a         74,048
+   R24   shift waiver check, R22 layouts     both        GDS          n/a         n/a            n/a            n/a         n/a
    ====  ==================================  ==========  ===========  ==========  =============  =============  ==========  =======
 
 The records are *R01: first synthesis of the top's crossings and writes*
-through *R23: top synthesis with inferred clock gates*, one file each beside
+through *R24: shift waiver check on both layouts*, one file each beside
 this table.

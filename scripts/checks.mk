@@ -7,7 +7,7 @@
 # fails the target on a FAIL. checks-bad runs each on its faulty case in
 # tests/cases and fails unless every one of them fails.
 
-.PHONY: checks hold-buffers slvt-share clock-tree utilization ir-cells flat-timing scan-shift reset-state checks-bad
+.PHONY: checks hold-buffers slvt-share clock-tree utilization ir-cells flat-timing scan-shift reset-state shift-waivers checks-bad
 
 CHECK_STAGE ?= 4_cts
 C := $(B)/checks
@@ -18,19 +18,21 @@ INSERTION_LIMIT_PS := 350
 SKEW_LIMIT_PS      := 80
 SCAN_DEFINES       :=
 PARTITION_TREE      =
+WAIVER_PAIRS       := ring eng eng ring
 else
 HOLD_LIMIT_PCT     := 10
 INSERTION_LIMIT_PS := 600
 SKEW_LIMIT_PS      := 100
 SCAN_DEFINES       := BLOCK_TOP
 PARTITION_TREE      = $(abspath $(BUILD))/sge_engine/checks/clock_tree_$$corner.txt
+WAIVER_PAIRS       := eng mesh mesh eng ring eng eng ring
 endif
 SLVT_LIMIT_PCT := 35
 
 FAST_STD_LIBS := $(subst _SS_,_FF_,$(SLOW_STD_LIBS))
 CHECK_LIBS     = $(SLOW_STD_LIBS) $(abspath $(LEVEL_MACRO_LIBS))
 
-checks: hold-buffers slvt-share clock-tree utilization scan-shift reset-state
+checks: hold-buffers slvt-share clock-tree utilization scan-shift reset-state shift-waivers
 
 # ---------------------------------------------------------------------
 # Cells of a database with its tree
@@ -46,6 +48,13 @@ slvt-share: $(B)/$(CHECK_STAGE).odb
 	CHECK_ODB=$(abspath $<) CHECK_LEVEL=$(LEVEL) SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
 	  $(LAYOUT_SCRIPT) scripts/check_vt_share.tcl > $(C)/slvt_share.log 2>&1; \
 	  status=$$?; grep -E "^(slvt_share|PASS|FAIL)" $(C)/slvt_share.log || tail -5 $(C)/slvt_share.log; exit $$status
+
+# Hold waivers of the shift constraints, held to the scan data pins
+shift-waivers: $(B)/$(CHECK_STAGE).odb
+	@mkdir -p $(C)
+	CHECK_ODB=$(abspath $<) CHECK_LIBS="$(CHECK_LIBS)" SHIFT_SDC=$(abspath sdc/$(LEVEL).shift.sdc) CHECK_LEVEL=$(LEVEL) \
+	  WAIVER_PAIRS="$(WAIVER_PAIRS)" $(LAYOUT_SCRIPT) scripts/check_shift_waivers.tcl > $(C)/shift_waivers.log 2>&1; \
+	  status=$$?; grep -E "^(shift_waivers|PASS|FAIL)" $(C)/shift_waivers.log || { tail -5 $(C)/shift_waivers.log; status=1; }; exit $$status
 
 # ---------------------------------------------------------------------
 # Clock tree
@@ -197,7 +206,7 @@ $(CASES)/%.def: tests/cases/%/sge_engine.v
 	NETLIST_LEFS="$(CASE_LEFS)" NETLIST_FILE=$< NETLIST_TOP=sge_engine NETLIST_DEF=$@ \
 	  $(LAYOUT_SCRIPT) scripts/netlist_def.tcl > $(CASES)/$*_def.log 2>&1
 
-checks-bad: $(CELL_MODELS) $(CASES)/cells_bad.def $(CASES)/scan_bad.def
+checks-bad: $(CELL_MODELS) $(CASES)/cells_bad.def $(CASES)/scan_bad.def $(CASES)/waiver_bad.def
 	$(call expect_failure,hold_buffers,$(CELLS_CASE) HOLD_LIMIT_PCT=8 $(LAYOUT_SCRIPT) scripts/check_hold_buffers.tcl)
 	$(call expect_failure,slvt_share,$(CELLS_CASE) SLVT_LIMIT_PCT=35 $(LAYOUT_SCRIPT) scripts/check_vt_share.tcl)
 	$(call expect_failure,clock_tree,$(CELLS_CASE) TREE_CORNER=slow TREE_VERDICT=1 INSERTION_LIMIT_PS=350 SKEW_LIMIT_PS=80 \
@@ -215,4 +224,7 @@ checks-bad: $(CELL_MODELS) $(CASES)/cells_bad.def $(CASES)/scan_bad.def
 	  --limit-pct $(IR_LIMIT_PCT) --net VDD=tests/cases/ir_bad/VDD.voltage.csv --net VSS=tests/cases/ir_bad/VSS.voltage.csv \
 	  --exclude 'u_engine_[0-7]')
 	$(call expect_failure,reset_state,$(call check_simulation,reset_state_tb,$(abspath tests/cases/reset_bad/sge_engine.sv scripts/reset_state_tb.sv) +view=rtl))
+	$(call expect_failure,shift_waivers,CHECK_DEF=$(abspath $(CASES))/waiver_bad.def CHECK_LEFS="$(CASE_LEFS)" \
+	  CHECK_LIBS="$(SLOW_STD_LIBS)" SHIFT_SDC=$(abspath tests/cases/waiver_bad/sge_engine.shift.sdc) CHECK_LEVEL=sge_engine \
+	  WAIVER_PAIRS="ring eng" $(LAYOUT_SCRIPT) scripts/check_shift_waivers.tcl)
 	@echo "checks-bad: every check failed on its faulty case"

@@ -65,6 +65,7 @@ at commit 47eb052. Figures name their runs (records in
 | SLVT at most 35% of cells | partition 1.7%, top 10.4% | R22, own check |
 | Static IR drop, 1.0% partition, 2.0% top | partition 0.58%; top 5.16% VDD, 4.90% VSS at the points where the check puts each partition's current (a fault of the check); the top's own cells 1.87% VDD and 1.54% VSS, with the M7 pin segments as sources | R22, own check ir_cells |
 | Scan: every register on a chain, shift through every chain | 8 partition chains and 64 top chains shift after exactly their length | R22, own check |
+| Shift-mode hold waivers inside scan_clk end only at scan flops' D pins | top 408 pins, partition 35, every one a scan flop's D | R24 on the R22 layouts, own check shift_waivers |
 | No control output unknown after reset | partition and top, RTL and routed netlists | R22, own check |
 | Mutants 85% / 70% | partition 30 of 30 and 20 of 20; top 29 of 30 and 19 of 20 | R22 |
 
@@ -126,7 +127,11 @@ judged.
 
 The project's own checks (`make checks`, and `make flat-timing` and `make
 ir-cells` at the top; each fails on its faulty case with `make checks-bad`) are listed with
-their figures in the table above. The flat check takes each port budget
+their figures in the table above. The check `make shift-waivers` stands
+as the proof of the hold waivers that the shift constraints keep between
+domains, which lie inside scan_clk: every pin that they waive and that the
+source domain reaches is a scan flop's D pin, which a shift never loads
+(*Alee-SGE block specification*, section 6). The flat check takes each port budget
 from the register that the top's own routed stage puts at the mean clock
 arrival, at each corner, and the exceptions from the project's
 constraints.
