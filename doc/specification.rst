@@ -595,6 +595,12 @@ ring_clk at the top, and 18 and 17 between ring_clk and eng_clk in the
 partition's routed layout, all of them scan flops' D pins. Setup of the same
 paths keeps the functional bound.
 
+The functional constraints cut the setup of chain hops within one clock. That
+waiver names only SI pins of scan flops, which the constraints collect by pin
+name, and in function ``scan_en`` is 0, so no scan flop loads SI and a setup
+miss there can change no register. Hold of the hops stays timed, because shift
+runs on the same trees.
+
 The scan ports stand in the RTL of both levels with their outputs tied low,
 and the top's ``scan_in[8p+k]`` feeds partition p's ``scan_in[k]``. The chains
 are built in the layout. The chain lengths below follow from the register
