@@ -43,7 +43,8 @@ synthesized netlist on L17, and is listed as a fault of the check, with
 the equivalence checker's proof of the final netlist against the RTL
 standing in. Every project check passes at both levels. The RTL is frozen
 at commit 47eb052. Figures name their runs (records in
-[runs/](runs/runs.rst)); those marked R22 come from commit 091cf24.
+[runs/](runs/runs.rst)); those marked R22 come from commit 091cf24,
+R23 from the RTL of commit 4e6c560 and R24 from commit 5b51b50.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
