@@ -7,12 +7,17 @@
 # The top leaves out its partitions, because the sign-off analysis puts
 # each partition's current on its pin straps at one height. Its own cells
 # are then held to the top's share of the drop.
+#
+# The share is taken of the slow corner's rail. A power pin above that
+# rail means the analysis ran at another corner, whose drop would be
+# judged against the wrong supply, so it fails the check.
 
 import argparse
 import csv
 import fnmatch
 import sys
 
+RAIL_TOLERANCE_V = 1e-6
 HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 
 
@@ -36,6 +41,9 @@ def worst_drop(path, net, supply, excluded):
                 voltage = float(row[5])
             except ValueError:
                 raise ValueError(f"{path}:{number}: unparsed voltage {row[5]!r}") from None
+            if not ground and voltage > supply + RAIL_TOLERANCE_V:
+                raise ValueError(f"{path}:{number}: {name} at {voltage:.4f} V, above the {supply:.3f} V rail; "
+                                 f"the analysis ran at another supply")
             drop = voltage if ground else supply - voltage
             counted += 1
             if worst is None or drop > worst[0]:
@@ -64,10 +72,12 @@ def main():
             failed = True
             continue
         percent = 100.0 * drop / arguments.supply
+        limit_mv = 10.0 * arguments.limit_pct * arguments.supply
         verdict = "PASS" if percent <= arguments.limit_pct else "FAIL"
         failed |= verdict == "FAIL"
         print(f"{verdict} ir_cells {arguments.level} {net}: {percent:.2f}% ({1000 * drop:.1f} mV) at {name} "
-              f"({x:.2f}, {y:.2f}) over {counted} instance pins (limit {arguments.limit_pct:.1f}%)")
+              f"({x:.2f}, {y:.2f}) over {counted} instance pins "
+              f"(limit {arguments.limit_pct:.1f}% of {arguments.supply:.2f} V, {limit_mv:.1f} mV)")
     return 1 if failed else 0
 
 

@@ -89,9 +89,10 @@ utilization: $(B)/$(UTIL_STAGE).def
 # ---------------------------------------------------------------------
 # Static drop at the top's own cells
 # ---------------------------------------------------------------------
-# From the voltage files of the level's last whole sign-off run
+# From the voltage files of the level's last whole sign-off run, whose
+# analysis runs at the slow corner: 2% of its 0.63 V rail is 12.6 mV
 IR_OUT       ?= $(BUILD)/signoff/$(LEVEL)/ir
-IR_SUPPLY_V  := 0.7
+IR_SUPPLY_V  := 0.63
 IR_LIMIT_PCT := 2.0
 
 ir-cells:
@@ -223,6 +224,12 @@ checks-bad: $(CELL_MODELS) $(CASES)/cells_bad.def $(CASES)/scan_bad.def $(CASES)
 	$(call expect_failure,ir_cells,python3 scripts/check_ir_cells.py --level alee_sge --supply $(IR_SUPPLY_V) \
 	  --limit-pct $(IR_LIMIT_PCT) --net VDD=tests/cases/ir_bad/VDD.voltage.csv --net VSS=tests/cases/ir_bad/VSS.voltage.csv \
 	  --exclude 'u_engine_[0-7]')
+	@grep -q "^FAIL ir_cells alee_sge VDD: 3.02% (19.0 mV) at rebuffer200" $(CASES)/ir_cells.log
+	@grep -q "^FAIL ir_cells alee_sge VSS: .*unparsed voltage" $(CASES)/ir_cells.log
+	$(call expect_failure,ir_rail,python3 scripts/check_ir_cells.py --level alee_sge --supply $(IR_SUPPLY_V) \
+	  --limit-pct $(IR_LIMIT_PCT) --net VDD=tests/cases/ir_rail_bad/VDD.voltage.csv \
+	  --net VSS=tests/cases/ir_rail_bad/VSS.voltage.csv --exclude 'u_engine_[0-7]')
+	@grep -q "^FAIL ir_cells alee_sge VDD: .*above the 0.630 V rail" $(CASES)/ir_rail.log
 	$(call expect_failure,reset_state,$(call check_simulation,reset_state_tb,$(abspath tests/cases/reset_bad/sge_engine.sv scripts/reset_state_tb.sv) +view=rtl))
 	$(call expect_failure,shift_waivers,CHECK_DEF=$(abspath $(CASES))/waiver_bad.def CHECK_LEFS="$(CASE_LEFS)" \
 	  CHECK_LIBS="$(SLOW_STD_LIBS)" SHIFT_SDC=$(abspath tests/cases/waiver_bad/sge_engine.shift.sdc) CHECK_LEVEL=sge_engine \

@@ -32,6 +32,14 @@ name = "shift"
 sdc  = ["sdc/alee_sge.shift.sdc"]
 
 # ---------------------------------------------------------------------
+# Power and static drop
+# ---------------------------------------------------------------------
+# At the slow corner, where the specification sets the drop budget
+# against the 0.63 V rail
+[power]
+corner = "SS"
+
+# ---------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------
 # The platform's memories, with models of the project's own

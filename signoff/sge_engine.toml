@@ -148,3 +148,11 @@ reason = "descriptor record bit 25 is the fence flag, which the top's dispatcher
 what   = "unread_input"
 names  = ["ctx_load_data[122]", "ctx_load_data[123]", "ctx_load_data[124]", "ctx_load_data[125]", "ctx_load_data[126]", "ctx_load_data[127]"]
 reason = "context bit 122 is the saved fence state, which the top's fence tracker reads on a resume, and bits 127:123 are zero"
+
+# ---------------------------------------------------------------------
+# Power and static drop
+# ---------------------------------------------------------------------
+# At the slow corner, where the specification sets the drop budget
+# against the 0.63 V rail
+[power]
+corner = "SS"

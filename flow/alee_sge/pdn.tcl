@@ -20,7 +20,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 #
 # The M5 straps come every 5.4 um. At 10.8 um the rails between them
 # dropped 20 to 28 mV in the spine and the band (layout L11), against
-# 14 mV for the top's 2% share.
+# 12.6 mV for the top's 2% share of the 0.63 V rail.
 #
 # The register files are 8.36 um wide, so the core's M5 straps cross
 # their M4 pins once at most. A second M5 set, a pair every 1.08 um from
