@@ -20,9 +20,11 @@ resource. Where the order of two events is free, that is stated.
 --------------
 
 Every ``valid``/``ready`` pair follows one rule. A transfer happens on a
-rising clock edge at which both are high. Once ``valid`` is asserted, it
-stays asserted and the payload stays stable until the transfer. ``ready`` may
-change at any time and may depend on nothing but registers.
+rising clock edge at which both are high, unless the domain's reset is
+asserted at that edge or has been asserted since the previous edge of its
+clock. Once ``valid`` is asserted, it stays asserted and the payload stays
+stable until the transfer. ``ready`` may change at any time and may depend on
+nothing but registers.
 
 The write beats from the partitions use the same pair, with ``ready`` driven
 by a register of the top. The partition uses ``ready`` within two gate levels
@@ -46,7 +48,10 @@ folds it byte 0 first, each byte least significant bit first.
 1.3 Clocks and resets
 ---------------------
 
-The table below lists the clock of each clock domain and its reset.
+The table below lists the clock of each clock domain and its reset. The
+functional clocks may have any phase and any period down to the one listed,
+and the rates of the *Alee-SGE block specification*, section 3, hold at the
+listed periods.
 
 .. table:: Clock domains
 
@@ -119,8 +124,8 @@ block.
 -------------------
 
 A job is a chain of one or more descriptors with one tag. Its descriptors
-enter back to back in job order, the first with ``first`` set and the last
-with ``last`` set; descriptors of other jobs do not come between them. The
+enter in order, the first with ``first`` set and the last with ``last`` set.
+Idle cycles may come between them, but descriptors of other jobs may not. The
 job is assigned to an engine when its first descriptor is accepted.
 ``desc_ready`` is driven by a register and is low while eng_clk is in reset,
 while the queue is full, and while no engine is enabled for a first
@@ -140,11 +145,14 @@ leave in any order.
 2.3 Fabric read port
 --------------------
 
-Each request asks for one 32-byte beat. Responses return in request order,
-one per request. A response with ``fr_rsp_fault`` set reports a page fault,
-and its data is ignored. The block never has more than 128 requests
-outstanding, and ``fr_rsp_ready`` is high whenever mesh_clk is out of reset
-and a response is outstanding, so the fabric never waits for space.
+Each request asks for one 32-byte beat. A job's reads are issued fragment by
+fragment in descriptor order, each fragment's beats in ascending address
+order, and a beat shared by two fragments is read once for each. Responses
+return in request order, one per request. A response with ``fr_rsp_fault`` set
+reports a page fault, and its data is ignored. The block never has more than
+128 requests outstanding, and ``fr_rsp_ready`` is high whenever mesh_clk is
+out of reset and a response is outstanding, so the fabric never waits for
+space.
 
 2.4 Write ports
 ---------------
@@ -286,7 +294,9 @@ residue always covers every byte consumed since the original start. A resume
 is a new job for ordering. Its context is loaded when its first descriptor is
 dispatched. The resume must be the next job of its tag: a job of that tag in
 between would overwrite the context if it faulted. The content of the context for a tag that never faulted, or that
-faulted before an eng_clk reset, is undefined.
+faulted before an eng_clk reset, is undefined. After an ABORT, software runs
+the job again from its original start without ``resume``, because the tag's
+context may then describe a fault that no completion reported.
 
 4.4 Fence
 ---------
@@ -350,11 +360,14 @@ while the logic behind it is in reset.
                 crossing FIFOs flush on both sides. The eng side flushes its write path
                 and aborts every job that had a record in its engine, or a completion
                 waiting for its marks: each gives one completion with status ABORT
-                after the flush. Descriptors still in the queue are read again from
-                their start and run normally.
+                after the flush. An aborted job may have written any of its bytes
+                before the reset, each once with its right value, and after the reset
+                it writes nothing but its empty end beats. Descriptors still in the
+                queue are read again from their start and run normally.
    ring_rst_n   Every ring_clk register resets. The eng side ignores the ring while the
                 synchronized ring reset is asserted. Data traffic and configuration are
-                untouched.
+                untouched. The ring master sends no word until three ring_clk cycles
+                after ring_rst_n rises.
    ===========  =========================================================================
 
 6. Register ring
@@ -377,21 +390,24 @@ Every node adds one register stage.
    29:26    node    0 the top, 1 to 8 engine 0 to 7
    25:20    reg     register address
    19:16    zero
-   15:0     data    write data, read data, or the value written
+   15:0     data    write data, read data, or the register's value after the
+                    write
    =======  ======  ============================================================
 
 A node takes a request addressed to it, performs it in eng_clk through a
 handshake, and sends the response (op 2 or 3, with the same node and reg) on
 in place of the request. Every other word passes unchanged. The ring master
 may have one request outstanding at a time. A word that reaches a busy node
-passes unchanged. A request to a node or register that does not exist passes
-to ``ring_out`` unchanged (node) or reads zero and ignores the write (reg).
+passes unchanged. A request to a node that does not exist passes to
+``ring_out`` unchanged. A request to a register that does not exist reads 0,
+and a write to it is ignored and acknowledged with 0.
 
 6.2 Registers
 -------------
 
 The registers of each node are listed below. Writable fields live in eng_clk
-registers, reset by eng_rst_n only.
+registers, reset by eng_rst_n only. Bits outside a register's field are
+ignored on a write and read as 0.
 
 .. table:: Ring registers
 
@@ -525,12 +541,14 @@ credit. Descriptor, completion and save credits are not affected.
 
 Every job that is in progress, has a record in a descriptor slot, or has a
 record arriving while ``dsp_flush`` is high is aborted. An aborted job
-discards its beats: beats of records that arrive after the flush are still
-taken and returned as credits, records that were in the engine at the flush
-expect no more beats. Once its last record has been seen, the job ends with an
-empty beat with the mark on both streams and a completion with status ABORT.
-Every completion that was waiting for its marks at the flush is released with
-status ABORT.
+discards its beats. Records that were in the engine at the flush or arrive
+while ``dsp_flush`` is high expect no more beats, and the beats of records that
+arrive after the flush are still taken and returned as credits. Once its last
+record has been seen, the job ends with an empty beat with the mark on both
+streams and a completion with status ABORT. At each flush, every completion
+still waiting for its marks is released with status ABORT, and every aborted
+job that has no completion yet puts its empty end beat with the mark on both
+streams after that flush, again if it had put one before.
 
 The top sends no record and no beat while it flushes, and none until the
 third cycle after it drops ``dsp_flush``. It then rewinds its read scheduler to
