@@ -55,7 +55,8 @@ below, which the block's Liberty model carries.
 
 
 ``eng_rst_n``, ``mesh_rst_n`` and ``ring_rst_n`` are active low and may be
-asserted at any time without a clock. The block releases each through
+asserted at any time without a clock, and a pulse of any width takes effect,
+including one that no clock edge sees. The block releases each through
 two-stage synchronizers in its own clock, so the logic leaves reset two to
 three cycles after the pin rises. In function the block checks the release
 from the pin to each of them, and to the partitions' reset pins, within
@@ -67,7 +68,8 @@ block and drop its outstanding reads on it, and it must not present a
 response for a read that it dropped.
 No port of a domain accepts a transfer while that domain is in reset. The
 chip may offer a transfer in the first cycle after it releases a reset, and
-the port takes it once its ``ready`` rises.
+the port takes it once its ``ready`` rises. The ring has no ready, so the ring
+master sends no word until three ring_clk cycles after ring_rst_n rises.
 
 ``test_mode`` is static: 0 in function and 1 in shift. It must not change
 while any functional clock runs.
@@ -83,9 +85,9 @@ time no reset path.
 The block has 64 scan chains on ``scan_in[63:0]`` and ``scan_out[63:0]``,
 shifted by scan_clk while ``test_mode`` and ``scan_en`` are high. Chain c runs
 through partition c/8, chain c mod 8, and then through the top's registers
-nearest that partition, of all three clock domains, with a DLLx1 lockup latch
-at every change of domain (8 in each partition, 105 at the top), so the chip
-sees each chain as plain shift-register stages on scan_clk. From the register
+nearest that partition, of all three clock domains, with DLLx1 lockup latches
+between its domains (counted in the *Alee-SGE block specification*, section 6),
+so the chip sees each chain as plain shift-register stages on scan_clk. From the register
 counts of the first syntheses, a chain holds about 1,490 flops on average and
 at most about 1,680, which is at most about 17 us per load at 100 MHz. These
 lengths are estimates until the stitched layout is routed. The shift mode
