@@ -565,19 +565,16 @@ Scan is inserted after the floorplan and stitched by location after the first
 global placement. Each partition has eight chains and the top 64. Partition
 chain k runs through ring_clk flops, a DLLx1 lockup latch and then eng_clk
 flops, 8 lockups per partition. Top chain c runs through partition c/8, chain
-c mod 8, and then through top flops of eng_clk, mesh_clk and ring_clk, with a
-lockup latch at each change of domain, also where a top chain starts in
-another domain than the partition's eng_clk flops (110 at the top on layout
-L20). Each top
+c mod 8, and then through its pieces of top flops of eng_clk, mesh_clk and
+ring_clk, with a lockup latch between each two pieces (110 at the top as
+built). Each top
 flop goes to the chain of the nearest partition, and no chain takes more than
 1.5 times an even share, which brings the mean distance from flop to partition
-to 58 um against 181 um for an even split by name. At the top the
-synchronizers' first stages stay off the chains with SI tied low, because a
-top chain enters from a partition's scan output, which toggles in func, and a
-scan flop checks SI whatever ``scan_en`` holds. In the partition, a piece of a
-chain made only of first stages is moved to the front of its chain, so that no
-chain ends on one. ``scan_en`` is distributed by a buffer tree built on 8 um
-tiles.
+to 58 um against 181 um for an even split by name. At both levels the first
+stage of each crossing's two-flop synchronizer is on a chain, directly ahead
+of its second stage, and a piece of a chain made only of first stages is
+moved to the front of its chain, so that no chain ends on one. ``scan_en`` is
+distributed by a buffer tree built on 8 um tiles.
 
 In shift every register runs on scan_clk, so the crossing exceptions that the
 shift constraints keep lie inside one clock. Their hold waivers rest on the
@@ -1084,8 +1081,8 @@ the top on M1 to M7.
 11. Power grid
 ==============
 
-The partition has M1 and M2 rails, M3 straps at a 5.4 um pitch and M5 straps
-at a 10.8 um pitch, and its M5 straps are its supply pins. The top has M5, M6
+The partition has M1 and M2 rails and M5 straps every 10.8 um, which meet the
+rails in via stacks and are its supply pins. The top has M5, M6
 and M7 straps across the die, with vias onto the partitions' M5 pins and the
 macros' M4 pins. The M7 straps come every 10.8 um, and each carries a supply
 pin segment of 1.08 um every 21.6 um, which stands for a crossing of the chip
