@@ -216,16 +216,17 @@ ABORT or normally with every byte correct. Only jobs placed so far behind on
 one engine that no read can have been issued must end normally. A write beat
 of a job lost to an eng_clk reset is accepted for 16 mesh_clk cycles after the
 reset, and one more beat per port after that. A ring request in the first
-cycle after a ring_clk reset may go unanswered, because no outcome is given
-for it. The engine that takes a job is not visible at the ports, so the
-completion order of one engine is checked only while a single engine is
-enabled. The order of beats of different jobs on a port is free, and the
-bench checks the merge weights only in write_backpressure, for the two
+cycle after a ring_clk reset may go unanswered, because the ring master sends
+no word until three ring_clk cycles after ring_rst_n rises (Alee-SGE interface
+description, section 5). The engine that takes a job is not visible at the
+ports, so the completion order of one engine is checked only while a single
+engine is enabled. The order of beats of different jobs on a port is free, and
+the bench checks the merge weights only in write_backpressure, for the two
 engines of column 3. There a fair column gives runs of up to three beats of
 one job, and a column that always favours engine 6 reached runs of five, so
 the bound of four leaves one beat of margin on each side and may miss such a
-column under another random seed. The weights of
-the other columns and of the completion and save chains are not checked.
+column under another random seed. The weights of the other columns and of the
+completion and save chains are not checked.
 
 A ring write that an engine node takes in the first eng_clk cycle after the
 release of ``eng_rst_n`` is dropped, and its answer carries the node's last
