@@ -574,7 +574,8 @@ to 58 um against 181 um for an even split by name. At both levels the first
 stage of each crossing's two-flop synchronizer is on a chain, directly ahead
 of its second stage, and a piece of a chain made only of first stages is
 moved to the front of its chain, so that no chain ends on one. ``scan_en`` is
-distributed by a buffer tree built on 8 um tiles.
+distributed by a buffer tree built on 6 um tiles in the partition and 8 um
+tiles at the top.
 
 In shift every register runs on scan_clk, so the crossing exceptions that the
 shift constraints keep lie inside one clock. Their hold waivers rest on the
