@@ -244,7 +244,13 @@ and drives the ready of its three inputs from a one-hot grant register, so
 the granted input can move one beat per cycle. Grants are counted on
 transfers, and a grant that finds no valid costs one cycle. An idle stage
 rests its grant on the east input (the north input in the last column). No
-ready is given for 3 eng_clk cycles after the flush reset ends.
+ready is given for 5 eng_clk cycles after the flush reset ends. An engine
+drops the beat in its write register 7 cycles after the job control's copy of
+the fab reset asserts (the control's flush register, three delay stages,
+``dsp_flush`` and the engine's input register). After a pulse too short for
+any clock edge the fab reset copies release 2 cycles after they assert, so 4
+closed cycles are needed, and the fifth covers an assertion so close to an
+edge that the control's copy catches it one edge late.
 
 Column 0 feeds a 64-entry write FIFO through an input register by the
 regfiles, which every beat passes in one eng_clk cycle without a ready. The

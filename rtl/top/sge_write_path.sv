@@ -90,9 +90,12 @@ module sge_write_path
   // ------------------------------------------------------------------
   // Engine inputs
   // ------------------------------------------------------------------
-  // An engine may still offer a beat from before the flush until it has
-  // seen dsp_flush, so no ready is granted in the first cycles after it.
-  sge_gray_settle u_input_settle (
+  // An engine drops a beat from before the flush 7 cycles after the job
+  // control's reset copy asserts. After a pulse too short for any edge
+  // the copies release 2 cycles after they assert, so 4 closed cycles
+  // would do. The fifth covers an assertion so close to an edge that the
+  // control's copy only catches it at the next one.
+  sge_gray_settle #(.CYCLES(5)) u_input_settle (
     .clk   (eng_clk),
     .rst_n (fifo_eng_rst_n),
     .open  (input_open)
