@@ -76,6 +76,7 @@ module sge_engine #(
   logic rst_n;
   logic ring_rst_sync_n;
   logic ring_rst_eng_n;
+  logic eng_rst_ring_n;
 
   sge_reset_sync u_eng_reset (
     .clk       (eng_clk),
@@ -96,6 +97,13 @@ module sge_engine #(
     .rst_n_in  (ring_rst_n),
     .test_mode (test_mode),
     .rst_n_out (ring_rst_eng_n)
+  );
+
+  sge_reset_sync u_eng_reset_ring (
+    .clk       (ring_clk),
+    .rst_n_in  (eng_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (eng_rst_ring_n)
   );
 
   // Scan chains are stitched in the layout
@@ -297,6 +305,7 @@ module sge_engine #(
   sge_engine_ring u_ring (
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_sync_n),
+    .eng_rst_ring_n (eng_rst_ring_n),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),

@@ -9,6 +9,7 @@ module sge_engine_ring
   // Ring side
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic        eng_rst_ring_n,
   input  logic        ring_in_valid,
   input  logic [31:0] ring_in_data,
   output logic        ring_out_valid,
@@ -42,7 +43,10 @@ module sge_engine_ring
     node_id <= {1'b0, engine_id} + 4'd1;
   end
 
-  assign take   = ring_in_valid && !ring_in_data[31] && (ring_in_data[29:26] == node_id) && !busy;
+  // While the eng_clk registers are in reset a request passes as at a
+  // busy node, so that the master sends it again
+  assign take   = ring_in_valid && !ring_in_data[31] && (ring_in_data[29:26] == node_id) && !busy &&
+                  eng_rst_ring_n;
   assign answer = !ring_in_valid && busy && (ack_seen == request_toggle);
 
   always_ff @(posedge ring_clk) begin
@@ -96,14 +100,15 @@ module sge_engine_ring
   // ------------------------------------------------------------------
   // Engine registers
   // ------------------------------------------------------------------
-  // After either reset the acknowledge toggle first copies the request
+  // After a ring reset the acknowledge toggle first copies the request
   // toggle, so a toggle left over from before the reset is not taken as
-  // a new request.
+  // a new request. An eng_clk reset leaves both toggles alone, so that a
+  // request taken before it is performed once the registers leave reset.
   logic        aligned;
   logic        perform;
   logic [15:0] read_value;
 
-  assign perform = aligned && (request_seen != ack_toggle);
+  assign perform = rst_n && ring_rst_eng_n && aligned && (request_seen != ack_toggle);
 
   always_comb begin
     case (request_reg)
@@ -116,20 +121,21 @@ module sge_engine_ring
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      aligned    <= 1'b0;
-      ack_toggle <= 1'b0;
-      hold       <= 1'b0;
-    end else if (!ring_rst_eng_n) begin
+    if (!ring_rst_eng_n) begin
       aligned <= 1'b0;
     end else if (!aligned) begin
       aligned    <= 1'b1;
       ack_toggle <= request_seen;
     end else if (perform) begin
       ack_toggle <= request_seen;
-      if (request_write && request_reg == 6'h01) begin
-        hold <= request_value;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold <= 1'b0;
+    end else if (perform && request_write && request_reg == 6'h01) begin
+      hold <= request_value;
     end
   end
 
