@@ -102,6 +102,12 @@ scheme = "synchroniser"
 from   = ["u_control.u_ring.ack_toggle*"]
 reason = "acknowledge toggle back into ring_clk through u_control.u_ring.u_ack_sync"
 
+# The top's node sees the eng_clk reset only as its synchronizer's output
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_clocks_resets.u_eng_rst_sync.stage2*"]
+reason = "synchronized eng_clk reset as a level into ring_clk through u_control.u_ring.u_eng_reset_sync, so that the top's ring node takes no request while the eng_clk registers are in reset"
+
 [[crossing]]
 scheme = "qualified"
 from   = ["u_control.u_ring.request_write*", "u_control.u_ring.request_reg*", "u_control.u_ring.request_value*"]

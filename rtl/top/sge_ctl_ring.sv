@@ -33,11 +33,15 @@ module sge_ctl_ring
   logic [7:0]  request_value;
   logic        ack_seen;
   logic [15:0] response_data;
+  logic        eng_rst_ring_n;
   logic        take;
   logic        answer;
 
-  // The response goes out in the first free ring slot after the ack
-  assign take   = ring_in_valid && !ring_in_data[31] && (ring_in_data[29:26] == 4'd0) && !busy;
+  // While the eng_clk registers are in reset a request passes as at a
+  // busy node, so that the master sends it again. The response goes out
+  // in the first free ring slot after the ack.
+  assign take   = ring_in_valid && !ring_in_data[31] && (ring_in_data[29:26] == 4'd0) && !busy &&
+                  eng_rst_ring_n;
   assign answer = !ring_in_valid && busy && (ack_seen == request_toggle);
 
   always_ff @(posedge ring_clk) begin
@@ -88,17 +92,28 @@ module sge_ctl_ring
     .q   (ack_seen)
   );
 
+  // The top's eng_clk reset is known here only as the synchronizer's
+  // output, so it comes over as a level. It asserts two to three ring_clk
+  // cycles late, and a request taken in that time waits for the release.
+  sge_sync_bit u_eng_reset_sync (
+    .clk (ring_clk),
+    .d   (rst_n),
+    .q   (eng_rst_ring_n)
+  );
+
   // ------------------------------------------------------------------
   // Registers
   // ------------------------------------------------------------------
-  // After either reset the acknowledge first copies the request toggle,
-  // so a toggle left from before the reset is not taken as a request.
+  // After a ring reset the acknowledge first copies the request toggle,
+  // so a toggle left from before the reset is not taken as a request. An
+  // eng_clk reset leaves both toggles alone, so that a request taken
+  // before it is performed once the registers leave reset.
   logic        aligned;
   logic        perform;
   logic        write_enable;
   logic [15:0] read_value;
 
-  assign perform      = aligned && ring_rst_eng_n && (request_seen != ack_toggle);
+  assign perform      = rst_n && ring_rst_eng_n && aligned && (request_seen != ack_toggle);
   assign write_enable = perform && request_write && (request_reg == 6'h00);
 
   always_comb begin
@@ -111,20 +126,21 @@ module sge_ctl_ring
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      aligned    <= 1'b0;
-      ack_toggle <= 1'b0;
-      enable     <= 8'hFF;
-    end else if (!ring_rst_eng_n) begin
+    if (!ring_rst_eng_n) begin
       aligned <= 1'b0;
     end else if (!aligned) begin
       aligned    <= 1'b1;
       ack_toggle <= request_seen;
     end else if (perform) begin
       ack_toggle <= request_seen;
-      if (write_enable) begin
-        enable <= request_value;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable <= 8'hFF;
+    end else if (write_enable) begin
+      enable <= request_value;
     end
   end
 
