@@ -95,7 +95,7 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 [[crossing]]
 scheme = "reset"
 from   = ["eng_rst_n", "ring_rst_n"]
-reason = "asserted asynchronously at the pins, released through the partition's own synchronizers (ring_rst_n into both domains)"
+reason = "asserted asynchronously at the pins, released through the partition's own synchronizers, each pin into both domains (eng_rst_n into ring_clk through u_eng_reset_ring, so that the ring node takes no request while the eng_clk registers are in reset)"
 
 [[crossing]]
 scheme = "static"
