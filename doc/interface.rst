@@ -336,15 +336,22 @@ while the logic behind it is in reset.
    ===========  =========================================================================
    Reset        Effect
    ===========  =========================================================================
-   eng_rst_n    Every eng_clk register resets, in the top and in every engine: queued
-                descriptors, jobs and configuration are lost and give no completion.
-                The read response, request and write FIFOs flush on both sides. A beat
-                already presented on a write port stays until it is taken. The
-                mesh side keeps its count of outstanding reads and drops that many
-                responses before it issues a new request. A ring write that an
-                engine's node takes while that engine is still in reset, up to two
-                cycles after the pin rises, is dropped, and its answer carries the
-                node's last response.
+   eng_rst_n    Every eng_clk register but the ring nodes' handshake resets, in the top
+                and in every engine: queued descriptors, jobs and configuration are lost
+                and give no completion. The read response, request and write FIFOs flush
+                on both sides. A beat already presented on a write port stays until it is
+                taken. The mesh side keeps its count of outstanding reads and drops that
+                many responses before it issues a new request. An engine's ring node
+                passes every request on unanswered, as a busy node does, from the
+                assertion until two to three ring_clk cycles after the pin rises. The
+                top's node does so from two to three ring_clk cycles after the assertion
+                until two to three ring_clk cycles after its eng_clk logic leaves reset,
+                which is two to three eng_clk cycles after the pin rises. The master must
+                send such a request again. A request that a node took earlier and has not
+                yet performed waits, and is performed and answered once the node's
+                eng_clk logic leaves reset. An answer that leaves a node while the reset
+                is asserted is for a request performed before the assertion. A write
+                acknowledged that way has been cleared by the reset.
    mesh_rst_n   Every mesh_clk register resets: port outputs go idle, the outstanding
                 read count clears, and the fabric drops its outstanding reads. The
                 crossing FIFOs flush on both sides. The eng side flushes its write path

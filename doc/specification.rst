@@ -284,8 +284,9 @@ a flush gives no stray pulse.
 
 *Register ring.* The ring runs from ``ring_in`` through the top's node and
 engines 0 to 7 to ``ring_out``, one ring_clk register per node. The addressed
-node captures a request and passes it into eng_clk by a toggle handshake with
-two-flop synchronizers both ways. The response data waits in an eng_clk
+node captures a request while the eng_clk reset, synchronized into ring_clk,
+is released, and passes it into eng_clk by a toggle handshake with two-flop
+synchronizers both ways. The response data waits in an eng_clk
 register, which the ring side reads once it has seen the acknowledge toggle.
 The registers themselves live in eng_clk. A write to a read-only register is
 ignored and acknowledged with the register's value, and an unknown register
@@ -524,12 +525,12 @@ outcome at the ports is given in the interface description, section 5.
    ==========  ==================================================================================
    Reset       Unit behaviour
    ==========  ==================================================================================
-   eng_rst_n   Every eng_clk register of the top and of every engine resets: queue, lists, fence
-               tracker, engine jobs, completion queues and ENABLE and CONTROL. The fab reset
-               flushes the request, response and write FIFOs on both sides. The mesh side keeps
-               its outstanding-read count, sets its drain flag, drops that many responses and
-               keeps requests closed until the count is zero. Fault-store contents are
-               undefined afterwards.
+   eng_rst_n   Every eng_clk register of the top and of every engine but the ring nodes'
+               handshake resets: queue, lists, fence tracker, engine jobs, completion queues and
+               ENABLE and CONTROL. The fab reset flushes the request, response and write FIFOs on
+               both sides. The mesh side keeps its outstanding-read count, sets its drain flag,
+               drops that many responses and keeps requests closed until the count is zero.
+               Fault-store contents are undefined afterwards.
    mesh_rst_n  Every mesh_clk register resets, the outstanding-read count clears and the fabric
                drops its reads. The fab reset flushes the crossing FIFOs. The job control holds
                for the flush plus 7 cycles: it sends no record, issues no read and rewinds every
