@@ -37,7 +37,8 @@
       "+test=mesh_reset",
       "+test=ring_reset",
       "+test=ring_registers",
-      "+test=fault_spread"
+      "+test=fault_spread",
+      "+test=mesh_reset_pulse"
     ]
   },
   "spec": "doc/specification.rst",

@@ -79,6 +79,8 @@ operation in bits 7:0, an argument in bits 63:8 and data in bits 319:64.
    9     STALL    the next descriptor must not be accepted for a number of cycles
    10    DISARM   stop faulting a beat, as software does once it has handled the
                   fault, before it resumes the job
+   20    PULSE    pulse mesh_rst_n for less than a mesh_clk period between two
+                  edges, at an offset after the edge or where no clock rises
    ====  =======  ==============================================================
 
 3. Checks
@@ -121,6 +123,11 @@ must also stay low up to the third eng_clk edge after the release. While two
 jobs measured for interleave both have bytes left to write on a port, no more
 than four beats of one may pass in a row, and at least 48 such beats must be
 seen on each port.
+
+A mesh_rst_n pulse that falls between two mesh_clk edges is a reset as well,
+although no edge of the testbench sees it. The fabric drops its reads and
+lowers its readies at the pulse, and every job open at the pulse is held to
+the abort rule above.
 
 A check that fails prints ``BENCH FAIL`` with the run, the time, the value seen
 and the value expected, and calls ``$error``. A run ends with ``BENCH PASS``
@@ -187,6 +194,10 @@ rate.
                        in FAULTS and JOBS_DONE of every node; each engine saves two
                        contexts, and the 16 resumes run on other engines than the
                        ones that saved them
+   mesh_reset_pulse    twenty mesh_rst_n pulses of 189 ps between two mesh_clk         R6
+                       edges, stepped from 110 to 740 ps after the edge, while two
+                       jobs of 2,000 to 4,000 bytes write on both ports, the last
+                       pulse placed where no clock has a rising edge
    ==================  ==============================================================  ===============
 
 The pass-through check runs in every run. Findings R10 and R12 to R16 concern

@@ -31,6 +31,8 @@ OP_MEASURE = 8
 OP_STALL = 9
 OP_DISARM = 10
 
+OP_PULSE = 20
+
 SET_LATENCY = 1
 SET_REQ_READY = 2
 SET_WA_READY = 3
@@ -51,6 +53,8 @@ DOMAIN_RING = 2
 RING_NO_WAIT = 1
 RING_MAY_LOSE = 2
 RING_ALTERNATE = 4
+
+PULSE_QUIET = 1
 
 MEASURE_READ = 0
 MEASURE_ENGINE = 1
@@ -242,6 +246,10 @@ class Case:
     def measure_interleave(self, first, second, max_run, min_beats):
         self.emit(OP_MEASURE, MEASURE_INTERLEAVE,
                   first | (second << 8) | (max_run << 32) | (min_beats << 64))
+
+    # Resets between clock edges
+    def mesh_pulse(self, offset_ps, width_ps, quiet=False):
+        self.emit(OP_PULSE, PULSE_QUIET if quiet else 0, offset_ps | (width_ps << 32))
 
 
 def beat_of(record, index):
@@ -723,9 +731,40 @@ def fault_spread():
     return case
 
 
+def mesh_reset_pulse():
+    case = Case("mesh_reset_pulse", 0x100D)
+    case.set(SET_LATENCY, 20)
+
+    # Pulses of 189 ps between two mesh_clk edges, stepped from 110 to 740 ps
+    # after the edge, while two long jobs write on both ports. Their phase to
+    # eng_clk varies, and the last pulse, which the bench places, meets no
+    # rising edge of any clock.
+    pulses = 20
+    for index in range(pulses):
+        for _ in range(2):
+            total = case.random.randint(2000, 4000)
+            if case.random.random() < 0.5:
+                lengths = [total]
+            else:
+                split = case.random.randint(500, total - 500)
+                lengths = [split, total - split]
+            case.simple_job(lengths)
+        case.wait_cycles(case.random.randint(60, 140))
+        if index < pulses - 1:
+            case.mesh_pulse(110 + 35 * index, 189)
+        else:
+            case.mesh_pulse(110, 189, quiet=True)
+        case.wait_all()
+
+    for _ in range(8):
+        case.simple_job([case.random.randint(500, 2000)])
+    case.wait_all()
+    return case
+
+
 RUNS = [workload, long_job_first, engine, fault_single, fault_double, fence,
         write_backpressure, eng_reset, mesh_reset, ring_reset, ring_registers,
-        fault_spread]
+        fault_spread, mesh_reset_pulse]
 
 
 def main():

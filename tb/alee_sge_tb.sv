@@ -1308,6 +1308,94 @@ module alee_sge_tb;
   endtask
 
   // ===========================================================================
+  // Short mesh_clk resets
+  // ===========================================================================
+
+  localparam logic [7:0] OP_PULSE = 8'd20;
+
+  localparam real EDGE_MARGIN_NS = 0.050;
+  localparam real OFFSET_STEP_NS = 0.010;
+
+  realtime      mesh_edge_at     = 0.0;
+  realtime      ring_edge_at     = 0.0;
+  int           short_pulses     = 0;
+
+  always @(posedge mesh_clk) mesh_edge_at = $realtime;
+  always @(posedge ring_clk) ring_edge_at = $realtime;
+
+  // Rising edge in [start - margin, finish + margin]
+  function automatic bit edge_within(input realtime start, input realtime finish,
+                                     input realtime last_edge, input real period,
+                                     input real margin);
+    real phase;
+    phase = (start - margin) - last_edge;
+    phase = phase - period * $floor(phase / period);
+    return phase == 0.0 || period - phase <= (finish - start) + 2.0 * margin;
+  endfunction
+
+  // No edge of the bench sees a pulse between two mesh_clk edges, so the
+  // fabric drops its reads and readies here, as it does for a reset seen at
+  // an edge. A ready left high would take, at the next edge, a request or
+  // beat that the design's port register still holds from before the pulse.
+  task automatic pulse_mesh_short(input bit quiet, input real offset, input real width);
+    real start_offset;
+    bit  eng_inside;
+    bit  ring_inside;
+    if (offset <= DRIVE_NS || offset + width > 2.0 * MESH_HALF_NS - EDGE_MARGIN_NS) begin
+      fail($sformatf("case file: pulse of %0.3f ns at %0.3f ns crosses a mesh_clk edge", width, offset));
+      return;
+    end
+    forever begin
+      @(posedge mesh_clk);
+      start_offset = offset;
+      if (!quiet) break;
+      while (start_offset + width <= 2.0 * MESH_HALF_NS - EDGE_MARGIN_NS &&
+             (edge_within(mesh_edge_at + start_offset, mesh_edge_at + start_offset + width,
+                          eng_edge_time, ENG_PERIOD_NS, EDGE_MARGIN_NS) ||
+              edge_within(mesh_edge_at + start_offset, mesh_edge_at + start_offset + width,
+                          ring_edge_at, RING_PERIOD_NS, EDGE_MARGIN_NS))) begin
+        start_offset += OFFSET_STEP_NS;
+      end
+      if (start_offset + width <= 2.0 * MESH_HALF_NS - EDGE_MARGIN_NS) break;
+    end
+
+    #(start_offset);
+    mesh_rst_n = 1'b0;
+    short_pulses++;
+    foreach (active_jobs[index]) begin
+      job_may_abort[active_jobs[index]]      = 1'b1;
+      job_read_rewind[active_jobs[index]]    = 1'b1;
+      job_reset_bytes[0][active_jobs[index]] = 0;
+      job_reset_bytes[1][active_jobs[index]] = 0;
+    end
+    read_queue.delete();
+    fr_req_ready     = 1'b0;
+    wa_ready         = 1'b0;
+    wb_ready         = 1'b0;
+    fr_rsp_valid     = 1'b0;
+    fr_rsp_fault     = 1'b0;
+    req_valid_before = 1'b0;
+    wa_valid_before  = 1'b0;
+    wb_valid_before  = 1'b0;
+    mesh_reset_edge  = mesh_cycle;
+    eng_inside  = edge_within($realtime, $realtime + width, eng_edge_time, ENG_PERIOD_NS, 0.0);
+    ring_inside = edge_within($realtime, $realtime + width, ring_edge_at, RING_PERIOD_NS, 0.0);
+    #(width);
+    mesh_rst_n = 1'b1;
+
+    // The port registers clear at the first edge after the pulse, so a
+    // request or beat that they hold there may drop without a transfer
+    @(posedge mesh_clk);
+    #(DRIVE_NS / 2.0);
+    req_valid_before = 1'b0;
+    wa_valid_before  = 1'b0;
+    wb_valid_before  = 1'b0;
+    $display("NOTE %s: mesh_rst_n pulse %0d of %0.3f ns at %0.3f ns after the mesh_clk edge, %0s eng_clk edge, %0s ring_clk edge, %0d jobs open",
+             test_name, short_pulses, width, start_offset, eng_inside ? "an" : "no",
+             ring_inside ? "a" : "no", active_jobs.size());
+  endtask
+
+  // ===========================================================================
   // Case file
   // ===========================================================================
 
@@ -1448,6 +1536,11 @@ module alee_sge_tb;
             engine_phase[engine_measures] = 0;
             engine_measures++;
           end
+        end
+
+        OP_PULSE: begin
+          while (desc_queue.size() != 0) @(posedge eng_clk);
+          pulse_mesh_short(arg[0], real'(data[31:0]) / 1000.0, real'(data[63:32]) / 1000.0);
         end
 
         default: begin
