@@ -35,7 +35,8 @@
       "+test=ring_reset",
       "+test=ring_registers",
       "+test=fault_spread",
-      "+test=mesh_reset_pulse"
+      "+test=mesh_reset_pulse",
+      "+test=ring_eng_reset"
     ]
   },
   "spec": "doc/specification.rst",

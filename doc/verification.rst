@@ -81,6 +81,10 @@ operation in bits 7:0, an argument in bits 63:8 and data in bits 319:64.
                   fault, before it resumes the job
    20    PULSE    pulse mesh_rst_n for less than a mesh_clk period between two
                   edges, at an offset after the edge or where no clock rises
+   21    RETRY    send a ring request again while it comes back unanswered, and
+                  compare the answer, optionally in an eng_clk reset that is
+                  asserted a number of eng_clk cycles before the request and
+                  released a number of ring_clk cycles after it
    ====  =======  ==============================================================
 
 3. Checks
@@ -127,7 +131,11 @@ seen on each port.
 A mesh_rst_n pulse that falls between two mesh_clk edges is a reset as well,
 although no edge of the testbench sees it. The fabric drops its reads and
 lowers its readies at the pulse, and every job open at the pulse is held to
-the abort rule above.
+the abort rule above. The RETRY operation sends a request again when it comes
+back unchanged from a node that exists, as it does from a busy node. Every
+answer must carry the register's value, which for a write acknowledge is the
+value after the write. A write answered in an eng_clk reset must therefore
+read back with its value once the reset is released.
 
 A check that fails prints ``BENCH FAIL`` with the run, the time, the value seen
 and the value expected, and calls ``$error``. A run ends with ``BENCH PASS``
@@ -198,6 +206,11 @@ rate.
                        edges, stepped from 110 to 740 ps after the edge, while two
                        jobs of 2,000 to 4,000 bytes write on both ports, the last
                        pulse placed where no clock has a rising edge
+   ring_eng_reset      a ring write of ENABLE at node 0 and of CONTROL at an           R9
+                       engine's node, and a read of each, 20 to 200 eng_clk cycles
+                       into an eng_clk reset held 60 ring_clk cycles after the
+                       request, every write read back after the release, writes
+                       and reads together covering every engine's node
    ==================  ==============================================================  ===============
 
 The pass-through check runs in every run. Findings R10 and R12 to R16 concern

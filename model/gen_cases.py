@@ -32,6 +32,7 @@ OP_STALL = 9
 OP_DISARM = 10
 
 OP_PULSE = 20
+OP_RETRY = 21
 
 SET_LATENCY = 1
 SET_REQ_READY = 2
@@ -55,6 +56,7 @@ RING_MAY_LOSE = 2
 RING_ALTERNATE = 4
 
 PULSE_QUIET = 1
+RETRY_IN_ENG_RESET = 1
 
 MEASURE_READ = 0
 MEASURE_ENGINE = 1
@@ -247,9 +249,16 @@ class Case:
         self.emit(OP_MEASURE, MEASURE_INTERLEAVE,
                   first | (second << 8) | (max_run << 32) | (min_beats << 64))
 
-    # Resets between clock edges
+    # Short resets and ring retries
     def mesh_pulse(self, offset_ps, width_ps, quiet=False):
         self.emit(OP_PULSE, PULSE_QUIET if quiet else 0, offset_ps | (width_ps << 32))
+
+    def ring_retry(self, request, expected):
+        self.emit(OP_RETRY, 0, request | (expected << 32))
+
+    def ring_in_eng_reset(self, request, expected, delay, hold):
+        self.emit(OP_RETRY, RETRY_IN_ENG_RESET,
+                  request | (expected << 32) | (delay << 64) | (hold << 96))
 
 
 def beat_of(record, index):
@@ -762,9 +771,50 @@ def mesh_reset_pulse():
     return case
 
 
+def ring_eng_reset():
+    case = Case("ring_eng_reset", 0x100E)
+    case.set(SET_LATENCY, 30)
+    hold = 60
+
+    def write_in_reset(node, register, value, delay):
+        case.ring_in_eng_reset(model.pack_ring(model.RING_WRITE, node, register, value),
+                               model.pack_ring(model.RING_WRITE_ACK, node, register, value),
+                               delay, hold)
+        case.wait_cycles(10)
+        case.ring_retry(model.pack_ring(model.RING_READ, node, register, 0),
+                        model.pack_ring(model.RING_READ_RESPONSE, node, register, value))
+
+    def read_in_reset(node, register, value, delay):
+        case.ring_in_eng_reset(model.pack_ring(model.RING_READ, node, register, 0),
+                               model.pack_ring(model.RING_READ_RESPONSE, node, register, value),
+                               delay, hold)
+
+    # The node's last answer before each reset differs from the answer that
+    # the trial expects, so that an old answer shows
+    for delay, writes_at, reads_at in ((20, 1, 3), (80, 4, 5), (140, 6, 7), (200, 8, 2)):
+        case.ring_read(NODE_TOP, REG_QUEUE_FREE, QUEUE_ENTRIES)
+        write_in_reset(NODE_TOP, REG_ENABLE, 0x0070, delay)
+        case.ring_read(writes_at, REG_ENGINE_ID, writes_at - 1)
+        write_in_reset(writes_at, REG_CONTROL, 1, delay)
+
+        # A read in the reset gives the reset value, not the value written before
+        case.ring_write(NODE_TOP, REG_ENABLE, 0x000F)
+        read_in_reset(NODE_TOP, REG_ENABLE, 0x00FF, delay)
+        case.ring_write(reads_at, REG_CONTROL, 1)
+        read_in_reset(reads_at, REG_CONTROL, 0, delay)
+
+    # Every register is back at its reset value, and traffic runs
+    case.wait_cycles(10)
+    for _ in range(8):
+        case.simple_job([case.random.randint(64, 400)])
+    case.wait_all()
+    case.ring_read(NODE_TOP, REG_JOBS_ACCEPTED, 8)
+    return case
+
+
 RUNS = [workload, long_job_first, engine, fault_single, fault_double, fence,
         write_backpressure, eng_reset, mesh_reset, ring_reset, ring_registers,
-        fault_spread, mesh_reset_pulse]
+        fault_spread, mesh_reset_pulse, ring_eng_reset]
 
 
 def main():

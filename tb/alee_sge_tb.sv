@@ -1396,6 +1396,91 @@ module alee_sge_tb;
   endtask
 
   // ===========================================================================
+  // Ring requests in an eng_clk reset
+  // ===========================================================================
+
+  localparam logic [7:0] OP_RETRY = 8'd21;
+
+  bit           retry_sent       = 1'b0;
+
+  // A request that comes back unchanged from a node that exists found the
+  // node busy or its logic in reset, and is sent again. An answer carries
+  // the register's value, after the write for a write.
+  task automatic ring_retry(input logic [31:0] request, input logic [31:0] expected);
+    longint deadline;
+    int     returns;
+    bit     in_reset;
+    returns  = 0;
+    deadline = ring_cycle + RING_LIMIT;
+    forever begin
+      @(posedge ring_clk);
+      #(DRIVE_NS);
+      ring_ignore   = 1'b0;
+      ring_words.delete();
+      ring_waiting  = 1'b1;
+      ring_in_valid = 1'b1;
+      ring_in_data  = request;
+      retry_sent    = 1'b1;
+      @(posedge ring_clk);
+      #(DRIVE_NS);
+      ring_in_valid = 1'b0;
+      ring_in_data  = '0;
+      while (ring_words.size() == 0 && ring_cycle < deadline) @(posedge ring_clk);
+      #(DRIVE_NS);
+      ring_waiting = 1'b0;
+      in_reset     = !eng_rst_n;
+      if (ring_words.size() == 0) begin
+        fail($sformatf("ring request %08x: no answer in %0d ring cycles, %0d times returned",
+                       request, RING_LIMIT, returns));
+        return;
+      end
+      if (ring_words.size() > 1) begin
+        fail($sformatf("ring request %08x: %0d words came back", request, ring_words.size()));
+      end
+      if (ring_words[0] !== request) break;
+      returns++;
+    end
+
+    if (ring_words[0] !== expected) begin
+      fail($sformatf("ring request %08x: answer %08x %s, expected %08x, the register's value, or the request back unanswered",
+                     request, ring_words[0], in_reset ? "while eng_rst_n was low" : "with eng_rst_n high",
+                     expected));
+    end else if (request[31:20] == {2'd1, 4'd0, 6'd0}) begin
+      enable_mask = request[15:0];
+    end
+    if (returns != 0) begin
+      $display("NOTE %s: ring request %08x returned %0d times before its answer", test_name,
+               request, returns);
+    end
+  endtask
+
+  // Release hold ring_clk cycles after the request first goes out
+  task automatic ring_in_eng_reset(input logic [31:0] request, input logic [31:0] expected,
+                                   input int unsigned delay, input int unsigned hold);
+    if (active_jobs.size() != 0) begin
+      fail("case file: ring request in an eng_clk reset with jobs open");
+      return;
+    end
+    @(posedge eng_clk);
+    #(RELEASE_NS);
+    eng_rst_n    = 1'b0;
+    accept_count = 0;
+    enable_mask  = 16'h00FF;
+    repeat (delay) @(posedge eng_clk);
+
+    retry_sent = 1'b0;
+    fork
+      ring_retry(request, expected);
+      begin
+        wait (retry_sent);
+        repeat (hold) @(posedge ring_clk);
+        #(RELEASE_NS);
+        eng_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // ===========================================================================
   // Case file
   // ===========================================================================
 
@@ -1541,6 +1626,14 @@ module alee_sge_tb;
         OP_PULSE: begin
           while (desc_queue.size() != 0) @(posedge eng_clk);
           pulse_mesh_short(arg[0], real'(data[31:0]) / 1000.0, real'(data[63:32]) / 1000.0);
+        end
+
+        OP_RETRY: begin
+          if (arg[0]) begin
+            ring_in_eng_reset(data[31:0], data[63:32], data[95:64], data[127:96]);
+          end else begin
+            ring_retry(data[31:0], data[63:32]);
+          end
         end
 
         default: begin
