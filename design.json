@@ -37,7 +37,9 @@
       "+test=mesh_reset",
       "+test=ring_reset",
       "+test=ring_registers",
-      "+test=fault_spread"
+      "+test=fault_spread",
+      "+test=mesh_reset_pulse",
+      "+test=ring_eng_reset"
     ]
   },
   "spec": "doc/specification.rst",

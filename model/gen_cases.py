@@ -31,6 +31,9 @@ OP_MEASURE = 8
 OP_STALL = 9
 OP_DISARM = 10
 
+OP_PULSE = 20
+OP_RETRY = 21
+
 SET_LATENCY = 1
 SET_REQ_READY = 2
 SET_WA_READY = 3
@@ -51,6 +54,9 @@ DOMAIN_RING = 2
 RING_NO_WAIT = 1
 RING_MAY_LOSE = 2
 RING_ALTERNATE = 4
+
+PULSE_QUIET = 1
+RETRY_IN_ENG_RESET = 1
 
 MEASURE_READ = 0
 MEASURE_ENGINE = 1
@@ -242,6 +248,17 @@ class Case:
     def measure_interleave(self, first, second, max_run, min_beats):
         self.emit(OP_MEASURE, MEASURE_INTERLEAVE,
                   first | (second << 8) | (max_run << 32) | (min_beats << 64))
+
+    # Short resets and ring retries
+    def mesh_pulse(self, offset_ps, width_ps, quiet=False):
+        self.emit(OP_PULSE, PULSE_QUIET if quiet else 0, offset_ps | (width_ps << 32))
+
+    def ring_retry(self, request, expected):
+        self.emit(OP_RETRY, 0, request | (expected << 32))
+
+    def ring_in_eng_reset(self, request, expected, delay, hold):
+        self.emit(OP_RETRY, RETRY_IN_ENG_RESET,
+                  request | (expected << 32) | (delay << 64) | (hold << 96))
 
 
 def beat_of(record, index):
@@ -723,9 +740,81 @@ def fault_spread():
     return case
 
 
+def mesh_reset_pulse():
+    case = Case("mesh_reset_pulse", 0x100D)
+    case.set(SET_LATENCY, 20)
+
+    # Pulses of 189 ps between two mesh_clk edges, stepped from 110 to 740 ps
+    # after the edge, while two long jobs write on both ports. Their phase to
+    # eng_clk varies, and the last pulse, which the bench places, meets no
+    # rising edge of any clock.
+    pulses = 20
+    for index in range(pulses):
+        for _ in range(2):
+            total = case.random.randint(2000, 4000)
+            if case.random.random() < 0.5:
+                lengths = [total]
+            else:
+                split = case.random.randint(500, total - 500)
+                lengths = [split, total - split]
+            case.simple_job(lengths)
+        case.wait_cycles(case.random.randint(60, 140))
+        if index < pulses - 1:
+            case.mesh_pulse(110 + 35 * index, 189)
+        else:
+            case.mesh_pulse(110, 189, quiet=True)
+        case.wait_all()
+
+    for _ in range(8):
+        case.simple_job([case.random.randint(500, 2000)])
+    case.wait_all()
+    return case
+
+
+def ring_eng_reset():
+    case = Case("ring_eng_reset", 0x100E)
+    case.set(SET_LATENCY, 30)
+    hold = 60
+
+    def write_in_reset(node, register, value, delay):
+        case.ring_in_eng_reset(model.pack_ring(model.RING_WRITE, node, register, value),
+                               model.pack_ring(model.RING_WRITE_ACK, node, register, value),
+                               delay, hold)
+        case.wait_cycles(10)
+        case.ring_retry(model.pack_ring(model.RING_READ, node, register, 0),
+                        model.pack_ring(model.RING_READ_RESPONSE, node, register, value))
+
+    def read_in_reset(node, register, value, delay):
+        case.ring_in_eng_reset(model.pack_ring(model.RING_READ, node, register, 0),
+                               model.pack_ring(model.RING_READ_RESPONSE, node, register, value),
+                               delay, hold)
+
+    # The node's last answer before each reset differs from the answer that
+    # the trial expects, so that an old answer shows
+    for delay, writes_at, reads_at in ((20, 1, 3), (80, 4, 5), (140, 6, 7), (200, 8, 2)):
+        case.ring_read(NODE_TOP, REG_QUEUE_FREE, QUEUE_ENTRIES)
+        write_in_reset(NODE_TOP, REG_ENABLE, 0x0070, delay)
+        case.ring_read(writes_at, REG_ENGINE_ID, writes_at - 1)
+        write_in_reset(writes_at, REG_CONTROL, 1, delay)
+
+        # A read in the reset gives the reset value, not the value written before
+        case.ring_write(NODE_TOP, REG_ENABLE, 0x000F)
+        read_in_reset(NODE_TOP, REG_ENABLE, 0x00FF, delay)
+        case.ring_write(reads_at, REG_CONTROL, 1)
+        read_in_reset(reads_at, REG_CONTROL, 0, delay)
+
+    # Every register is back at its reset value, and traffic runs
+    case.wait_cycles(10)
+    for _ in range(8):
+        case.simple_job([case.random.randint(64, 400)])
+    case.wait_all()
+    case.ring_read(NODE_TOP, REG_JOBS_ACCEPTED, 8)
+    return case
+
+
 RUNS = [workload, long_job_first, engine, fault_single, fault_double, fence,
         write_backpressure, eng_reset, mesh_reset, ring_reset, ring_registers,
-        fault_spread]
+        fault_spread, mesh_reset_pulse, ring_eng_reset]
 
 
 def main():

@@ -1308,6 +1308,179 @@ module alee_sge_tb;
   endtask
 
   // ===========================================================================
+  // Short mesh_clk resets
+  // ===========================================================================
+
+  localparam logic [7:0] OP_PULSE = 8'd20;
+
+  localparam real EDGE_MARGIN_NS = 0.050;
+  localparam real OFFSET_STEP_NS = 0.010;
+
+  realtime      mesh_edge_at     = 0.0;
+  realtime      ring_edge_at     = 0.0;
+  int           short_pulses     = 0;
+
+  always @(posedge mesh_clk) mesh_edge_at = $realtime;
+  always @(posedge ring_clk) ring_edge_at = $realtime;
+
+  // Rising edge in [start - margin, finish + margin]
+  function automatic bit edge_within(input realtime start, input realtime finish,
+                                     input realtime last_edge, input real period,
+                                     input real margin);
+    real phase;
+    phase = (start - margin) - last_edge;
+    phase = phase - period * $floor(phase / period);
+    return phase == 0.0 || period - phase <= (finish - start) + 2.0 * margin;
+  endfunction
+
+  // No edge of the bench sees a pulse between two mesh_clk edges, so the
+  // fabric drops its reads and readies here, as it does for a reset seen at
+  // an edge. A ready left high would take, at the next edge, a request or
+  // beat that the design's port register still holds from before the pulse.
+  task automatic pulse_mesh_short(input bit quiet, input real offset, input real width);
+    real start_offset;
+    bit  eng_inside;
+    bit  ring_inside;
+    if (offset <= DRIVE_NS || offset + width > 2.0 * MESH_HALF_NS - EDGE_MARGIN_NS) begin
+      fail($sformatf("case file: pulse of %0.3f ns at %0.3f ns crosses a mesh_clk edge", width, offset));
+      return;
+    end
+    forever begin
+      @(posedge mesh_clk);
+      start_offset = offset;
+      if (!quiet) break;
+      while (start_offset + width <= 2.0 * MESH_HALF_NS - EDGE_MARGIN_NS &&
+             (edge_within(mesh_edge_at + start_offset, mesh_edge_at + start_offset + width,
+                          eng_edge_time, ENG_PERIOD_NS, EDGE_MARGIN_NS) ||
+              edge_within(mesh_edge_at + start_offset, mesh_edge_at + start_offset + width,
+                          ring_edge_at, RING_PERIOD_NS, EDGE_MARGIN_NS))) begin
+        start_offset += OFFSET_STEP_NS;
+      end
+      if (start_offset + width <= 2.0 * MESH_HALF_NS - EDGE_MARGIN_NS) break;
+    end
+
+    #(start_offset);
+    mesh_rst_n = 1'b0;
+    short_pulses++;
+    foreach (active_jobs[index]) begin
+      job_may_abort[active_jobs[index]]      = 1'b1;
+      job_read_rewind[active_jobs[index]]    = 1'b1;
+      job_reset_bytes[0][active_jobs[index]] = 0;
+      job_reset_bytes[1][active_jobs[index]] = 0;
+    end
+    read_queue.delete();
+    fr_req_ready     = 1'b0;
+    wa_ready         = 1'b0;
+    wb_ready         = 1'b0;
+    fr_rsp_valid     = 1'b0;
+    fr_rsp_fault     = 1'b0;
+    req_valid_before = 1'b0;
+    wa_valid_before  = 1'b0;
+    wb_valid_before  = 1'b0;
+    mesh_reset_edge  = mesh_cycle;
+    eng_inside  = edge_within($realtime, $realtime + width, eng_edge_time, ENG_PERIOD_NS, 0.0);
+    ring_inside = edge_within($realtime, $realtime + width, ring_edge_at, RING_PERIOD_NS, 0.0);
+    #(width);
+    mesh_rst_n = 1'b1;
+
+    // The port registers clear at the first edge after the pulse, so a
+    // request or beat that they hold there may drop without a transfer
+    @(posedge mesh_clk);
+    #(DRIVE_NS / 2.0);
+    req_valid_before = 1'b0;
+    wa_valid_before  = 1'b0;
+    wb_valid_before  = 1'b0;
+    $display("NOTE %s: mesh_rst_n pulse %0d of %0.3f ns at %0.3f ns after the mesh_clk edge, %0s eng_clk edge, %0s ring_clk edge, %0d jobs open",
+             test_name, short_pulses, width, start_offset, eng_inside ? "an" : "no",
+             ring_inside ? "a" : "no", active_jobs.size());
+  endtask
+
+  // ===========================================================================
+  // Ring requests in an eng_clk reset
+  // ===========================================================================
+
+  localparam logic [7:0] OP_RETRY = 8'd21;
+
+  bit           retry_sent       = 1'b0;
+
+  // A request that comes back unchanged from a node that exists found the
+  // node busy or its logic in reset, and is sent again. An answer carries
+  // the register's value, after the write for a write.
+  task automatic ring_retry(input logic [31:0] request, input logic [31:0] expected);
+    longint deadline;
+    int     returns;
+    bit     in_reset;
+    returns  = 0;
+    deadline = ring_cycle + RING_LIMIT;
+    forever begin
+      @(posedge ring_clk);
+      #(DRIVE_NS);
+      ring_ignore   = 1'b0;
+      ring_words.delete();
+      ring_waiting  = 1'b1;
+      ring_in_valid = 1'b1;
+      ring_in_data  = request;
+      retry_sent    = 1'b1;
+      @(posedge ring_clk);
+      #(DRIVE_NS);
+      ring_in_valid = 1'b0;
+      ring_in_data  = '0;
+      while (ring_words.size() == 0 && ring_cycle < deadline) @(posedge ring_clk);
+      #(DRIVE_NS);
+      ring_waiting = 1'b0;
+      in_reset     = !eng_rst_n;
+      if (ring_words.size() == 0) begin
+        fail($sformatf("ring request %08x: no answer in %0d ring cycles, %0d times returned",
+                       request, RING_LIMIT, returns));
+        return;
+      end
+      if (ring_words.size() > 1) begin
+        fail($sformatf("ring request %08x: %0d words came back", request, ring_words.size()));
+      end
+      if (ring_words[0] !== request) break;
+      returns++;
+    end
+
+    if (ring_words[0] !== expected) begin
+      fail($sformatf("ring request %08x: answer %08x %s, expected %08x, the register's value, or the request back unanswered",
+                     request, ring_words[0], in_reset ? "while eng_rst_n was low" : "with eng_rst_n high",
+                     expected));
+    end else if (request[31:20] == {2'd1, 4'd0, 6'd0}) begin
+      enable_mask = request[15:0];
+    end
+    if (returns != 0) begin
+      $display("NOTE %s: ring request %08x returned %0d times before its answer", test_name,
+               request, returns);
+    end
+  endtask
+
+  // Release hold ring_clk cycles after the request first goes out
+  task automatic ring_in_eng_reset(input logic [31:0] request, input logic [31:0] expected,
+                                   input int unsigned delay, input int unsigned hold);
+    if (active_jobs.size() != 0) begin
+      fail("case file: ring request in an eng_clk reset with jobs open");
+      return;
+    end
+    @(posedge eng_clk);
+    #(RELEASE_NS);
+    eng_rst_n    = 1'b0;
+    accept_count = 0;
+    enable_mask  = 16'h00FF;
+    repeat (delay) @(posedge eng_clk);
+
+    retry_sent = 1'b0;
+    fork
+      ring_retry(request, expected);
+      begin
+        wait (retry_sent);
+        repeat (hold) @(posedge ring_clk);
+        #(RELEASE_NS);
+        eng_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // ===========================================================================
   // Case file
   // ===========================================================================
 
@@ -1447,6 +1620,19 @@ module alee_sge_tb;
             engine_job[engine_measures]   = -1;
             engine_phase[engine_measures] = 0;
             engine_measures++;
+          end
+        end
+
+        OP_PULSE: begin
+          while (desc_queue.size() != 0) @(posedge eng_clk);
+          pulse_mesh_short(arg[0], real'(data[31:0]) / 1000.0, real'(data[63:32]) / 1000.0);
+        end
+
+        OP_RETRY: begin
+          if (arg[0]) begin
+            ring_in_eng_reset(data[31:0], data[63:32], data[95:64], data[127:96]);
+          end else begin
+            ring_retry(data[31:0], data[63:32]);
           end
         end
 
