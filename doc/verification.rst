@@ -252,10 +252,10 @@ the bound of four leaves one beat of margin on each side and may miss such a
 column under another random seed. The weights of the other columns and of the
 completion and save chains are not checked.
 
-A ring write that an engine node takes in the first eng_clk cycle after the
-release of ``eng_rst_n`` is dropped, and its answer carries the node's last
-response, as the interface description gives it. eng_reset checks this one
-case, because it shows whether the engine leaves reset on time.
+A ring write that reaches an engine node in the first eng_clk cycle after
+the release of ``eng_rst_n`` comes back unanswered, and the register keeps
+its reset value, as the interface description gives it. eng_reset checks
+this one case, because it shows whether the node leaves reset on time.
 
 Two top-level mutants of the sign-off draw survive. The first holds the
 start flag of write FIFO A's address counter at 1 for engine 3

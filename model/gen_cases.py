@@ -543,14 +543,12 @@ def eng_reset():
     case.ring_read(NODE_TOP, REG_JOBS_ACCEPTED, accepted)
     case.ring_read(NODE_TOP, REG_QUEUE_FREE, QUEUE_ENTRIES)
 
-    # A CONTROL write that engine 0's node takes in the first cycle after the
-    # release finds the engine still in reset and is dropped. Its answer
-    # carries the node's last response, the ENGINE_ID read before the reset.
+    # A CONTROL write that engine 0's node sees in the first eng_clk cycle
+    # after the release finds its ring side still in reset, and comes back
+    # unanswered. The register keeps its reset value.
     case.ring_read(1, REG_ENGINE_ID, 0)
     request = model.pack_ring(model.RING_WRITE, 1, REG_CONTROL, 1)
-    case.reset(DOMAIN_ENG, 8, race=(request,
-                                    model.pack_ring(model.RING_WRITE_ACK, 1, REG_CONTROL, 1),
-                                    model.pack_ring(model.RING_WRITE_ACK, 1, REG_CONTROL, 0)))
+    case.reset(DOMAIN_ENG, 8, race=(request, request, request))
     case.ring_read(1, REG_CONTROL, 0)
     for _ in range(8):
         case.simple_job([case.random.randint(64, 200)])

@@ -1210,11 +1210,10 @@ module alee_sge_tb;
   // Resets
   // ===========================================================================
 
-  // A ring request that an engine node takes in the first eng_clk cycle
-  // after eng_rst_n rises meets engine logic that stays in reset for two
-  // cycles, and the node drops it on leaving reset. The request goes out on
-  // a ring edge that puts the take away from any eng_clk edge, and the
-  // release follows the last eng_clk edge before the take.
+  // A ring request that reaches an engine node in the first eng_clk cycle
+  // after eng_rst_n rises meets a node whose ring side is still in reset.
+  // The request goes out on a ring edge that puts its arrival away from any
+  // eng_clk edge, and the release follows the last eng_clk edge before it.
   task automatic release_eng_racing(input logic [31:0] request, input logic [31:0] expected,
                                     input logic [31:0] alternate);
     realtime taken;
