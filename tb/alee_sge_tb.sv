@@ -73,6 +73,14 @@ module alee_sge_tb;
   localparam logic [1:0] STATUS_FAULT = 2'd1;
   localparam logic [1:0] STATUS_ABORT = 2'd2;
 
+  // Completion bound, descriptor port watch, fence across resets
+  localparam int SET_BOUND      = 7;
+  localparam int SET_READY_JOBS = 8;
+  localparam int QUEUE_ENTRIES  = 128;
+  localparam int READY_MARGIN   = 8;
+  localparam int READY_SLACK    = 32;
+  localparam int FENCE_GRACE    = 8;
+
   // ===========================================================================
   // Design under test
   // ===========================================================================
@@ -354,6 +362,27 @@ module alee_sge_tb;
   logic [31:0]  pt_ctrl_history [4];
   bit           pt_history_valid [4];
 
+  // Completion bound, descriptor port watch, fence across resets
+  int unsigned  bound_cycles         = 0;
+  int unsigned  job_bound            [JOBS];
+  longint       job_due              [JOBS];
+  bit           job_late             [JOBS];
+  int           job_taken            [JOBS];
+  logic [7:0]   hold_mask            = 8'h00;
+
+  int unsigned  ready_jobs           = 0;
+  int unsigned  ready_low            = 0;
+
+  int unsigned  read_measure_minimum = 0;
+  int           read_measure_open    = -1;
+
+  int           fence_pending [$];
+  int           fence_waiting [$];
+  string        fence_what    [$];
+  longint       fence_deadline       = 0;
+
+  string        next_name            = "";
+
   // ===========================================================================
   // Reporting
   // ===========================================================================
@@ -521,6 +550,7 @@ module alee_sge_tb;
         break;
       end
     end
+    watch_register(job);
     active_jobs.push_back(job);
     open_job = job;
   endtask
@@ -568,24 +598,254 @@ module alee_sge_tb;
   // have all been taken on both ports counts as completed here.
   function automatic bit bytes_out(input int job);
     int unsigned done_bytes;
-    if (job_may_abort[job]) return 1'b0;
     done_bytes = (job_expected[job][9:8] == STATUS_OK) ? job_length[job]
                                                        : job_expected[job][79:48] - job_start[job];
+    if (job_may_abort[job]) begin
+      return job_reset_bytes[0][job] == done_bytes && job_reset_bytes[1][job] == done_bytes &&
+             job_top_offset[0][job] + 1 == int'(done_bytes) &&
+             job_top_offset[1][job] + 1 == int'(done_bytes);
+    end
     return job_written[0][job] == done_bytes && job_written[1][job] == done_bytes &&
            job_top_offset[0][job] + 1 == int'(done_bytes) &&
            job_top_offset[1][job] + 1 == int'(done_bytes);
   endfunction
 
   task automatic check_fence(input int job, input string what);
+    bit deferred;
     if (!job_fence[job] || job_fence_seen[job]) return;
     job_fence_seen[job] = 1'b1;
+    deferred = 1'b0;
     for (int other = 0; other < job_count; other++) begin
       if (job_order[other] >= 0 && job_order[other] < job_order[job] && job_open(other) &&
           !bytes_out(other)) begin
+        if (fence_may_wait(other)) begin
+          deferred = 1'b1;
+          continue;
+        end
         fail($sformatf("fenced job tag %02x: %s before job tag %02x, accepted earlier, completed",
                        job_tag[job], what, job_tag[other]));
       end
     end
+    if (deferred) fence_defer(job, what);
+  endtask
+
+  // ===========================================================================
+  // Completion bound, descriptor port watch and fence across resets
+  // ===========================================================================
+
+  function automatic int job_of_tag(input logic [7:0] tag);
+    for (int index = job_count - 1; index >= 0; index--) begin
+      if (job_tag[index] == tag) return index;
+    end
+    return -1;
+  endfunction
+
+  function automatic int beats_total(input int job);
+    int count;
+    count = 0;
+    for (int index = 0; index < job_frags[job]; index++) count += fragment_beats(job_first_frag[job] + index);
+    return count;
+  endfunction
+
+  function automatic int beats_read(input int job);
+    int count;
+    count = job_read_beat[job];
+    for (int index = 0; index < job_read_frag[job] && index < job_frags[job]; index++) begin
+      count += fragment_beats(job_first_frag[job] + index);
+    end
+    return count;
+  endfunction
+
+  function automatic string held_engines();
+    string text;
+    text = "";
+    for (int engine = 0; engine < 8; engine++) begin
+      if (hold_mask[engine]) text = {text, $sformatf(" %0d", engine)};
+    end
+    return (text == "") ? "" : {" while CONTROL.hold is set on engine", text};
+  endfunction
+
+  task automatic watch_register(input int job);
+    job_bound[job] = bound_cycles;
+    job_due[job]   = -1;
+    job_late[job]  = 1'b0;
+    job_taken[job] = 0;
+  endtask
+
+  task automatic watch_accept(input int job, input bit first);
+    job_taken[job]++;
+    if (first && job_bound[job] != 0) job_due[job] = eng_cycle + longint'(job_bound[job]);
+  endtask
+
+  // CONTROL.hold of an engine, as its node acknowledged the write
+  task automatic hold_step(input logic [31:0] request, input logic [31:0] response);
+    if (request[31:30] == 2'd1 && request[29:26] >= 4'd1 && request[29:26] <= 4'd8 &&
+        request[25:20] == 6'h01 && response[31:30] == 2'd3) begin
+      hold_mask[int'(request[29:26]) - 1] = response[0];
+    end
+  endtask
+
+  function automatic int jobs_outstanding();
+    int count;
+    count = 0;
+    foreach (active_jobs[index]) begin
+      if (job_state[active_jobs[index]] == STATE_ACCEPTED) count++;
+    end
+    return count;
+  endfunction
+
+  // Every queue entry holds a descriptor of a job that has not completed
+  function automatic int descriptors_held();
+    int count;
+    count = 0;
+    foreach (active_jobs[index]) begin
+      if (job_state[active_jobs[index]] == STATE_ACCEPTED) count += job_taken[active_jobs[index]];
+    end
+    return count;
+  endfunction
+
+  // An earlier job that a mesh_clk reset may have aborted, and that has
+  // written nothing since, may have retired before the fence was released
+  // while its ABORT completion still waits in the completion FIFO. The
+  // check is kept open while completions leave, and the job must then be
+  // gone without having written a byte.
+  function automatic bit fence_may_wait(input int job);
+    return job_may_abort[job] && job_reset_bytes[0][job] == 0 && job_reset_bytes[1][job] == 0;
+  endfunction
+
+  task automatic fence_defer(input int job, input string what);
+    for (int other = 0; other < job_count; other++) begin
+      if (job_order[other] >= 0 && job_order[other] < job_order[job] && job_open(other) &&
+          !bytes_out(other) && fence_may_wait(other)) begin
+        fence_pending.push_back(job);
+        fence_waiting.push_back(other);
+        fence_what.push_back(what);
+      end
+    end
+    if (fence_deadline < eng_cycle + FENCE_GRACE) fence_deadline = eng_cycle + FENCE_GRACE;
+  endtask
+
+  task automatic watch_step();
+    // Completion bound
+    foreach (active_jobs[index]) begin
+      int job;
+      job = active_jobs[index];
+      if (job_due[job] >= 0 && !job_late[job] && eng_cycle > job_due[job]) begin
+        job_late[job] = 1'b1;
+        fail($sformatf("job tag %02x not completed within %0d eng_clk cycles of its acceptance%s: %0d of %0d beats read, %0d of %0d bytes taken on A and %0d on B, %0d reads outstanding at the fabric",
+                       job_tag[job], job_bound[job], held_engines(), beats_read(job), beats_total(job),
+                       job_written[0][job], job_length[job], job_written[1][job], read_queue.size()));
+      end
+    end
+
+    // desc_ready low with an engine enabled, room in the queue and fewer
+    // jobs outstanding than the stall limit
+    if (ready_jobs != 0 && eng_release_edge >= 3 && desc_valid && desc_ready !== 1'b1 &&
+        enable_mask[7:0] != 8'h00 && jobs_outstanding() < int'(ready_jobs) &&
+        descriptors_held() <= QUEUE_ENTRIES - READY_MARGIN) begin
+      ready_low++;
+      if (ready_low == READY_SLACK) begin
+        fail($sformatf("desc_ready low for %0d eng_clk cycles with a descriptor offered, %0d jobs outstanding (stall at %0d) and at most %0d of %0d queue entries in use",
+                       READY_SLACK, jobs_outstanding(), ready_jobs, descriptors_held(), QUEUE_ENTRIES));
+      end
+    end else begin
+      ready_low = 0;
+    end
+
+    // Deferred fence checks
+    if (cpl_valid === 1'b1 && !cpl_ready) fence_deadline = eng_cycle + FENCE_GRACE;
+    if (fence_pending.size() != 0 && eng_cycle > fence_deadline) begin
+      while (fence_pending.size() != 0) begin
+        int job;
+        int other;
+        string what;
+        job   = fence_pending.pop_front();
+        other = fence_waiting.pop_front();
+        what  = fence_what.pop_front();
+        if (job_open(other) || job_reset_bytes[0][other] != 0 || job_reset_bytes[1][other] != 0) begin
+          fail($sformatf("fenced job tag %02x: %s before job tag %02x, accepted earlier, completed",
+                         job_tag[job], what, job_tag[other]));
+        end
+      end
+    end
+  endtask
+
+  task automatic read_window_check(input real percent);
+    int job;
+    if (read_measure_figure > 1) begin
+      $display("NOTE %s: read port %0.1f beats per 100 mesh_clk cycles from %0.0f to %0.0f ns",
+               test_name, percent, read_measure_start, $realtime);
+    end
+    if (read_measure_minimum != 0 && percent < real'(read_measure_minimum)) begin
+      fail($sformatf("read port took %0.1f beats per 100 mesh_clk cycles in the window, expected at least %0d",
+                     percent, read_measure_minimum));
+    end
+    if (read_measure_open >= 0) begin
+      job = job_of_tag(read_measure_open[7:0]);
+      if (job < 0 || !job_open(job)) begin
+        fail($sformatf("job tag %02x ended before the read rate window closed", read_measure_open[7:0]));
+      end
+    end
+  endtask
+
+  // ===========================================================================
+  // Chained case
+  // ===========================================================================
+  // A run may take a second case file (+then=NAME). It starts from all three
+  // resets and the bench's default settings, and counts its own responses.
+
+  task automatic restart();
+    fabric_latency       = 20;
+    req_ready_pct        = 100;
+    wa_ready_pct         = 100;
+    wb_ready_pct         = 100;
+    cpl_ready_pct        = 100;
+    bound_cycles         = 0;
+    ready_jobs           = 0;
+    stall_next           = 0;
+    pair_on              = 1'b0;
+    read_measure_state   = 0;
+    read_measure_minimum = 0;
+    read_measure_open    = -1;
+    responses            = 0;
+
+    @(posedge eng_clk);
+    #(RELEASE_NS);
+    eng_rst_n    = 1'b0;
+    mesh_rst_n   = 1'b0;
+    ring_rst_n   = 1'b0;
+    accept_count = 0;
+    enable_mask  = 16'h00FF;
+    hold_mask    = 8'h00;
+    repeat (12) @(posedge ring_clk);
+    @(posedge eng_clk);
+    #(RELEASE_NS);
+    eng_rst_n = 1'b1;
+    @(posedge mesh_clk);
+    #(RELEASE_NS);
+    mesh_rst_n = 1'b1;
+    @(posedge ring_clk);
+    #(RELEASE_NS);
+    ring_rst_n    = 1'b1;
+    ring_released = $realtime;
+    wait_eng(20);
+  endtask
+
+  task automatic run_next();
+    string path;
+    if (read_measure_state != 0 && read_measure_state != 4) begin
+      fail("read rate window did not finish inside the case");
+    end
+    restart();
+    test_name = next_name;
+    path = {"tests/cases/", next_name, ".hex"};
+    for (int index = 0; index < COMMANDS; index++) commands[index] = '0;
+    $readmemh(path, commands);
+    if (commands[0] == '0) fail($sformatf("case file %s is missing or empty", path));
+    $display("NOTE %s: case file %s", test_name, path);
+    run_commands();
+    while (!all_done()) @(posedge eng_clk);
+    wait_eng(200);
   endtask
 
   // ===========================================================================
@@ -599,6 +859,7 @@ module alee_sge_tb;
       return;
     end
     entry = desc_queue.pop_front();
+    watch_accept(entry.job, entry.word[168]);
     if (entry.stall != 0 && presented_cycles < entry.stall) begin
       fail($sformatf("descriptor accepted after %0d cycles, expected no acceptance within %0d",
                      presented_cycles, entry.stall));
@@ -632,6 +893,7 @@ module alee_sge_tb;
     end
     completions++;
     last_progress = eng_cycle;
+    fence_deadline = eng_cycle + FENCE_GRACE;
     if (job < 0) begin
       fail($sformatf("completion %020x for tag %02x with no job outstanding", data, data[7:0]));
       return;
@@ -739,6 +1001,7 @@ module alee_sge_tb;
           fail("cpl_valid or cpl_data changed before the transfer");
         end
         if (cpl_valid === 1'b1 && cpl_ready) take_completion(cpl_data);
+        watch_step();
       end
 
       cpl_valid_before = !eng_reset_seen && cpl_valid === 1'b1;
@@ -985,9 +1248,10 @@ module alee_sge_tb;
                $display("FIGURE read_beats_pct %0.1f", percent);
                $display("FIGURE steady_start_ns %0.0f", read_measure_start);
                $display("FIGURE steady_end_ns %0.0f", $realtime);
-             end else begin
+             end else if (read_measure_figure == 1) begin
                $display("FIGURE long_job_read_beats_pct %0.1f", percent);
              end
+             read_window_check(percent);
            end else if (response) begin
              read_measure_count++;
            end
@@ -1201,6 +1465,8 @@ module alee_sge_tb;
                      expected));
     end else if (request[31:20] == {2'd1, 4'd0, 6'd0}) begin
       enable_mask = request[15:0];
+    end else begin
+      hold_step(request, ring_words[0]);
     end
     if (ring_words.size() > 1) fail($sformatf("ring request %08x: %0d words came back", request,
                                               ring_words.size()));
@@ -1272,6 +1538,7 @@ module alee_sge_tb;
            lost_late_beats[1] = 0;
            accept_count = 0;
            enable_mask  = 16'h00FF;
+           hold_mask    = 8'h00;
            repeat (cycles) @(posedge eng_clk);
            if (race_request != '0) begin
              release_eng_racing(race_request, race_expected, race_alternate);
@@ -1332,7 +1599,7 @@ module alee_sge_tb;
       fail($sformatf("case file: wait for tag %02x, which no job has", tag));
       return;
     end
-    while (job_open(job)) @(posedge eng_clk);
+    while (job_open(job) && !job_late[job]) @(posedge eng_clk);
   endtask
 
   task automatic run_commands();
@@ -1368,6 +1635,8 @@ module alee_sge_tb;
             SET_WB_READY:  wb_ready_pct   = data[31:0];
             SET_CPL_READY: cpl_ready_pct  = data[31:0];
             SET_SEED:      data_seed      = data[31:0];
+            SET_BOUND:     bound_cycles   = data[31:0];
+            SET_READY_JOBS: ready_jobs     = data[31:0];
             default:       fail($sformatf("case file: unknown setting %0d", arg));
           endcase
         end
@@ -1427,6 +1696,8 @@ module alee_sge_tb;
             read_measure_delay  = data[31:0];
             read_measure_window = data[63:32];
             read_measure_figure = data[71:64];
+            read_measure_minimum = data[79:72];
+            read_measure_open    = data[88] ? int'(data[87:80]) : -1;
             read_measure_state  = 1;
           end else if (arg == MEASURE_INTERLEAVE) begin
             pair_on        = 1'b1;
@@ -1540,6 +1811,7 @@ module alee_sge_tb;
     run_commands();
     while (!all_done()) @(posedge eng_clk);
     wait_eng(200);
+    if ($value$plusargs("then=%s", next_name)) run_next();
     final_checks();
     finished = 1'b1;
     if (errors == 0) begin
