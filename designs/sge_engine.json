@@ -27,13 +27,13 @@
       "+test=engine",
       "+test=fault_single",
       "+test=fault_double",
-      "+test=fence",
-      "+test=long_job_first",
+      "+test=fence +then=fence_mesh_reset",
+      "+test=long_job_first +then=long_job_open",
       "+test=write_backpressure",
       "+test=eng_reset",
       "+test=mesh_reset",
       "+test=ring_reset",
-      "+test=ring_registers",
+      "+test=ring_registers +then=hold_engine",
       "+test=fault_spread"
     ]
   },

@@ -187,10 +187,55 @@ rate.
                        in FAULTS and JOBS_DONE of every node; each engine saves two
                        contexts, and the 16 resumes run on other engines than the
                        ones that saved them
+   hold_engine         CONTROL.hold on engine 5 and then on engine 0, one job steered
+                       to the held engine by ENABLE and fourteen jobs of 100 to 600
+                       bytes on the other seven, each with a completion bound, the
+                       held job completing once the hold is cleared; runs after
+                       ring_registers
+   long_job_open       one job of ten 65,535-byte fragments on engine 0 and 560 jobs
+                       of 256 to 512 bytes on engines 1 to 7, the descriptor port
+                       watched and the read rate judged while the long job is open;
+                       runs after long_job_first
+   fence_mesh_reset    a fenced job of six fragments on the free engine 7 behind ten
+                       open jobs, with a mesh_clk reset before its release; ten
+                       bursts of random jobs, about a third of them fenced, each
+                       followed by a mesh_clk reset of 3 to 40 cycles; runs after
+                       fence
    ==================  ==============================================================  ===============
 
 The pass-through check runs in every run. Findings R10 and R12 to R16 concern
 timing, floorplan and power, and no simulation covers them.
+
+The last three runs each follow another run in the same simulation, named by
+``+then=NAME``, because the sign-off takes at most twelve runs. The second
+case starts from all three resets and the testbench's default settings.
+
+In hold_engine each of the fourteen jobs must complete within 1,000 eng_clk
+cycles of its acceptance (SET 7). Their 280 beats at most pass the read port
+in 297 eng_clk cycles, and the reservation loop, the engine and the write and
+completion paths add about 150, so the bound is about twice the 450 cycles
+expected. The same jobs took 287 to 446 cycles with no engine held. The held
+engine's JOBS_DONE must read 0 until its hold is cleared and 1 after.
+
+In long_job_open ``desc_ready`` must not stay low for 32 eng_clk cycles while
+a descriptor is offered, an engine is enabled, fewer than 252 jobs are
+outstanding and at most 120 descriptors of jobs not yet completed have been
+accepted (SET 8). Every queue entry holds such a descriptor, so the queue then
+has room, and the margin of 8 entries covers the ingress register and the
+registered ready. The read port must take at least 95 beats per 100 mesh_clk
+cycles in a window of 2,000 cycles that opens 4,000 cycles after the first
+response, with the long job still open. The port's rate is 100, the same
+traffic gives 99.9 in windows that close before 252 job numbers can have
+passed, and one engine alone takes at most 53 at 16 bytes per eng_clk cycle.
+An eng_clk reset ends the run once the window has closed.
+
+In fence_mesh_reset the fence check holds across the resets. An earlier job
+that a reset may have aborted, and that has written nothing since, may already
+have retired while its ABORT completion waits in the completion FIFO. Its
+check stays open while completions leave, until 8 eng_clk cycles pass without
+one, and the job must then have completed without writing a byte. An earlier
+job that has run whole since the reset counts as completed once its bytes are
+out.
 
 5. Figures
 ==========

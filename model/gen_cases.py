@@ -37,6 +37,8 @@ SET_WA_READY = 3
 SET_WB_READY = 4
 SET_CPL_READY = 5
 SET_SEED = 6
+SET_BOUND = 7
+SET_READY_JOBS = 8
 
 WAIT_ALL = 0
 WAIT_TAG = 1
@@ -58,6 +60,7 @@ MEASURE_INTERLEAVE = 2
 
 FIGURE_READ_BEATS = 0
 FIGURE_LONG_JOB_READ_BEATS = 1
+FIGURE_NOTE = 2
 
 NODE_TOP = 0
 REG_ENABLE = 0x00
@@ -71,6 +74,12 @@ REG_FAULTS = 0x03
 QUEUE_ENTRIES = 128
 MESH_RESET_DELAY = 350
 
+# Cases chained behind another run take their regions above its own
+CHAINED_REGION = 1024
+JOBS_STALL = 252
+HOLD_BOUND = 1000
+READ_RATE_MIN = 95
+
 
 class JobRecord:
     def __init__(self, tag, fragments, dst_a, dst_b, start, outcome):
@@ -83,14 +92,14 @@ class JobRecord:
 
 
 class Case:
-    def __init__(self, name, seed, scramble=False):
+    def __init__(self, name, seed, scramble=False, first_region=0):
         self.name = name
         self.seed = seed
         self.random = random.Random(seed)
         self.scramble = scramble
         self.words = []
         self.armed = set()
-        self.next_region = 0
+        self.next_region = first_region
         self.next_tag = 1
         self.set(SET_SEED, seed)
 
@@ -233,8 +242,11 @@ class Case:
         self.ring(request, model.pack_ring(model.RING_WRITE_ACK, node, register, value))
 
     # Measurements
-    def measure_read(self, delay, window, figure):
-        self.emit(OP_MEASURE, MEASURE_READ, delay | (window << 32) | (figure << 64))
+    def measure_read(self, delay, window, figure, minimum=0, open_tag=None):
+        data = delay | (window << 32) | (figure << 64) | (minimum << 72)
+        if open_tag is not None:
+            data |= (open_tag << 80) | (1 << 88)
+        self.emit(OP_MEASURE, MEASURE_READ, data)
 
     def measure_engine(self, tag, low, high):
         self.emit(OP_MEASURE, MEASURE_ENGINE, tag | (low << 32) | (high << 64))
@@ -723,9 +735,98 @@ def fault_spread():
     return case
 
 
+def hold_engine():
+    case = Case("hold_engine", 0x100D, first_region=CHAINED_REGION)
+    case.set(SET_LATENCY, 100)
+
+    # A held engine's job waits, and fourteen jobs on the other seven
+    # engines complete within the bound. The held engine's JOBS_DONE is
+    # known only in the first round.
+    for round_index, engine_id in enumerate((5, 0)):
+        node = engine_id + 1
+        case.ring_write(node, REG_CONTROL, 1)
+        case.ring_write(NODE_TOP, REG_ENABLE, 1 << engine_id)
+        held = case.simple_job([4000])
+        steer(case, ~(1 << engine_id) & 0xFF)
+        case.set(SET_BOUND, HOLD_BOUND)
+        others = [case.simple_job([case.random.randint(100, 600)]) for _ in range(14)]
+        case.set(SET_BOUND, 0)
+        for record in others:
+            case.wait_tag(record.tag)
+        if round_index == 0:
+            case.ring_read(node, REG_JOBS_DONE, 0)
+        case.ring_write(node, REG_CONTROL, 0)
+        case.wait_tag(held.tag)
+        if round_index == 0:
+            case.ring_read(node, REG_JOBS_DONE, 1)
+    case.ring_write(NODE_TOP, REG_ENABLE, 0x00FF)
+    case.wait_all()
+    return case
+
+
+def long_job_open():
+    case = Case("long_job_open", 0x100E, first_region=CHAINED_REGION)
+    case.set(SET_LATENCY, 100)
+    case.set(SET_READY_JOBS, JOBS_STALL)
+
+    # The long job spans six regions of source and destination
+    case.ring_write(NODE_TOP, REG_ENABLE, 0x0001)
+    source, dst_a, dst_b = case.region()
+    case.next_region += 5
+    long_job = case.job(case.fragments(source, [65535] * 10), dst_a, dst_b)
+    steer(case, 0x00FE)
+
+    # The window opens once 252 job numbers have passed the long job's and
+    # the queue would have drained behind them
+    case.measure_read(4000, 2000, FIGURE_NOTE, READ_RATE_MIN, long_job.tag)
+    for _ in range(560):
+        case.simple_job([case.random.randint(256, 512)])
+
+    # An eng_clk reset ends the long job once the window has closed
+    case.wait_responses(6200)
+    case.reset(DOMAIN_ENG, 30)
+    case.wait_all()
+    return case
+
+
+def fence_mesh_reset():
+    case = Case("fence_mesh_reset", 0x100F, first_region=CHAINED_REGION)
+    case.set(SET_LATENCY, 100)
+
+    # Seven jobs of four 2 KB fragments on engines 0 to 6, and three queued
+    # behind them on engines 0 to 2 that no read can have reached at the
+    # reset. The fenced job of six fragments goes to the free engine 7.
+    case.ring_write(NODE_TOP, REG_ENABLE, 0x007F)
+    for _ in range(7):
+        case.simple_job([2048] * 4)
+    for _ in range(3):
+        case.simple_job([1024, 1024], must_run=True)
+    case.wait_cycles(150)
+    case.ring_write(NODE_TOP, REG_ENABLE, 0x0080)
+    source, dst_a, dst_b = case.region()
+    fragments = case.fragments(source, [100, 180, 96, 150, 200, 170], offsets=[7, 29, 3, 17, 25, 11])
+    assert len(beats(fragments)) == 35
+    case.job(fragments, dst_a, dst_b, fence=True)
+    case.wait_cycles(60)
+    case.reset(DOMAIN_MESH, 10)
+    case.ring_write(NODE_TOP, REG_ENABLE, 0x00FF)
+    case.wait_all()
+
+    # Random jobs on every engine, about a third of them fenced, across ten
+    # mesh_clk resets of 3 to 40 cycles
+    for _ in range(10):
+        for _ in range(case.random.randint(10, 16)):
+            lengths = [case.random.randint(32, 600) for _ in range(case.random.randint(1, 6))]
+            case.simple_job(lengths, fence=case.random.random() < 0.35)
+        case.wait_cycles(case.random.randint(30, 300))
+        case.reset(DOMAIN_MESH, case.random.randint(3, 40))
+    case.wait_all()
+    return case
+
+
 RUNS = [workload, long_job_first, engine, fault_single, fault_double, fence,
         write_backpressure, eng_reset, mesh_reset, ring_reset, ring_registers,
-        fault_spread]
+        fault_spread, hold_engine, long_job_open, fence_mesh_reset]
 
 
 def main():
