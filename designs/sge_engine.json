@@ -27,16 +27,14 @@
       "+test=engine",
       "+test=fault_single",
       "+test=fault_double",
-      "+test=fence",
-      "+test=long_job_first",
+      "+test=fence +then=fence_mesh_reset",
+      "+test=long_job_first +then=long_job_open",
       "+test=write_backpressure",
-      "+test=eng_reset",
-      "+test=mesh_reset",
+      "+test=eng_reset +then=ring_eng_reset",
+      "+test=mesh_reset +then=mesh_reset_pulse",
       "+test=ring_reset",
-      "+test=ring_registers",
-      "+test=fault_spread",
-      "+test=mesh_reset_pulse",
-      "+test=ring_eng_reset"
+      "+test=ring_registers +then=hold_engine",
+      "+test=fault_spread"
     ]
   },
   "spec": "doc/specification.rst",
