@@ -85,6 +85,83 @@ module sge_control
   assign hold = flush || (tail_count != '0);
 
   // ------------------------------------------------------------------
+  // Copy of the engines' CONTROL.hold
+  // ------------------------------------------------------------------
+  // A word that leaves the top's node reaches engine 0's node in the
+  // same ring cycle and the other nodes later. Every CONTROL write among
+  // these words crosses by a toggle handshake built like the nodes' own,
+  // so the copy changes with engine 0's register and ahead of the other
+  // engines', and drops a write that the nodes drop around a reset.
+  logic               hold_write;
+  logic               hold_toggle;
+  logic [2:0]         hold_engine;
+  logic               hold_value;
+  logic               hold_seen;
+  logic               hold_aligned;
+  logic               hold_ack;
+  logic [ENGINES-1:0] engine_hold;
+  logic [ENGINES-1:0] engine_hold_next;
+
+  assign hold_write = ring_node_valid && (ring_node_data[31:30] == RING_WRITE)
+                      && (ring_node_data[29:26] != 4'd0) && (ring_node_data[29:26] <= 4'(ENGINES))
+                      && (ring_node_data[25:20] == 6'h01);
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      hold_toggle <= 1'b0;
+    end else if (hold_write) begin
+      hold_toggle <= ~hold_toggle;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (hold_write) begin
+      hold_engine <= 3'(ring_node_data[29:26] - 4'd1);
+      hold_value  <= ring_node_data[0];
+    end
+  end
+
+  sge_sync_bit u_hold_sync (
+    .clk (clk),
+    .d   (hold_toggle),
+    .q   (hold_seen)
+  );
+
+  always_comb begin
+    engine_hold_next = engine_hold;
+    if (ring_rst_eng_n && hold_aligned && (hold_seen != hold_ack)) begin
+      engine_hold_next[hold_engine] = hold_value;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_aligned <= 1'b0;
+      hold_ack     <= 1'b0;
+      engine_hold  <= '0;
+    end else begin
+      engine_hold <= engine_hold_next;
+      if (!ring_rst_eng_n) begin
+        hold_aligned <= 1'b0;
+      end else if (!hold_aligned) begin
+        hold_aligned <= 1'b1;
+        hold_ack     <= hold_seen;
+      end else if (hold_seen != hold_ack) begin
+        hold_ack <= hold_seen;
+      end
+    end
+  end
+
+  // The scheduler registers its stop terms from the values of the next
+  // cycle, so that the flush hold and an engine's hold reach its request
+  // logic as one register each.
+  logic               hold_next;
+  logic [ENGINES-1:0] stop_next;
+
+  assign hold_next = !fab_rst_n || flush || (tail_count > 3'd1);
+  assign stop_next = {ENGINES{hold_next}} | engine_hold_next;
+
+  // ------------------------------------------------------------------
   // Descriptor intake and assignment
   // ------------------------------------------------------------------
   logic               in_valid;
@@ -208,6 +285,7 @@ module sge_control
     .clk              (clk),
     .rst_n            (rst_n),
     .hold             (hold),
+    .stop_next        (stop_next),
     .unwalked_any     (unwalked_any),
     .walk_valid       (walk_valid),
     .walk_engine      (walk_engine),

@@ -9,6 +9,7 @@ module sge_ctl_sched
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   hold,
+  input  logic [ENGINES-1:0]     stop_next,
 
   // Queue walk
   input  logic [ENGINES-1:0]     unwalked_any,
@@ -56,6 +57,21 @@ module sge_ctl_sched
   logic [1:0]             pending    [ENGINES];
 
   // ------------------------------------------------------------------
+  // Stop term
+  // ------------------------------------------------------------------
+  // The flush hold or the engine's CONTROL.hold in this cycle, taken from
+  // a register.
+  logic [ENGINES-1:0] read_stop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_stop <= '0;
+    end else begin
+      read_stop <= stop_next;
+    end
+  end
+
+  // ------------------------------------------------------------------
   // Walk choice
   // ------------------------------------------------------------------
   logic [ENGINES-1:0] walk_request;
@@ -66,7 +82,7 @@ module sge_ctl_sched
 
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
-      walk_request[e] = unwalked_any[e] && !hold
+      walk_request[e] = unwalked_any[e] && !read_stop[e]
                         && !(walk_valid && walk_engine == 3'(e))
                         && (3'(slot_count[e]) + 3'(pending[e]) < 3'(SLOTS));
     end
@@ -195,7 +211,7 @@ module sge_ctl_sched
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
       issue_request[e] = (slot_count[e] != '0) && !slot_hold[e][0]
-                         && (inflight[e] < 7'(READ_CAP)) && !hold;
+                         && (inflight[e] < 7'(READ_CAP)) && !read_stop[e];
     end
   end
 
