@@ -221,7 +221,7 @@ per eng_clk cycle, in round robin among the engines with work. Each request
 takes one of the 128 reservations, which is returned when its beat leaves the
 response FIFO, and an engine may hold at most READ_CAP of them. The owner
 queue holds the engine and job number (11 bits) of every read in request
-order. A fenced first descriptor waits in its engine's fence slot
+order. A fenced first descriptor waits in its fragment slot under a read hold
 (section 7.3).
 
 *Read-data broadcast.* The response FIFO head goes to its owner engine when
@@ -659,13 +659,17 @@ retired when its completion record reaches the completion FIFO, which happens
 only after both of its end-of-job marks have left the write ports. The
 pointer passes one retired job per cycle.
 
-Each engine has one fence slot, which holds the number of its fenced first
-descriptor not yet dispatched. The scheduler takes up no fenced first
-descriptor before its release, so it stops walking that engine's list there.
-Jobs behind it on that engine wait, and other engines go on. A fenced job
-therefore issues no read, and no beat of it can stand at the head of the
-shared in-order response FIFO waiting for a credit that the fence withholds.
-The cost is the read latency once per fenced job.
+The scheduler takes a fenced first descriptor into its fragment slot with a
+read hold, which ends at the job's release, and the slots behind it on that
+engine are read only after it. Its records are sent once walked. A mesh_clk
+reset clears the slots, and the rest of the job carries no fence bit. The
+dispatcher therefore keeps, per engine, the number of the last first record
+sent and whether that job is fenced with records still to send, and an engine
+whose walk restarts inside such a job walks nothing until the job's release.
+Jobs behind a fenced job on its engine wait, and other engines go on. A
+fenced job therefore issues no read before its release, and no beat of it can
+stand at the head of the shared in-order response FIFO waiting for a credit
+that the fence withholds. The cost is the read latency once per fenced job.
 
 7.4 Fault
 ---------

@@ -272,20 +272,22 @@ module sge_control
   // ------------------------------------------------------------------
   // Reads
   // ------------------------------------------------------------------
-  logic             owner_push;
-  logic [2:0]       owner_engine;
-  logic [SEQ_W-1:0] owner_seq;
-  logic             release_valid;
-  logic [2:0]       release_engine;
-  logic             fault_valid;
-  logic [2:0]       fault_engine;
-  logic [SEQ_W-1:0] fault_seq;
+  logic               owner_push;
+  logic [2:0]         owner_engine;
+  logic [SEQ_W-1:0]   owner_seq;
+  logic               release_valid;
+  logic [2:0]         release_engine;
+  logic               fault_valid;
+  logic [2:0]         fault_engine;
+  logic [SEQ_W-1:0]   fault_seq;
+  logic [ENGINES-1:0] fence_pending;
 
   sge_ctl_sched u_sched (
     .clk              (clk),
     .rst_n            (rst_n),
     .hold             (hold),
     .stop_next        (stop_next),
+    .fence_pending    (fence_pending),
     .unwalked_any     (unwalked_any),
     .walk_valid       (walk_valid),
     .walk_engine      (walk_engine),
@@ -348,6 +350,7 @@ module sge_control
     .rst_n                (rst_n),
     .hold                 (hold),
     .flush                (flush),
+    .oldest               (oldest),
     .walked_any           (walked_any),
     .dispatch_pick        (dispatch_pick),
     .dispatch_valid       (dispatch_valid),
@@ -367,7 +370,8 @@ module sge_control
     .eng_dsp_flush        (eng_dsp_flush),
     .eng_dsp_credit       (eng_dsp_credit),
     .eng_ctx_load_valid   (eng_ctx_load_valid),
-    .eng_ctx_load_data    (eng_ctx_load_data)
+    .eng_ctx_load_data    (eng_ctx_load_data),
+    .fence_pending        (fence_pending)
   );
 
   // ------------------------------------------------------------------

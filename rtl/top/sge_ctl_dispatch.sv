@@ -10,6 +10,7 @@ module sge_ctl_dispatch
   input  logic               rst_n,
   input  logic               hold,
   input  logic               flush,
+  input  logic [SEQ_W-1:0]   oldest,
 
   // Queue
   input  logic [ENGINES-1:0] walked_any,
@@ -35,7 +36,10 @@ module sge_ctl_dispatch
   output logic               eng_dsp_flush,
   input  logic [ENGINES-1:0] eng_dsp_credit,
   output logic [ENGINES-1:0] eng_ctx_load_valid,
-  output logic [CTX_W-1:0]   eng_ctx_load_data
+  output logic [CTX_W-1:0]   eng_ctx_load_data,
+
+  // Scheduler
+  output logic [ENGINES-1:0] fence_pending
 );
 
   // ------------------------------------------------------------------
@@ -171,6 +175,44 @@ module sge_ctl_dispatch
     end
     if (load_data_valid) begin
       context_data <= load_data;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Fenced job partly sent
+  // ------------------------------------------------------------------
+  // Per engine, whether the last first record sent was fenced, its job
+  // still has records to send and its fence is not yet released. The
+  // scheduler reads it when it rewinds.
+  logic               record_new;
+  logic [ENGINES-1:0] fence_open;
+  logic [SEQ_W-1:0]   fence_seq [ENGINES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_new <= 1'b0;
+      fence_open <= '0;
+    end else begin
+      record_new <= dispatch_word_valid;
+      for (int e = 0; e < ENGINES; e++) begin
+        if (record_new && record_engine == 3'(e)) begin
+          fence_open[e] <= (record[25] || (fence_open[e] && !record[21])) && !record[22];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENGINES; e++) begin
+      if (record_new && record_engine == 3'(e) && record[21]) begin
+        fence_seq[e] <= record[47:40];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      fence_pending[e] = fence_open[e] && (fence_seq[e] != oldest);
     end
   end
 

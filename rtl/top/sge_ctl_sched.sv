@@ -10,6 +10,7 @@ module sge_ctl_sched
   input  logic                   rst_n,
   input  logic                   hold,
   input  logic [ENGINES-1:0]     stop_next,
+  input  logic [ENGINES-1:0]     fence_pending,
 
   // Queue walk
   input  logic [ENGINES-1:0]     unwalked_any,
@@ -57,17 +58,40 @@ module sge_ctl_sched
   logic [1:0]             pending    [ENGINES];
 
   // ------------------------------------------------------------------
-  // Stop term
+  // Fence wait after a rewind
   // ------------------------------------------------------------------
-  // The flush hold or the engine's CONTROL.hold in this cycle, taken from
-  // a register.
+  // A rewind restarts each walk at the engine's first record not yet
+  // sent. Where that record lies inside a fenced job whose first record
+  // has been sent, the rest of the job carries no fence bit, so the walk
+  // of that engine waits for the job's release instead.
+  logic [ENGINES-1:0] fence_wait;
+  logic [ENGINES-1:0] fence_wait_next;
+
+  assign fence_wait_next = hold ? fence_pending : (fence_wait & fence_pending);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fence_wait <= '0;
+    end else begin
+      fence_wait <= fence_wait_next;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Stop terms
+  // ------------------------------------------------------------------
+  // Each is the flush hold or the engine's CONTROL.hold in this cycle,
+  // and for the walk also its fence wait, taken from registers.
   logic [ENGINES-1:0] read_stop;
+  logic [ENGINES-1:0] walk_stop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_stop <= '0;
+      walk_stop <= '0;
     end else begin
       read_stop <= stop_next;
+      walk_stop <= stop_next | fence_wait_next;
     end
   end
 
@@ -82,7 +106,7 @@ module sge_ctl_sched
 
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
-      walk_request[e] = unwalked_any[e] && !read_stop[e]
+      walk_request[e] = unwalked_any[e] && !walk_stop[e]
                         && !(walk_valid && walk_engine == 3'(e))
                         && (3'(slot_count[e]) + 3'(pending[e]) < 3'(SLOTS));
     end
