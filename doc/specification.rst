@@ -221,7 +221,7 @@ per eng_clk cycle, in round robin among the engines with work. Each request
 takes one of the 128 reservations, which is returned when its beat leaves the
 response FIFO, and an engine may hold at most READ_CAP of them. The owner
 queue holds the engine and job number (11 bits) of every read in request
-order. A fenced first descriptor waits in its engine's fence slot
+order. A fenced first descriptor waits in its fragment slot under a read hold
 (section 7.3).
 
 *Read-data broadcast.* The response FIFO head goes to its owner engine when
@@ -296,8 +296,16 @@ synchronizers both ways. The response data waits in an eng_clk
 register, which the ring side reads once it has seen the acknowledge toggle.
 The registers themselves live in eng_clk. A write to a read-only register is
 ignored and acknowledged with the register's value, and an unknown register
-reads 0. An engine whose CONTROL.hold is set starts no new job, and the jobs
-assigned to it wait.
+reads 0. An engine whose CONTROL.hold is set starts no new job. The top keeps
+a copy of every engine's hold, taken from the CONTROL writes that leave its
+own node through a toggle handshake built like the nodes' own. The copy
+changes in the same cycle as engine 0's register and ahead of the other
+engines' registers. While it is set, the scheduler takes up no fragment of
+that engine and issues no read for it, so every job assigned to the engine
+waits, a started one included. Beats of reads issued before the hold still
+arrive. Those of a job that the engine has not started when its hold is set
+find room only in its landing buffer, and the rest stop the response FIFO
+until the hold is cleared.
 
 *Pass-through.* The 544-bit bus passes through two mesh_clk register stages
 in the spine. Both control stages reset to zero on mesh_rst_n, and the data
@@ -656,13 +664,17 @@ retired when its completion record reaches the completion FIFO, which happens
 only after both of its end-of-job marks have left the write ports. The
 pointer passes one retired job per cycle.
 
-Each engine has one fence slot, which holds the number of its fenced first
-descriptor not yet dispatched. The scheduler takes up no fenced first
-descriptor before its release, so it stops walking that engine's list there.
-Jobs behind it on that engine wait, and other engines go on. A fenced job
-therefore issues no read, and no beat of it can stand at the head of the
-shared in-order response FIFO waiting for a credit that the fence withholds.
-The cost is the read latency once per fenced job.
+The scheduler takes a fenced first descriptor into its fragment slot with a
+read hold, which ends at the job's release, and the slots behind it on that
+engine are read only after it. Its records are sent once walked. A mesh_clk
+reset clears the slots, and the rest of the job carries no fence bit. The
+dispatcher therefore keeps, per engine, the number of the last first record
+sent and whether that job is fenced with records still to send, and an engine
+whose walk restarts inside such a job walks nothing until the job's release.
+Jobs behind a fenced job on its engine wait, and other engines go on. A
+fenced job therefore issues no read before its release, and no beat of it can
+stand at the head of the shared in-order response FIFO waiting for a credit
+that the fence withholds. The cost is the read latency once per fenced job.
 
 7.4 Fault
 ---------
