@@ -296,16 +296,16 @@ synchronizers both ways. The response data waits in an eng_clk
 register, which the ring side reads once it has seen the acknowledge toggle.
 The registers themselves live in eng_clk. A write to a read-only register is
 ignored and acknowledged with the register's value, and an unknown register
-reads 0. An engine whose CONTROL.hold is set starts no new job. The top keeps
-a copy of every engine's hold, taken from the CONTROL writes that leave its
-own node through a toggle handshake built like the nodes' own. The copy
-changes in the same cycle as engine 0's register and ahead of the other
+reads 0. The hold of CONTROL takes effect at the top's scheduler, which
+keeps a copy of every engine's hold, taken from the CONTROL writes that leave
+the top's own node through a toggle handshake built like the nodes' own. The
+copy changes in the same cycle as engine 0's register and ahead of the other
 engines' registers. While it is set, the scheduler takes up no fragment of
 that engine and issues no read for it, so every job assigned to the engine
-waits, a started one included. Beats of reads issued before the hold still
-arrive. Those of a job that the engine has not started when its hold is set
-find room only in its landing buffer, and the rest stop the response FIFO
-until the hold is cleared.
+waits, a started one included. The engine's job control does not look at
+the hold, so it starts every job whose records it has and takes every beat
+of reads issued before the hold, and no beat of a held engine can stand at
+the head of the response FIFO.
 
 *Pass-through.* The 544-bit bus passes through two mesh_clk register stages
 in the spine. Both control stages reset to zero on mesh_rst_n, and the data

@@ -113,7 +113,6 @@ module sge_engine #(
   // Job control
   // ------------------------------------------------------------------
   logic         flush;
-  logic         hold;
   logic         head_valid;
   logic         head_fault;
   logic         cmd_ready;
@@ -151,7 +150,6 @@ module sge_engine #(
     .ctx_load_valid  (ctx_load_valid),
     .ctx_load_data   (ctx_load_data),
     .flush           (flush),
-    .hold            (hold),
     .head_valid      (head_valid),
     .head_fault      (head_fault),
     .cmd_ready       (cmd_ready),
@@ -315,8 +313,7 @@ module sge_engine #(
     .ring_rst_eng_n (ring_rst_eng_n),
     .engine_id      (engine_id),
     .jobs_done      (jobs_done),
-    .faults         (faults),
-    .hold           (hold)
+    .faults         (faults)
   );
 
 endmodule

@@ -17,7 +17,6 @@ module sge_engine_job
   input  logic         ctx_load_valid,
   input  logic [127:0] ctx_load_data,
   output logic         flush,
-  input  logic         hold,
 
   // Beat commands to the packer
   input  logic         head_valid,
@@ -245,7 +244,7 @@ module sge_engine_job
   // Ends of aborted jobs are pushed again after a flush
   assign replay = end_open && !(active && end_ptr == intake_ptr);
   assign start  = !replay && !active && slot_ready && slot_first[h] &&
-                  (in_flight < 3'(JOBS)) && !hold;
+                  (in_flight < 3'(JOBS));
   assign step   = !replay && active && slot_ready && (!expects_beats || head_valid);
 
   assign record_done = step && (!expects_beats || last_beat);

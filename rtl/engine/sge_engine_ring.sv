@@ -21,8 +21,7 @@ module sge_engine_ring
   input  logic        ring_rst_eng_n,
   input  logic [2:0]  engine_id,
   input  logic [15:0] jobs_done,
-  input  logic [15:0] faults,
-  output logic        hold
+  input  logic [15:0] faults
 );
 
   // ------------------------------------------------------------------
@@ -106,6 +105,7 @@ module sge_engine_ring
   // request taken before it is performed once the registers leave reset.
   logic        aligned;
   logic        perform;
+  logic        hold;
   logic [15:0] read_value;
 
   assign perform = rst_n && ring_rst_eng_n && aligned && (request_seen != ack_toggle);
