@@ -809,10 +809,16 @@ module alee_sge_tb;
     read_measure_open    = -1;
     responses            = 0;
 
+    // Each reset falls just after an edge of its own clock, as in a reset
+    // run, so that no edge meets it at the instant it falls
     @(posedge eng_clk);
     #(RELEASE_NS);
     eng_rst_n    = 1'b0;
+    @(posedge mesh_clk);
+    #(RELEASE_NS);
     mesh_rst_n   = 1'b0;
+    @(posedge ring_clk);
+    #(RELEASE_NS);
     ring_rst_n   = 1'b0;
     accept_count = 0;
     enable_mask  = 16'h00FF;
