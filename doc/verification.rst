@@ -216,8 +216,13 @@ rate.
    hold_engine         CONTROL.hold on engine 5 and then on engine 0, one job steered
                        to the held engine by ENABLE and fourteen jobs of 100 to 600
                        bytes on the other seven, each with a completion bound, the
-                       held job completing once the hold is cleared; runs after
-                       ring_registers
+                       held job completing once the hold is cleared; then four
+                       rounds on a busy engine (3, 6, 1, 4), each steering a
+                       6,000-byte job and two of 400 bytes to it and setting the
+                       hold 150, 250, 275 or 300 eng_clk cycles later, from the
+                       long job's reads to after the short jobs' reads, with the
+                       same fourteen bounded jobs elsewhere and every held job
+                       completing after the clear; runs after ring_registers
    long_job_open       one job of ten 65,535-byte fragments on engine 0 and 560 jobs
                        of 256 to 512 bytes on engines 1 to 7, the descriptor port
                        watched and the read rate judged while the long job is open;

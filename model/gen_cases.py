@@ -84,6 +84,9 @@ MESH_RESET_DELAY = 350
 CHAINED_REGION = 1024
 JOBS_STALL = 252
 HOLD_BOUND = 1000
+HOLD_BUSY_ROUNDS = ((3, 150), (6, 250), (1, 275), (4, 300))
+HOLD_LONG_BYTES = 6000
+HOLD_SHORT_BYTES = 400
 READ_RATE_MIN = 95
 
 
@@ -805,7 +808,31 @@ def hold_engine():
         case.wait_tag(held.tag)
         if round_index == 0:
             case.ring_read(node, REG_JOBS_DONE, 1)
+
+    # The hold falls while the held engine still works on a long job, with
+    # two short jobs assigned behind it. The delay in eng_clk cycles moves
+    # the hold from the long job's reads to after the short jobs' reads.
+    # A short job has more beats than the landing buffer holds, so a held
+    # engine that refused the beats of reads issued before the hold would
+    # leave one at the head of the response FIFO.
     case.ring_write(NODE_TOP, REG_ENABLE, 0x00FF)
+    for engine_id, delay in HOLD_BUSY_ROUNDS:
+        node = engine_id + 1
+        case.ring_write(NODE_TOP, REG_ENABLE, 1 << engine_id)
+        assigned = [case.simple_job([HOLD_LONG_BYTES])]
+        assigned += [case.simple_job([HOLD_SHORT_BYTES]) for _ in range(2)]
+        case.wait_cycles(delay)
+        case.ring_write(node, REG_CONTROL, 1)
+        steer(case, ~(1 << engine_id) & 0xFF)
+        case.set(SET_BOUND, HOLD_BOUND)
+        others = [case.simple_job([case.random.randint(100, 600)]) for _ in range(14)]
+        case.set(SET_BOUND, 0)
+        for record in others:
+            case.wait_tag(record.tag)
+        case.ring_write(node, REG_CONTROL, 0)
+        for record in assigned:
+            case.wait_tag(record.tag)
+        case.ring_write(NODE_TOP, REG_ENABLE, 0x00FF)
     case.wait_all()
     return case
 
