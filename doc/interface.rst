@@ -433,7 +433,10 @@ ignored on a write and read as 0.
 
 A job is assigned to the enabled engine with the fewest jobs assigned and not
 completed, the lowest index first among equals. Jobs assigned to a held engine
-wait until the hold is cleared.
+wait until the hold is cleared, and other engines go on. The hold takes effect
+when the write passes node 0, before its acknowledge, and reads issued for the
+engine before then are still taken, so a job whose reads had begun goes on as
+far as those reads take it, to its end where every read was issued.
 
 7. Partition ports
 ==================
