@@ -113,6 +113,16 @@ reason = "acknowledge toggle back into ring_clk through u_control.u_ring.u_ack_s
 # The top's node sees the eng_clk reset only as its synchronizer's output
 [[crossing]]
 scheme = "synchroniser"
+from   = ["u_control.hold_toggle*"]
+reason = "toggle of each CONTROL write seen leaving the top's ring node, into eng_clk through u_control.u_hold_sync, for the scheduler's copy of the engines' holds"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.hold_engine*", "u_control.hold_value*"]
+reason = "engine and value of that CONTROL write, held in ring_clk registers from the toggle on; eng_clk reads them only when the synchronized toggle differs"
+
+[[crossing]]
+scheme = "synchroniser"
 from   = ["u_clocks_resets.u_eng_rst_sync.stage2*"]
 reason = "synchronized eng_clk reset as a level into ring_clk through u_control.u_ring.u_eng_reset_sync, so that the top's ring node takes no request while the eng_clk registers are in reset"
 
