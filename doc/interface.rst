@@ -436,7 +436,9 @@ completed, the lowest index first among equals. Jobs assigned to a held engine
 wait until the hold is cleared, and other engines go on. The hold takes effect
 when the write passes node 0, before its acknowledge, and reads issued for the
 engine before then are still taken, so a job whose reads had begun goes on as
-far as those reads take it, to its end where every read was issued.
+far as those reads take it, to its end where every read was issued. A
+CONTROL write that comes back unanswered must be sent again until it is
+acknowledged, because node 0 has already taken its hold.
 
 7. Partition ports
 ==================
