@@ -90,7 +90,7 @@ behind wrappers.
    alee_sge    descriptor queue           eng_clk            ingress register, two SRAM banks, per-engine linked lists, free list,
                                                              job assignment
    alee_sge    read scheduler             eng_clk            per-engine walk, three fragment slots per engine, round robin,
-                                                             reservations, READ_CAP, fence slot, fault skip by job number, flush
+                                                             reservations, READ_CAP, fence read hold, fault skip by job number, flush
                                                              rewind
    alee_sge    read request and response  eng_clk, mesh_clk  request FIFO (flops), fr_req register, response FIFO (four 128x64
                                                              regfiles), outstanding-read count and drain
@@ -983,7 +983,7 @@ The top is about 4.8 times its estimate, for the following reasons:
   2 x 16 start addresses and 2 x 8 address counters of 43 bits, with their
   read muxes.
 * The job control holds the owner queue (128 x 11 bits), three fragment slots
-  per engine with their beat counts, the fence slots, the free-list FIFO, the
+  per engine with their beat counts and read holds, the free-list FIFO, the
   list pointers, and the completion and save buffers of every engine.
 
 The first synthesis of the datapath, with credits on the write beats, skids
