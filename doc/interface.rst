@@ -123,10 +123,11 @@ enter back to back in job order, the first with ``first`` set and the last
 with ``last`` set; descriptors of other jobs do not come between them. The
 job is assigned to an engine when its first descriptor is accepted.
 ``desc_ready`` is driven by a register and is low while eng_clk is in reset,
-while the queue is full, and while no engine is enabled for a first
-descriptor. Because the ready is registered, one first descriptor offered
-right after a job's last one can be accepted while ENABLE is 0; it waits in
-the input buffer until an engine is enabled.
+while the queue is full, while no engine is enabled for a first descriptor,
+and while the block has no free job number ready for the next job (*Alee-SGE
+block specification*, section 7.2). Because the ready is registered, one
+first descriptor offered right after a job's last one can be accepted while
+ENABLE is 0; it waits in the input buffer until an engine is enabled.
 
 2.2 Completion port
 -------------------

@@ -639,7 +639,17 @@ the lowest index among equals. A resume is a new job for numbering and
 assignment and may run on any engine. The descriptor port stalls while 252
 jobs are outstanding. At most about 230 can be outstanding (128 queue entries
 and, per engine, four slots, one running job, four completions waiting and
-two in the chain), so the stall is a safety check.
+two in the chain), so that stall is a safety check. Job numbers skip 255 and
+every number still held. A number is held from its job's acceptance until the
+tracker's pointer (section 7.3) has passed it after the job retired. When no
+number is free, the pointer sets aside the open job it stands at and moves on,
+and the job keeps its number until it retires. The first two jobs set aside
+are kept in order. Beyond them only a job known not to be fenced is set aside,
+and the two places take no new job until every set-aside job has retired. The
+tracker keeps the numbers of four fenced jobs ahead of the pointer, and while
+more are ahead it counts every job at the pointer as fenced. The port
+therefore also stalls while no number is free and the job at the pointer is
+fenced, or counted as fenced, and cannot be set aside.
 
 7.3 Fence
 ---------

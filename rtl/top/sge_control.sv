@@ -94,6 +94,13 @@ module sge_control
   logic [7:0]         free_entries;
   logic [ENGINES-1:0] enable;
   logic [SEQ_W-1:0]   oldest;
+  logic               number_valid;
+  logic [SEQ_W-1:0]   number_seq;
+  logic               number_fence;
+  logic [SEQ_W-1:0]   search_seq;
+  logic               numbers_full;
+  logic               search_held;
+  logic               search_blocked;
   logic [15:0]        jobs_accepted;
   logic               choice_valid;
   logic [2:0]         choice;
@@ -104,19 +111,26 @@ module sge_control
   logic [SEQ_W-1:0]   retire_seq;
 
   sge_ctl_ingress u_ingress (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .desc_valid    (desc_valid),
-    .desc_ready    (desc_ready),
-    .desc_data     (desc_data),
-    .head_valid    (in_valid),
-    .head_data     (in_data),
-    .head_seq      (in_seq),
-    .take          (in_take),
-    .free_entries  (free_entries),
-    .any_enabled   (enable != '0),
-    .oldest        (oldest),
-    .jobs_accepted (jobs_accepted)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .desc_valid     (desc_valid),
+    .desc_ready     (desc_ready),
+    .desc_data      (desc_data),
+    .head_valid     (in_valid),
+    .head_data      (in_data),
+    .head_seq       (in_seq),
+    .take           (in_take),
+    .free_entries   (free_entries),
+    .any_enabled    (enable != '0),
+    .retire_valid   (retire_valid),
+    .number_valid   (number_valid),
+    .number_seq     (number_seq),
+    .number_fence   (number_fence),
+    .search_seq     (search_seq),
+    .numbers_full   (numbers_full),
+    .search_held    (search_held),
+    .search_blocked (search_blocked),
+    .jobs_accepted  (jobs_accepted)
   );
 
   sge_ctl_assign u_assign (
@@ -380,11 +394,18 @@ module sge_control
   );
 
   sge_ctl_fence u_fence (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .retire_valid (retire_valid),
-    .retire_seq   (retire_seq),
-    .oldest       (oldest)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .retire_valid   (retire_valid),
+    .retire_seq     (retire_seq),
+    .number_valid   (number_valid),
+    .number_seq     (number_seq),
+    .number_fence   (number_fence),
+    .search_seq     (search_seq),
+    .numbers_full   (numbers_full),
+    .search_held    (search_held),
+    .search_blocked (search_blocked),
+    .oldest         (oldest)
   );
 
   // ------------------------------------------------------------------

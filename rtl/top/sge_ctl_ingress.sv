@@ -23,7 +23,14 @@ module sge_ctl_ingress
   input  logic              any_enabled,
 
   // Job numbers
-  input  logic [SEQ_W-1:0]  oldest,
+  input  logic              retire_valid,
+  output logic              number_valid,
+  output logic [SEQ_W-1:0]  number_seq,
+  output logic              number_fence,
+  output logic [SEQ_W-1:0]  search_seq,
+  output logic              numbers_full,
+  input  logic              search_held,
+  input  logic              search_blocked,
   output logic [15:0]       jobs_accepted
 );
 
@@ -36,12 +43,18 @@ module sge_ctl_ingress
   logic              read_sel;
   logic              write_sel;
   logic              accept;
-  logic [SEQ_W-1:0]  next_seq;
+  logic [SEQ_W-1:0]  free_seq [3];
+  logic [1:0]        free_count;
+  logic [SEQ_W-1:0]  next_number;
+  logic [SEQ_W-1:0]  job_number;
   logic [SEQ_W-1:0]  job_seq;
   logic              in_job;
 
-  assign accept       = desc_valid && desc_ready;
-  assign job_seq      = desc_data[168] ? next_seq : next_seq - 1'b1;
+  // The number handed out in the last cycle leaves the free list only now
+  assign accept      = desc_valid && desc_ready;
+  assign next_number = number_valid ? free_seq[1] : free_seq[0];
+  assign job_seq     = desc_data[168] ? next_number
+                     : number_valid   ? free_seq[0] : job_number;
 
   always_ff @(posedge clk) begin
     if (accept) begin
@@ -74,47 +87,90 @@ module sge_ctl_ingress
   // ------------------------------------------------------------------
   // Job numbering
   // ------------------------------------------------------------------
-  // The register count follows a cycle late, off the port's path
-  logic counted_first;
+  // Three free numbers wait for the next first descriptors, and a number
+  // handed out leaves the list a cycle later, which keeps the numbering
+  // off the port's path. The search looks at one number per cycle behind
+  // them, skips numbers still held, and stops one short of the oldest
+  // number still in use.
+  logic       found;
+  logic [1:0] left;
+
+  assign found        = !search_held && !search_blocked;
+  assign left         = free_count - 2'(number_valid);
+  assign numbers_full = (free_count == 2'd3);
+  assign number_seq   = free_seq[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      next_seq      <= '0;
-      in_job        <= 1'b0;
-      counted_first <= 1'b0;
-      jobs_accepted <= '0;
+      free_seq[0] <= 8'd0;
+      free_seq[1] <= 8'd1;
+      free_seq[2] <= 8'd2;
+      free_count  <= 2'd3;
+      search_seq  <= 8'd3;
     end else begin
-      counted_first <= accept && desc_data[168];
-      if (counted_first) begin
-        jobs_accepted <= jobs_accepted + 1'b1;
+      logic [SEQ_W-1:0] kept [3];
+
+      kept[0] = number_valid ? free_seq[1] : free_seq[0];
+      kept[1] = number_valid ? free_seq[2] : free_seq[1];
+      kept[2] = free_seq[2];
+      if (found && left != 2'd3) begin
+        kept[left] = search_seq;
       end
-      if (accept) begin
-        in_job <= !desc_data[169];
-        if (desc_data[168]) begin
-          next_seq <= next_seq + 1'b1;
-        end
+
+      free_seq[0] <= kept[0];
+      free_seq[1] <= kept[1];
+      free_seq[2] <= kept[2];
+      free_count  <= left + 2'(found && left != 2'd3);
+      if ((found && left != 2'd3) || (search_held && !search_blocked)) begin
+        search_seq <= search_seq + 1'b1;
       end
     end
+  end
+
+  // The counts follow a cycle late, off the port's path
+  logic [7:0] open_jobs;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_number    <= '1;
+      in_job        <= 1'b0;
+      number_valid  <= 1'b0;
+      jobs_accepted <= '0;
+      open_jobs     <= '0;
+    end else begin
+      number_valid <= accept && desc_data[168];
+      if (number_valid) begin
+        jobs_accepted <= jobs_accepted + 1'b1;
+        job_number    <= free_seq[0];
+      end
+      open_jobs <= open_jobs + 8'(number_valid) - 8'(retire_valid);
+      if (accept) begin
+        in_job <= !desc_data[169];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    number_fence <= desc_data[170];
   end
 
   // ------------------------------------------------------------------
   // Ready
   // ------------------------------------------------------------------
   // Ready looks one cycle ahead at the buffer count and the free queue
-  // entries not yet claimed by buffered descriptors. The job count and
-  // the open-job flag come from registers only, to keep the descriptor
-  // bits off the ready path, so their limits carry a cycle of margin.
+  // entries not yet claimed by buffered descriptors. The job count, the
+  // free numbers and the open-job flag come from registers only, to keep
+  // the descriptor bits off the ready path, so their limits carry a cycle
+  // of margin.
   logic [1:0] count_next;
   logic [8:0] free_after;
-  logic [7:0] outstanding;
   logic       ready_next;
 
   always_comb begin
-    count_next  = 2'(slot_full[0]) + 2'(slot_full[1]) + 2'(accept) - 2'(take);
-    free_after  = {1'b0, free_entries} - 9'(take) - 9'(count_next);
-    outstanding = next_seq - oldest;
-    ready_next  = (count_next != 2'd2) && !free_after[8] && (free_after != 9'd0)
-                  && (outstanding < 8'd252) && (in_job || any_enabled);
+    count_next = 2'(slot_full[0]) + 2'(slot_full[1]) + 2'(accept) - 2'(take);
+    free_after = {1'b0, free_entries} - 9'(take) - 9'(count_next);
+    ready_next = (count_next != 2'd2) && !free_after[8] && (free_after != 9'd0)
+                 && (open_jobs < 8'd250) && (left >= 2'd2) && (in_job || any_enabled);
   end
 
   always_ff @(posedge clk) begin
