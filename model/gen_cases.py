@@ -894,6 +894,9 @@ def long_job_open():
     # the queue would have drained behind them
     case.measure_read(4000, 2000, FIGURE_NOTE, READ_RATE_MIN, long_job.tag)
     for _ in range(560):
+        # One tag is outstanding at a time, and the long job keeps its own
+        if case.next_tag == long_job.tag:
+            case.tag()
         case.simple_job([case.random.randint(256, 512)])
 
     # An eng_clk reset ends the long job once the window has closed
