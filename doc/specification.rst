@@ -646,8 +646,8 @@ SRAM.
 -----------------------------
 
 A job is accepted when its first descriptor is taken on the descriptor port.
-It then gets its job number (``seq``, 8 bits, counting acceptances) and its
-engine: the enabled engine with the fewest jobs assigned and not completed,
+It then gets its job number (``seq``, 8 bits, the next free number in
+acceptance order) and its engine: the enabled engine with the fewest jobs assigned and not completed,
 the lowest index among equals. A resume is a new job for numbering and
 assignment and may run on any engine. The descriptor port stalls while 252
 jobs are outstanding. At most about 230 can be outstanding (128 queue entries
@@ -667,9 +667,12 @@ fenced, or counted as fenced, and cannot be set aside.
 7.3 Fence
 ---------
 
-Fence order is acceptance order. The tracker keeps a 256-bit map of retired
-job numbers and a pointer to the oldest unretired one. A fenced job with
-number S may start its reads when the oldest unretired number is S. A job is
+Fence order is acceptance order. The tracker keeps two bits per job number,
+held and set aside, and a pointer, the base, that passes retired numbers in
+the order they were handed out. It reports as the oldest open job the first
+job set aside in order while that job is open, else no job while any other
+set-aside job is open, else the job at the base. A fenced job
+with number S may start its reads when the oldest open job is S. A job is
 retired when its completion record reaches the completion FIFO, which happens
 only after both of its end-of-job marks have left the write ports. The
 pointer passes one retired job per cycle.
