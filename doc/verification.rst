@@ -225,8 +225,14 @@ rate.
                        completing after the clear; runs after ring_registers
    long_job_open       one job of ten 65,535-byte fragments on engine 0 and 560 jobs
                        of 256 to 512 bytes on engines 1 to 7, the descriptor port
-                       watched and the read rate judged while the long job is open;
-                       runs after long_job_first
+                       watched and the read rate judged while the long job is open,
+                       which an eng_clk reset ends; then a job of four 65,535-byte
+                       fragments on engine 0 with a fenced job behind it, a job of
+                       65,535 bytes on engine 1 alone and 771 jobs of 256 to 512
+                       bytes, ten of them fenced and accepted once the job numbers
+                       have run out and those three jobs are set aside, every fenced
+                       job checked against each job accepted before it; runs after
+                       long_job_first
    fence_mesh_reset    a fenced job of six fragments on the free engine 7 behind ten
                        open jobs, with a mesh_clk reset before its release; ten
                        bursts of random jobs, about a third of them fenced, each

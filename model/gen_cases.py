@@ -88,6 +88,9 @@ HOLD_BUSY_ROUNDS = ((3, 150), (6, 250), (1, 275), (4, 300))
 HOLD_LONG_BYTES = 6000
 HOLD_SHORT_BYTES = 400
 READ_RATE_MIN = 95
+JOB_NUMBERS = 255
+ASIDE_LONG_FRAGMENTS = 4
+ASIDE_TAG_MARGIN = 4
 
 
 class JobRecord:
@@ -902,6 +905,48 @@ def long_job_open():
     # An eng_clk reset ends the long job once the window has closed
     case.wait_responses(6200)
     case.reset(DOMAIN_ENG, 30)
+    case.wait_all()
+
+    # A second long job, which completes, with a fenced job right behind it
+    # on engine 0. Once no number is free the port may stall behind a fenced
+    # job, so the ready watch is off.
+    case.set(SET_READY_JOBS, 0)
+    steer(case, 0x0001)
+    source, dst_a, dst_b = case.region()
+    case.next_region += 2
+    long_job = case.job(case.fragments(source, [65535] * ASIDE_LONG_FRAGMENTS), dst_a, dst_b)
+    behind = case.simple_job([case.random.randint(256, 512)], fence=True)
+    steer(case, 0x00FE)
+    held = [long_job.tag, behind.tag]
+
+    def stream(count, fenced=()):
+        for index in range(count):
+            while case.next_tag in held:
+                case.tag()
+            record = case.simple_job([case.random.randint(256, 512)], fence=index in fenced)
+        return record
+
+    # The numbers run out, and both jobs are set aside in order
+    record = stream(JOB_NUMBERS)
+
+    # A job on engine 1 alone that the next run-out sets aside beyond them
+    case.wait_tag(record.tag)
+    steer(case, 0x0002)
+    middle = case.simple_job([65535])
+    held.append(middle.tag)
+    steer(case, 0x00FC)
+
+    # Fenced jobs once that job is set aside too. Every job from the first
+    # fenced one on may wait for the long job, so the stream ends before its
+    # tags come round again.
+    first = JOB_NUMBERS - len(held) + case.random.randint(10, 30)
+    count = first + 256 - len(held) - ASIDE_TAG_MARGIN
+    fenced = set()
+    index = first
+    while index < count - 20:
+        fenced.add(index)
+        index += case.random.randint(20, 40)
+    stream(count, fenced)
     case.wait_all()
     return case
 

@@ -12,7 +12,7 @@ module alee_sge_tb;
   // ===========================================================================
 
   localparam int  COMMANDS       = 4096;
-  localparam int  JOBS           = 1024;
+  localparam int  JOBS           = 2048;
   localparam int  FRAGMENTS      = 8192;
   localparam int  MEASURES       = 16;
   localparam int  MAX_ERRORS     = 20;
