@@ -264,7 +264,9 @@ cycles in a window of 2,000 cycles that opens 4,000 cycles after the first
 response, with the long job still open. The port's rate is 100, the same
 traffic gives 99.9 in windows that close before 252 job numbers can have
 passed, and one engine alone takes at most 53 at 16 bytes per eng_clk cycle.
-An eng_clk reset ends the run once the window has closed.
+An eng_clk reset ends that first phase once the window has closed, and the
+port watch is off in the second, where the port may stall behind a fenced job
+while no job number is free (specification, section 7.2).
 
 In fence_mesh_reset the fence check holds across the resets. An earlier job
 that a reset may have aborted, and that has written nothing since, may already
@@ -315,7 +317,7 @@ the release of ``eng_rst_n`` comes back unanswered, and the register keeps
 its reset value, as the interface description gives it. eng_reset checks
 this one case, because it shows whether the node leaves reset on time.
 
-Two top-level mutants of the sign-off draw survive. The first holds the
+Three top-level mutants of the sign-off draw survive. The first holds the
 start flag of write FIFO A's address counter at 1 for engine 3
 (``sge_write_address``), and no bench run tells it apart, because every
 engine's first beat after a reset takes its address from the start FIFO.
@@ -328,4 +330,11 @@ the state is not reached. No bench run reached it, nor two million random
 cycles of the save chain alone against a model of the fault store and its
 credits, in which the mutant showed within about 1,000 cycles once the
 credits returned early. A formal proof of the chain did not finish in
-20 minutes, so the second survivor is argued, not proved, equivalent.
+20 minutes, so the second survivor is argued, not proved, equivalent. The
+third holds bit 0 of write path A's merge input settle counter at 1
+(``sge_gray_settle``), which opens the input after four eng_clk cycles
+instead of five. Four cycles already cover the engines' flush latency when
+every copy of the fab reset asserts at the same edge, as it does in a
+simulation without delays; the fifth covers a copy that sees the assertion
+one edge later than the others, which no bench run can produce, so this
+survivor stays.
