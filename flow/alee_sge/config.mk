@@ -66,7 +66,7 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export FASTROUTE_TCL         = $(FLOW_DIR)/alee_sge/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/alee_sge/port_net_names.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/alee_sge/pre_global_route.tcl
 
 # ---------------------------------------------------------------------
 # Placement
