@@ -103,8 +103,18 @@ $(B)/5_1_grt.odb: $(B)/4_cts.odb
 $(B)/5_route.odb: $(if $(LEVEL_VIEWS),$(B)/stamps/route) $(B)/5_1_grt.odb
 	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Fill, final report with the extracted parasitics, DEF, netlist and GDS
+# At the top, input ports that the routed repair left without a buffer
+# get one again on the routed database (a scripted ECO, which leaves a
+# database with no such port as it is). Then fill, final report with the
+# extracted parasitics, DEF, netlist and GDS.
+FILL_CELLS_ALL := $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+
 $(B)/6_final.odb: $(B)/5_route.odb
+	$(if $(LEVEL_VIEWS),ECO_LIBS="$(SLOW_STD_LIBS) $(abspath $(LEVEL_MACRO_LIBS))" ECO_ODB=$(abspath $<) \
+	  ECO_REPORT=$(abspath $(B))/reports/eco_port_buffers_drc.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
+	  FILL_CELLS="$(FILL_CELLS_ALL)" MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	  $(LAYOUT_SCRIPT) -threads $(THREADS) flow/scripts/eco_port_buffers.tcl > $(B)/logs/eco_port_buffers.log 2>&1 \
+	  || { tail -20 $(B)/logs/eco_port_buffers.log; exit 1; })
 	$(LAYOUT) do-finish
 
 $(B)/6_final.gds: $(B)/6_final.odb
