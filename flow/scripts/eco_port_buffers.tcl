@@ -58,7 +58,7 @@ foreach bterm $bare {
   set box  [$pin getBBox]
   set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  insert_buffer -net [$bterm getNet] -buffer_cell BUFx2_ASAP7_75t_R -location [list $x $y] \
+  insert_buffer -net [$bterm getNet] -buffer_cell BUFx6f_ASAP7_75t_SL -location [list $x $y] \
     -buffer_name eco_port_buffer_$index -net_name eco_port_net_$index
   puts "eco_port_buffers: $name buffered at ($x, $y)"
   incr index
