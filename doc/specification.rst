@@ -582,7 +582,7 @@ chain k runs through ring_clk flops, a DLLx1 lockup latch and then eng_clk
 flops, 8 lockups per partition. Top chain c runs through partition c/8, chain
 c mod 8, and then through its pieces of top flops of eng_clk, mesh_clk and
 ring_clk, with a lockup latch between each two pieces (102 at the top on
-layout L23). Each top flop goes to the chain of the nearest partition, and no chain takes more than
+layout L24). Each top flop goes to the chain of the nearest partition, and no chain takes more than
 1.5 times an even share, which brings the mean distance from flop to partition
 to 58 um against 181 um for an even split by name. At both levels the first
 stage of each crossing's two-flop synchronizer is on a chain, directly ahead
