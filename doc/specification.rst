@@ -601,8 +601,8 @@ only where every such pin that a register of the source domain reaches is the
 D pin of a scan flop, and not the D pin of a lockup latch or of a reset
 synchronizer's flop, which have no scan input. The project's check ``make
 shift-waivers`` finds these pins in a layout and fails on any other kind. In
-run R24 it finds, on layout L20, 265 pins from eng_clk to mesh_clk, 101 from
-mesh_clk to eng_clk, 25 from ring_clk to eng_clk and 17 from eng_clk to
+run R25 it finds, on layout L24, 265 pins from eng_clk to mesh_clk, 101 from
+mesh_clk to eng_clk, 50 from ring_clk to eng_clk and 17 from eng_clk to
 ring_clk at the top, and 18 and 17 between ring_clk and eng_clk in the
 partition's routed layout, all of them scan flops' D pins. Setup of the same
 paths keeps the functional bound.
