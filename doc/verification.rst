@@ -338,3 +338,10 @@ every copy of the fab reset asserts at the same edge, as it does in a
 simulation without delays; the fifth covers a copy that sees the assertion
 one edge later than the others, which no bench run can produce, so this
 survivor stays.
+
+Two mutants of the partition's draw survive on the RTL of the repair and
+have not yet been given a sharper run. One leaves the first stage of the
+engine's eng_clk reset synchronizer unreset, which can release the engine's
+logic one cycle earlier. The other merges
+packer lanes beyond the end of a beat's valid bytes, whose contents the
+write strobes may hide.

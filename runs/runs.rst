@@ -64,8 +64,13 @@ ran, and overflow is the global route's total.
    R22   clean rebuild, L20, whole run       alee_sge    GDS          +9.4        0              8.30% area     26 edges    n/a
    R23   clock gates inferred, trial         alee_sge    synthesis    -26         n/a            n/a            n/a         74,048
    R24   shift waiver check, R22 layouts     both        GDS          n/a         n/a            n/a            n/a         n/a
+   R25   RTL repair, partition P25 whole     sge_engine  GDS          +35.7       0              +6.6 (FF)      n/a         41,159
+   R25   L21, mended RTL, flow of L20        alee_sge    det. route   n/a         n/a            n/a            72 edges    n/a
+   R25   L22, region adjustments, stopped    alee_sge    GDS          n/a         n/a            n/a            47 edges    n/a
+   R25   L23, port buffer ECO with BUFx2     alee_sge    GDS          -9.4 flat   -143.8         7.29% area     47 edges    n/a
+   R25   L24, port buffers BUFx6f, whole     alee_sge    GDS          @@WNS       0              7.29% area     47 edges    n/a
    ====  ==================================  ==========  ===========  ==========  =============  =============  ==========  =======
 
 The records are *R01: first synthesis of the top's crossings and writes*
-through *R24: shift waiver check on both layouts*, one file each beside
+through *R25: RTL repair of five port defects, new layouts*, one file each beside
 this table.
