@@ -68,7 +68,7 @@ ran, and overflow is the global route's total.
    R25   L21, mended RTL, flow of L20        alee_sge    det. route   n/a         n/a            n/a            72 edges    n/a
    R25   L22, region adjustments, stopped    alee_sge    GDS          n/a         n/a            n/a            47 edges    n/a
    R25   L23, port buffer ECO with BUFx2     alee_sge    GDS          -9.4 flat   -143.8         7.29% area     47 edges    n/a
-   R25   L24, port buffers BUFx6f, whole     alee_sge    GDS          @@WNS       0              7.29% area     47 edges    n/a
+   R25   L24, port buffers BUFx6f, whole     alee_sge    GDS          +18.0       0              7.29% area     47 edges    n/a
    ====  ==================================  ==========  ===========  ==========  =============  =============  ==========  =======
 
 The records are *R01: first synthesis of the top's crossings and writes*
