@@ -1008,8 +1008,9 @@ and eng_clk by 8 ps (the grant count of column 0).
 Clock gating does not bring the top within its sign-off bar of 54,000 cells. A
 synthesis trial that inferred 3,235 clock gates from the registers' enables,
 with the clock multiplexers of shift mode tied to the functional clocks, gave
-74,048 cells (run R23), 22% fewer than the 95,513 of the built top. The 25,910
-registers and their inverters alone take about 44,000 cells, so a top within
+74,048 cells (run R23), 22% fewer than the 95,513 that the same RTL gave
+without them. The built top of run R25 has 99,015 cells and 26,429 registers,
+and the registers with their inverters alone take about 44,000, so a top within
 the bar needs fewer registers, which changes the architecture. The design is
 therefore built without clock gates.
 
