@@ -427,7 +427,8 @@ ignored on a write and read as 0.
    0       0x02  JOBS_ACCEPTED   ro   0        first descriptors accepted, modulo 2^16,
                                                counted one cycle after acceptance
    1-8     0x00  ENGINE_ID       ro   id       the engine's ``engine_id``
-   1-8     0x01  CONTROL         rw   0        bit 0 hold: the engine starts no new job
+   1-8     0x01  CONTROL         rw   0        bit 0 hold: no new read is issued for the
+                                               engine's jobs (see below)
    1-8     0x02  JOBS_DONE       ro   0        completions sent, modulo 2^16
    1-8     0x03  FAULTS          ro   0        FAULT completions sent, modulo 2^16
    ======  ====  ==============  ===  =======  ==============================================

@@ -85,13 +85,13 @@ behind wrappers.
    sge_engine  destination realigner (2)  eng_clk            rotate by the destination offset, output buffer of STAGE_DEPTH beats,
                                                              write register with byte lanes and end-of-job mark
    sge_engine  job control                eng_clk            descriptor slots, beat accounting, fault stop and discard, context save
-                                                             and load, job table of four (the completion queue), flush, CONTROL.hold
+                                                             and load, job table of four (the completion queue), flush
    sge_engine  ring node                  ring_clk           ring register, handshake into the eng_clk registers
    alee_sge    descriptor queue           eng_clk            ingress register, two SRAM banks, per-engine linked lists, free list,
                                                              job assignment
    alee_sge    read scheduler             eng_clk            per-engine walk, three fragment slots per engine, round robin,
-                                                             reservations, READ_CAP, fence read hold, fault skip by job number, flush
-                                                             rewind
+                                                             reservations, READ_CAP, fence read hold, CONTROL.hold copy, fault skip
+                                                             by job number, flush rewind
    alee_sge    read request and response  eng_clk, mesh_clk  request FIFO (flops), fr_req register, response FIFO (four 128x64
                                                              regfiles), outstanding-read count and drain
    alee_sge    read-data broadcast        eng_clk            owner queue of engine and job number, per-engine credits, two register
