@@ -170,19 +170,15 @@ module sge_control
   logic               in_take;
   logic [7:0]         free_entries;
   logic [ENGINES-1:0] enable;
-  logic [SEQ_W-1:0]   oldest;
-  logic               number_valid;
-  logic [SEQ_W-1:0]   number_seq;
-  logic               number_fence;
-  logic [SEQ_W-1:0]   search_seq;
-  logic               numbers_full;
-  logic               search_held;
-  logic               search_blocked;
+  logic [SEQ_W-1:0]   released_job;
   logic [15:0]        jobs_accepted;
   logic               choice_valid;
   logic [2:0]         choice;
   logic               assign_valid;
   logic [2:0]         assign_engine;
+  logic               assign_fence;
+  logic [8*ENGINES-1:0] assign_older;
+  logic [8*ENGINES-1:0] engine_jobs;
   logic               retire_valid;
   logic [2:0]         retire_engine;
   logic [SEQ_W-1:0]   retire_seq;
@@ -200,13 +196,7 @@ module sge_control
     .free_entries   (free_entries),
     .any_enabled    (enable != '0),
     .retire_valid   (retire_valid),
-    .number_valid   (number_valid),
-    .number_seq     (number_seq),
-    .number_fence   (number_fence),
-    .search_seq     (search_seq),
-    .numbers_full   (numbers_full),
-    .search_held    (search_held),
-    .search_blocked (search_blocked),
+    .retire_seq     (retire_seq),
     .jobs_accepted  (jobs_accepted)
   );
 
@@ -219,7 +209,8 @@ module sge_control
     .retire_valid  (retire_valid),
     .retire_engine (retire_engine),
     .choice_valid  (choice_valid),
-    .choice        (choice)
+    .choice        (choice),
+    .engine_jobs   (engine_jobs)
   );
 
   // ------------------------------------------------------------------
@@ -246,6 +237,9 @@ module sge_control
   logic [DESC_W-1:0]  dispatch_word;
   logic               dispatch_word_skip;
   logic [ENGINES-1:0] walked_any;
+  logic [ENGINES-1:0] head_fenced;
+  logic [ENGINES-1:0] fence_go;
+  logic               dispatch_fenced;
 
   sge_ctl_queue u_queue (
     .clk                  (clk),
@@ -258,6 +252,8 @@ module sge_control
     .choice               (choice),
     .assign_valid         (assign_valid),
     .assign_engine        (assign_engine),
+    .assign_fence         (assign_fence),
+    .assign_older         (assign_older),
     .free_entries         (free_entries),
     .walk_valid           (walk_valid),
     .walk_engine          (walk_engine),
@@ -280,6 +276,7 @@ module sge_control
     .dispatch_word        (dispatch_word),
     .dispatch_word_skip   (dispatch_word_skip),
     .walked_any           (walked_any),
+    .head_fenced          (head_fenced),
     .rewind               (hold)
   );
 
@@ -314,7 +311,7 @@ module sge_control
     .walk_done_engine (walk_done_engine),
     .walk_done_index  (walk_done_index),
     .walk_done_skip   (walk_done_skip),
-    .oldest           (oldest),
+    .released_job     (released_job),
     .fault_valid      (fault_valid),
     .fault_engine     (fault_engine),
     .fault_seq        (fault_seq),
@@ -364,10 +361,13 @@ module sge_control
     .rst_n                (rst_n),
     .hold                 (hold),
     .flush                (flush),
-    .oldest               (oldest),
+    .released_job         (released_job),
     .walked_any           (walked_any),
+    .head_fenced          (head_fenced),
+    .fence_go             (fence_go),
     .dispatch_pick        (dispatch_pick),
     .dispatch_valid       (dispatch_valid),
+    .dispatch_fenced      (dispatch_fenced),
     .dispatch_engine      (dispatch_engine),
     .dispatch_resume      (dispatch_resume),
     .dispatch_word_valid  (dispatch_word_valid),
@@ -476,18 +476,21 @@ module sge_control
   );
 
   sge_ctl_fence u_fence (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .retire_valid   (retire_valid),
-    .retire_seq     (retire_seq),
-    .number_valid   (number_valid),
-    .number_seq     (number_seq),
-    .number_fence   (number_fence),
-    .search_seq     (search_seq),
-    .numbers_full   (numbers_full),
-    .search_held    (search_held),
-    .search_blocked (search_blocked),
-    .oldest         (oldest)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .assign_valid        (assign_valid),
+    .assign_engine       (assign_engine),
+    .assign_fence        (assign_fence),
+    .engine_jobs         (engine_jobs),
+    .assign_older        (assign_older),
+    .retire_valid        (retire_valid),
+    .retire_engine       (retire_engine),
+    .retire_seq          (retire_seq),
+    .fence_go            (fence_go),
+    .dispatch_fenced     (dispatch_fenced),
+    .dispatch_word_valid (dispatch_word_valid),
+    .dispatch_word       (dispatch_word),
+    .released_job        (released_job)
   );
 
   // ------------------------------------------------------------------

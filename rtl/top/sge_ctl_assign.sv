@@ -14,7 +14,8 @@ module sge_ctl_assign
   input  logic               retire_valid,
   input  logic [2:0]         retire_engine,
   output logic               choice_valid,
-  output logic [2:0]         choice
+  output logic [2:0]         choice,
+  output logic [8*ENGINES-1:0] engine_jobs
 );
 
   // ------------------------------------------------------------------
@@ -32,6 +33,12 @@ module sge_ctl_assign
         load[e] <= load[e] + 8'(assign_valid && assign_engine == 3'(e))
                            - 8'(retire_valid && retire_engine == 3'(e));
       end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      engine_jobs[8*e +: 8] = load[e];
     end
   end
 

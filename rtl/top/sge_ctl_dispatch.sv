@@ -10,12 +10,15 @@ module sge_ctl_dispatch
   input  logic               rst_n,
   input  logic               hold,
   input  logic               flush,
-  input  logic [SEQ_W-1:0]   oldest,
+  input  logic [SEQ_W-1:0]   released_job,
 
   // Queue
   input  logic [ENGINES-1:0] walked_any,
+  input  logic [ENGINES-1:0] head_fenced,
+  input  logic [ENGINES-1:0] fence_go,
   output logic [2:0]         dispatch_pick,
   output logic               dispatch_valid,
+  output logic               dispatch_fenced,
   output logic [2:0]         dispatch_engine,
   input  logic               dispatch_resume,
   input  logic               dispatch_word_valid,
@@ -68,7 +71,9 @@ module sge_ctl_dispatch
   // Engine choice
   // ------------------------------------------------------------------
   // A resume stops the choice from its queue read until its context
-  // has been read, so the record register never holds two records.
+  // has been read, so the record register never holds two records. A
+  // fenced first descriptor waits at its engine's head until the fence
+  // tracker lets it go.
   logic               read_resume;
   logic               record_valid;
   logic               record_resume;
@@ -85,6 +90,7 @@ module sge_ctl_dispatch
     for (int e = 0; e < ENGINES; e++) begin
       eligible[e] = walked_any[e] && !block
                     && !dispatch_onehot[e]
+                    && (!head_fenced[e] || fence_go[e])
                     && ((credits[e] != '0) || credit_back[e]);
     end
   end
@@ -104,11 +110,13 @@ module sge_ctl_dispatch
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dispatch_valid  <= 1'b0;
+      dispatch_fenced <= 1'b0;
       dispatch_engine <= '0;
       dispatch_onehot <= '0;
       read_resume     <= 1'b0;
     end else begin
       dispatch_valid  <= pick_any;
+      dispatch_fenced <= pick_any && head_fenced[pick_index];
       dispatch_engine <= pick_index;
       dispatch_onehot <= pick_any ? pick : '0;
       read_resume     <= dispatch_resume;
@@ -212,7 +220,7 @@ module sge_ctl_dispatch
 
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
-      fence_pending[e] = fence_open[e] && (fence_seq[e] != oldest);
+      fence_pending[e] = fence_open[e] && (fence_seq[e] != released_job);
     end
   end
 

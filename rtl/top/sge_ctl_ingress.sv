@@ -24,13 +24,7 @@ module sge_ctl_ingress
 
   // Job numbers
   input  logic              retire_valid,
-  output logic              number_valid,
-  output logic [SEQ_W-1:0]  number_seq,
-  output logic              number_fence,
-  output logic [SEQ_W-1:0]  search_seq,
-  output logic              numbers_full,
-  input  logic              search_held,
-  input  logic              search_blocked,
+  input  logic [SEQ_W-1:0]  retire_seq,
   output logic [15:0]       jobs_accepted
 );
 
@@ -49,6 +43,7 @@ module sge_ctl_ingress
   logic [SEQ_W-1:0]  job_number;
   logic [SEQ_W-1:0]  job_seq;
   logic              in_job;
+  logic              number_valid;
 
   // The number handed out in the last cycle leaves the free list only now
   assign accept      = desc_valid && desc_ready;
@@ -90,15 +85,34 @@ module sge_ctl_ingress
   // Three free numbers wait for the next first descriptors, and a number
   // handed out leaves the list a cycle later, which keeps the numbering
   // off the port's path. The search looks at one number per cycle behind
-  // them, skips numbers still held, and stops one short of the oldest
-  // number still in use.
-  logic       found;
-  logic [1:0] left;
+  // them and skips numbers held. A number is held from the moment the
+  // search takes it until its job retires. Number 255 is never handed
+  // out, because the fence tracker shows it when no fenced job is
+  // released.
+  localparam logic [SEQ_W-1:0] NO_JOB = '1;
 
-  assign found        = !search_held && !search_blocked;
-  assign left         = free_count - 2'(number_valid);
-  assign numbers_full = (free_count == 2'd3);
-  assign number_seq   = free_seq[0];
+  logic [255:0]     held;
+  logic [SEQ_W-1:0] search_seq;
+  logic             found;
+  logic             take_found;
+  logic [1:0]       left;
+
+  assign found      = !held[search_seq] && (search_seq != NO_JOB);
+  assign left       = free_count - 2'(number_valid);
+  assign take_found = found && (left != 2'd3);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= 256'h7;
+    end else begin
+      if (take_found) begin
+        held[search_seq] <= 1'b1;
+      end
+      if (retire_valid) begin
+        held[retire_seq] <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -113,15 +127,15 @@ module sge_ctl_ingress
       kept[0] = number_valid ? free_seq[1] : free_seq[0];
       kept[1] = number_valid ? free_seq[2] : free_seq[1];
       kept[2] = free_seq[2];
-      if (found && left != 2'd3) begin
+      if (take_found) begin
         kept[left] = search_seq;
       end
 
       free_seq[0] <= kept[0];
       free_seq[1] <= kept[1];
       free_seq[2] <= kept[2];
-      free_count  <= left + 2'(found && left != 2'd3);
-      if ((found && left != 2'd3) || (search_held && !search_blocked)) begin
+      free_count  <= left + 2'(take_found);
+      if (take_found || !found) begin
         search_seq <= search_seq + 1'b1;
       end
     end
@@ -148,10 +162,6 @@ module sge_ctl_ingress
         in_job <= !desc_data[169];
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    number_fence <= desc_data[170];
   end
 
   // ------------------------------------------------------------------

@@ -18,6 +18,8 @@ module sge_ctl_queue
   input  logic [2:0]         choice,
   output logic               assign_valid,
   output logic [2:0]         assign_engine,
+  output logic               assign_fence,
+  input  logic [8*ENGINES-1:0] assign_older,
   output logic [7:0]         free_entries,
 
   // Scheduler walk
@@ -44,6 +46,7 @@ module sge_ctl_queue
   output logic [DESC_W-1:0]  dispatch_word,
   output logic               dispatch_word_skip,
   output logic [ENGINES-1:0] walked_any,
+  output logic [ENGINES-1:0] head_fenced,
 
   // Flush
   input  logic               rewind
@@ -61,6 +64,7 @@ module sge_ctl_queue
   logic [6:0] next_entry [QUEUE_ENTRIES];
   logic [QUEUE_ENTRIES-1:0] skip_bit;
   logic [QUEUE_ENTRIES-1:0] resume_bit;
+  logic [QUEUE_ENTRIES-1:0] next_fenced;
   logic [2:0] job_engine;
   logic       assigned_last;
 
@@ -146,6 +150,7 @@ module sge_ctl_queue
   assign in_take       = enqueue;
   assign assign_valid  = enqueue && first;
   assign assign_engine = choice;
+  assign assign_fence  = assign_valid && in_data[170];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -165,7 +170,9 @@ module sge_ctl_queue
   logic [DESC_W-1:0] stored_word;
   logic [DESC_W-1:0] bank_data [2];
 
-  assign stored_word = {73'd0, in_seq, target, in_data};
+  // A fenced first descriptor also stores the fence tracker's counts of
+  // the jobs ahead of it, 8 bits per engine
+  assign stored_word = {9'd0, assign_older, in_seq, target, in_data};
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic       use_dispatch;
@@ -230,9 +237,12 @@ module sge_ctl_queue
   assign head_follow = next_entry[head_ptr];
   assign walk_follow = next_entry[walk_ptr];
 
+  // Each link also keeps whether the entry it points to is a fenced
+  // first descriptor, so that the head's fence flag follows the head
   always_ff @(posedge clk) begin
     if (enqueue && queued[target] != '0) begin
-      next_entry[tail[target]] <= alloc_index;
+      next_entry[tail[target]]  <= alloc_index;
+      next_fenced[tail[target]] <= first && in_data[170];
     end
     if (enqueue) begin
       resume_bit[alloc_index] <= first && in_data[171];
@@ -248,12 +258,13 @@ module sge_ctl_queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int e = 0; e < ENGINES; e++) begin
-        head[e]     <= '0;
-        walk[e]     <= '0;
-        tail[e]     <= '0;
-        queued[e]   <= '0;
-        unwalked[e] <= '0;
-        walked[e]   <= '0;
+        head[e]        <= '0;
+        head_fenced[e] <= 1'b0;
+        walk[e]        <= '0;
+        tail[e]        <= '0;
+        queued[e]      <= '0;
+        unwalked[e]    <= '0;
+        walked[e]      <= '0;
       end
     end else begin
       for (int e = 0; e < ENGINES; e++) begin
@@ -271,9 +282,11 @@ module sge_ctl_queue
 
         head_new = head[e];
         if (add && (queued[e] == '0 || (send && queued[e] == 8'd1))) begin
-          head_new = alloc_index;
+          head_new       = alloc_index;
+          head_fenced[e] <= first && in_data[170];
         end else if (send) begin
-          head_new = head_follow;
+          head_new       = head_follow;
+          head_fenced[e] <= next_fenced[head_ptr];
         end
         queued_new = queued[e] + 8'(add) - 8'(send);
 

@@ -27,7 +27,7 @@ module sge_ctl_sched
   output logic                   walk_done_skip,
 
   // Fences and faults
-  input  logic [SEQ_W-1:0]       oldest,
+  input  logic [SEQ_W-1:0]       released_job,
   input  logic                   fault_valid,
   input  logic [2:0]             fault_engine,
   input  logic [SEQ_W-1:0]       fault_seq,
@@ -318,7 +318,7 @@ module sge_ctl_sched
           addr_new[s]  = slot_addr[e][s];
           beats_new[s] = slot_beats[e][s];
           seq_new[s]   = slot_seq[e][s];
-          hold_new[s]  = slot_hold[e][s] && (slot_seq[e][s] != oldest);
+          hold_new[s]  = slot_hold[e][s] && (slot_seq[e][s] != released_job);
         end
 
         if (sent && !shift) begin
@@ -340,7 +340,7 @@ module sge_ctl_sched
           addr_new[place]  = word_addr;
           beats_new[place] = word_beats;
           seq_new[place]   = word_seq;
-          hold_new[place]  = word_first && word_fence && (word_seq != oldest);
+          hold_new[place]  = word_first && word_fence && (word_seq != released_job);
         end
 
         for (int s = 0; s < SLOTS; s++) begin
