@@ -44,12 +44,12 @@ export HOLD_CELLS     = HB1xp67* HB2xp67* HB3xp67* HB4xp67*
 # Floorplan
 # ---------------------------------------------------------------------
 # West band of 93 um, four columns of 91.8 um partitions with 12 um
-# channels, two rows of 127.44 um around a 36.72 um spine (1.68:1). The
+# channels, two rows of 127.44 um around a 39.96 um spine (1.67:1). The
 # spine and channels are set by the top's routed utilization. A 46.44 um
-# spine left it at 46.9%, and a 34.56 um spine at 54.3% once routed and
-# repaired (layout L11).
-export DIE_AREA  = 0 0 498.42 295.92
-export CORE_AREA = 1.08 1.08 497.34 294.84
+# spine left it at 46.9%, a 34.56 um spine at 54.3% (layout L11), and a
+# 36.72 um spine at 54.1% once the control logic had grown (layout L24).
+export DIE_AREA  = 0 0 498.42 299.16
+export CORE_AREA = 1.08 1.08 497.34 298.08
 
 export PRE_FLOORPLAN_TCL  = $(PROJECT)/tools/layout_parts.tcl
 export FOOTPRINT_TCL      = $(FLOW_DIR)/alee_sge/floorplan.tcl
