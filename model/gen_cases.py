@@ -88,9 +88,9 @@ HOLD_BUSY_ROUNDS = ((3, 150), (6, 250), (1, 275), (4, 300))
 HOLD_LONG_BYTES = 6000
 HOLD_SHORT_BYTES = 400
 READ_RATE_MIN = 95
-JOB_NUMBERS = 255
-ASIDE_LONG_FRAGMENTS = 4
-ASIDE_TAG_MARGIN = 4
+JOBS_PAST_OPEN = 255
+SECOND_LONG_FRAGMENTS = 4
+TAG_MARGIN = 4
 
 
 class JobRecord:
@@ -907,14 +907,12 @@ def long_job_open():
     case.reset(DOMAIN_ENG, 30)
     case.wait_all()
 
-    # A second long job, which completes, with a fenced job right behind it
-    # on engine 0. Once no number is free the port may stall behind a fenced
-    # job, so the ready watch is off.
-    case.set(SET_READY_JOBS, 0)
+    # Second long job on engine 0 with a fenced job behind it, both open
+    # while more than 255 jobs are accepted
     steer(case, 0x0001)
     source, dst_a, dst_b = case.region()
     case.next_region += 2
-    long_job = case.job(case.fragments(source, [65535] * ASIDE_LONG_FRAGMENTS), dst_a, dst_b)
+    long_job = case.job(case.fragments(source, [65535] * SECOND_LONG_FRAGMENTS), dst_a, dst_b)
     behind = case.simple_job([case.random.randint(256, 512)], fence=True)
     steer(case, 0x00FE)
     held = [long_job.tag, behind.tag]
@@ -926,27 +924,47 @@ def long_job_open():
             record = case.simple_job([case.random.randint(256, 512)], fence=index in fenced)
         return record
 
-    # The numbers run out, and both jobs are set aside in order
-    record = stream(JOB_NUMBERS)
+    record = stream(JOBS_PAST_OPEN)
 
-    # A job on engine 1 alone that the next run-out sets aside beyond them
+    # A 65,535-byte job on engine 1 alone
     case.wait_tag(record.tag)
     steer(case, 0x0002)
     middle = case.simple_job([65535])
     held.append(middle.tag)
     steer(case, 0x00FC)
 
-    # Fenced jobs once that job is set aside too. Every job from the first
-    # fenced one on may wait for the long job, so the stream ends before its
-    # tags come round again.
-    first = JOB_NUMBERS - len(held) + case.random.randint(10, 30)
-    count = first + 256 - len(held) - ASIDE_TAG_MARGIN
+    # Fenced jobs once more than 255 jobs have been accepted behind the
+    # engine 1 job, with three older jobs open. Every job from the first
+    # fenced one on may wait for the long job, so the stream ends before
+    # its tags come round again.
+    first = JOBS_PAST_OPEN - len(held) + case.random.randint(10, 30)
+    count = first + 256 - len(held) - TAG_MARGIN
     fenced = set()
     index = first
     while index < count - 20:
         fenced.add(index)
         index += case.random.randint(20, 40)
     stream(count, fenced)
+    case.wait_all()
+
+    # Third long job on engine 0 and a fenced job on each of engines 1 and
+    # 2. Engines 3 to 7 then take about 6 jobs per 100 mesh_clk cycles, so
+    # the window opens once more than 256 jobs have been accepted behind the
+    # long job and the queue would have drained behind them.
+    steer(case, 0x0001)
+    source, dst_a, dst_b = case.region()
+    case.next_region += 5
+    long_job = case.job(case.fragments(source, [65535] * 10), dst_a, dst_b)
+    case.measure_read(5000, 2000, FIGURE_NOTE, READ_RATE_MIN, long_job.tag)
+    held = [long_job.tag]
+    for mask in (0x0002, 0x0004):
+        steer(case, mask)
+        held.append(case.simple_job([case.random.randint(64, 512)], fence=True).tag)
+
+    # Stream on engines 3 to 7, still reading some 700 mesh_clk cycles
+    # after the window closes
+    steer(case, 0x00F8)
+    stream(460)
     case.wait_all()
     return case
 
