@@ -893,7 +893,7 @@ def long_job_open():
     long_job = case.job(case.fragments(source, [65535] * 10), dst_a, dst_b)
     steer(case, 0x00FE)
 
-    # The window opens once 252 job numbers have passed the long job's and
+    # The window opens once 252 jobs have been accepted behind the long one and
     # the queue would have drained behind them
     case.measure_read(4000, 2000, FIGURE_NOTE, READ_RATE_MIN, long_job.tag)
     for _ in range(560):
