@@ -100,8 +100,8 @@ run 16.00 bytes per eng_clk cycle at STAGE_DEPTH 3.
    C3  a fault released fences before the faulted   fixed    every job ends with marks on both streams,  write_backpressure, model copy
        job's earlier beats left the ports                    FAULT leaves after both, fences release     release_at_fault
                                                              when the completion is taken
-   C4  fences followed dispatch order, so a fenced  fixed    fence order is acceptance order, with job   fence, model copy fence_at_dispatch
-       job overtook a job queued behind a long one           numbers and a retired map
+   C4  fences followed dispatch order, so a fenced  fixed    fence order is acceptance order, kept by    fence, model copy fence_at_dispatch
+       job overtook a job queued behind a long one           the fence tracker (W7)
    C5  68-byte fragments at offset 29 need 0.94     fixed    landing buffer of 6 for a credit loop of    engine
        beats per cycle, the plan gave 0.75                   5 cycles, READ_CAP 120, 68-byte
                                                              fragments in the engine run (limit in S2)
@@ -177,6 +177,11 @@ failing case. Run names are again those of *Alee-SGE verification*.
        884,587
    W6  the first job control missed eng_clk by      serious   replaced by a job control that meets       synthesis estimate, every bench run
        571 ps in synthesis at 51,016 cells                    eng_clk by 3 ps at 44,183 cells
+   W7  job numbers freed only in acceptance order:  serious   numbers free at retirement, per-engine     long_job_open (third phase), fence,
+       one long job with two fenced jobs behind it            counts of the jobs ahead stored with each  fence_mesh_reset
+       used up the numbers after about 254 jobs,              fenced job, fenced jobs dispatched one at
+       and the descriptor port stayed closed until            a time in acceptance order
+       the long job ended, read port at 53%                   (specification, section 7.3)
    ==  ===========================================  ========  =========================================  ======================================
 
 

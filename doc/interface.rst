@@ -129,8 +129,8 @@ Idle cycles may come between them, but descriptors of other jobs may not. The
 job is assigned to an engine when its first descriptor is accepted.
 ``desc_ready`` is driven by a register and is low while eng_clk is in reset,
 while the queue is full, while no engine is enabled for a first descriptor,
-and while the block has no free job number ready for the next job (*Alee-SGE
-block specification*, section 7.2). Because the ready is registered, one
+and while the outstanding jobs are at the safety limit (*Alee-SGE block
+specification*, section 7.2). Because the ready is registered, one
 first descriptor offered right after a job's last one can be accepted while
 ENABLE is 0; it waits in the input buffer until an engine is enabled.
 

@@ -55,7 +55,7 @@ The main figures are listed below.
    Descriptor queue      128 entries                           two 64x256 SRAM banks
    Reads outstanding     128 at most                           one response FIFO entry reserved per read
    Tags, fault contexts  256                                   one 128-bit context per tag
-   Job numbers           8 bits                                fence order, at most 252 jobs outstanding
+   Job numbers           8 bits                                at most 252 jobs outstanding
    ====================  ====================================  ============================================
 
 
@@ -98,7 +98,8 @@ behind wrappers.
                                                              stages east along the spine
    alee_sge    dispatcher                 eng_clk            descriptor records once walked, context loads, same two register
                                                              stages
-   alee_sge    fence tracker              eng_clk            job numbers, 256-bit retired map, oldest-unretired pointer
+   alee_sge    fence tracker              eng_clk            per-engine counts of jobs ahead of the newest fenced job and balances,
+                                                             FIFO of fenced jobs' engines, released job number
    alee_sge    fault store                eng_clk            save chain of one stage per column, 256x128 SRAM, load for resumes
    alee_sge    write path (2)             eng_clk, mesh_clk  merge chain of two-entry stages, write FIFO (four 64x64 regfiles) with
                                                              16-bit side FIFO, start-address FIFO, per-engine address counters, port
@@ -200,9 +201,12 @@ The engine's latencies in the RTL are listed below.
 *Descriptor queue.* The ingress register takes one descriptor per cycle. Entry
 ``i`` lives in bank ``i[0]``, row ``i[6:1]``. The top's own fields are kept in
 the descriptor's reserved bits of the SRAM word: the job number in bits
-182:175 and the engine in bits 174:172, with bits 255:183 zero. Each engine
-has a linked list in flops with three pointers: head (next to dispatch), walk
-(next for the scheduler) and tail. Entries 0 to 127 are handed out in order
+182:175, the engine in bits 174:172 and, in a fenced first descriptor, the
+fence tracker's counts in bits 246:183 (section 7.3), with bits 255:247 zero.
+Each engine has a linked list in flops with three pointers: head (next to
+dispatch), walk (next for the scheduler) and tail. Each link also keeps
+whether the entry it points to is a fenced first descriptor, so every list
+knows whether its head is one. Entries 0 to 127 are handed out in order
 first and then recycled through a FIFO of freed indices. An entry is freed
 when its record is dispatched. Each bank serves one access per cycle, granted
 to the dispatcher, then the scheduler, then the enqueue. The loser waits a
@@ -230,7 +234,8 @@ two registers, so every engine sees it after the same latency.
 
 *Dispatcher.* A record is sent once its descriptor has been walked (it holds a
 fragment slot or was skipped) and the engine has a descriptor credit, at most
-one record per engine every two cycles. The descriptor is read from the SRAM
+one record per engine every two cycles. A fenced first descriptor is sent only
+in its turn (section 7.3). The descriptor is read from the SRAM
 a second time for the record. Records go through the same two register stages
 as the read data. The dispatcher stops choosing while a resume waits for its
 context, and a save wins the fault-store port (section 7.7).
@@ -645,40 +650,61 @@ SRAM.
 -----------------------------
 
 A job is accepted when its first descriptor is taken on the descriptor port.
-It then gets its job number (``seq``, 8 bits, the next free number in
-acceptance order) and its engine: the enabled engine with the fewest jobs assigned and not completed,
-the lowest index among equals. A resume is a new job for numbering and
-assignment and may run on any engine. The descriptor port stalls while 252
-jobs are outstanding. At most about 230 can be outstanding (128 queue entries
-and, per engine, four slots, one running job, four completions waiting and
-two in the chain), so that stall is a safety check. Job numbers skip 255 and
-every number still held. A number is held from its job's acceptance until the
-tracker's pointer (section 7.3) has passed it after the job retired. When no
-number is free, the pointer sets aside the open job it stands at and moves on,
-and the job keeps its number until it retires. The first two jobs set aside
-are kept in order. Beyond them only a job known not to be fenced is set aside,
-and the two places take no new job until every set-aside job has retired. The
-tracker keeps the numbers of four fenced jobs ahead of the pointer, and while
-more are ahead it counts every job at the pointer as fenced. The port
-therefore also stalls while no number is free and the job at the pointer is
-fenced, or counted as fenced, and cannot be set aside.
+It then gets its job number (``seq``, 8 bits) and its engine: the enabled
+engine with the fewest jobs assigned and not completed, the lowest index among
+equals. A resume is a new job for numbering and assignment and may run on any
+engine. The descriptor port stalls while 252 jobs are outstanding. At most
+about 230 can be outstanding (128 queue entries and, per engine, four slots,
+one running job, four completions waiting and two in the chain), so that stall
+is a safety check. A number is held from just before its job's acceptance
+until the job retires, and numbers return in any order. The ingress keeps
+three free numbers ready, and a search behind them looks at one number per
+cycle and skips every number held and number 255, which is never handed out.
 
 7.3 Fence
 ---------
 
-Fence order is acceptance order. The tracker keeps two bits per job number,
-held and set aside, and a pointer, the base, that passes retired numbers in
-the order they were handed out. It reports as the oldest open job the first
-job set aside in order while that job is open, else no job while any other
-set-aside job is open, else the job at the base. A fenced job
-with number S may start its reads when the oldest open job is S. A job is
-retired when its completion record reaches the completion FIFO, which happens
-only after both of its end-of-job marks have left the write ports. The
-pointer passes one retired job per cycle.
+Fence order is acceptance order. A job is retired when its completion record
+reaches the completion FIFO, which happens only after both of its end-of-job
+marks have left the write ports. An engine retires its jobs in the order they
+were assigned to it, so the open jobs of one engine that were accepted before
+a given job are that engine's oldest open jobs. The tracker therefore works
+with counts per engine, as listed below.
+
+.. table:: Fence tracker state
+
+   ============  =====================  ==================================================
+   Item          Size                   Content
+   ============  =====================  ==================================================
+   older         8 bits per engine      open jobs accepted before the newest fenced job
+   counts        8 bits per engine      open jobs accepted since the fenced job before,
+                                        stored in a fenced first descriptor's queue word
+   balance       9 bits signed, each    counts of the fenced jobs dispatched so far less
+                                        the older jobs retired
+   order         128 x 3 bits           engine of every fenced job not yet dispatched
+   released job  8 bits                 number of the released fenced job, or 255
+   ============  =====================  ==================================================
+
+When a fenced first descriptor is queued, the open jobs of each engine that
+are not yet counted as older are stored with it as its counts and become
+older, and its engine enters the order FIFO. A fenced first descriptor keeps
+its queue entry until it is dispatched, so the FIFO cannot overflow.
+
+Fenced first descriptors are dispatched one at a time in acceptance order. The
+dispatcher sends one only when its engine heads the order FIFO and the fenced
+job dispatched before it has been released. When its record is read, its counts are added to the
+balances, from which every retirement of an older job is subtracted. A
+retirement can come before the counts of its fenced job, so a balance can be
+negative. The job is released once no balance is positive, which is when
+every job accepted before it has retired. The tracker then shows the job's
+number until the job retires, and 255 otherwise. A fenced job with number S
+may start its reads while the number shown is S. No fence therefore holds
+the descriptor port, whatever mix of long, fenced and short jobs is open.
 
 The scheduler takes a fenced first descriptor into its fragment slot with a
 read hold, which ends at the job's release, and the slots behind it on that
-engine are read only after it. Its records are sent once walked. A mesh_clk
+engine are read only after it. Its first record is sent in its turn and the
+others once walked. A mesh_clk
 reset clears the slots, and the rest of the job carries no fence bit. The
 dispatcher therefore keeps, per engine, the number of the last first record
 sent and whether that job is fenced with records still to send, and an engine

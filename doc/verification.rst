@@ -173,7 +173,7 @@ rate.
                        a job queued behind a long job, steered by ENABLE and by
                        assignment; on each engine, fenced jobs walked into both
                        read slots while the job ahead still reads; 296 jobs, so
-                       that fences follow the wrap of the job numbers
+                       that fenced jobs follow reused job numbers
    write_backpressure  port B taking 25% of cycles; a fault and a fenced job while     R4, C3
                        port B is stalled, with no completion allowed; 32 short
                        jobs over all engines with port B, then port A, taking
@@ -229,9 +229,15 @@ rate.
                        which an eng_clk reset ends; then a job of four 65,535-byte
                        fragments on engine 0 with a fenced job behind it, a job of
                        65,535 bytes on engine 1 alone and 771 jobs of 256 to 512
-                       bytes, ten of them fenced and accepted once the job numbers
-                       have run out and those three jobs are set aside, every fenced
-                       job checked against each job accepted before it; runs after
+                       bytes, ten of them fenced and accepted once more than 255
+                       jobs have followed the engine 1 job while the three older
+                       jobs are open, every fenced job checked against each job
+                       accepted before it; then a job of ten 65,535-byte fragments
+                       on engine 0, a fenced job of 64 to 512 bytes on engine 1 and
+                       another on engine 2, both waiting for it, and 460 jobs of
+                       256 to 512 bytes on engines 3 to 7 with no idle cycles, the
+                       read rate judged while the long job is open; the descriptor
+                       port is watched in all three phases; runs after
                        long_job_first
    fence_mesh_reset    a fenced job of six fragments on the free engine 7 behind ten
                        open jobs, with a mesh_clk reset before its release; ten
@@ -262,11 +268,13 @@ has room, and the margin of 8 entries covers the ingress register and the
 registered ready. The read port must take at least 95 beats per 100 mesh_clk
 cycles in a window of 2,000 cycles that opens 4,000 cycles after the first
 response, with the long job still open. The port's rate is 100, the same
-traffic gives 99.9 in windows that close before 252 job numbers can have
-passed, and one engine alone takes at most 53 at 16 bytes per eng_clk cycle.
-An eng_clk reset ends that first phase once the window has closed, and the
-port watch is off in the second, where the port may stall behind a fenced job
-while no job number is free (specification, section 7.2).
+traffic gives 99.9 in windows that close before 252 jobs can have been
+accepted behind the long job, and one engine alone takes at most 53 at 16
+bytes per eng_clk cycle. An eng_clk reset ends that first phase once the
+window has closed. The third phase's window of 2,000 cycles opens 5,000
+cycles after the long job's first response, once more than 256 jobs have been
+accepted behind it, and must also reach 95. Five engines take this traffic at
+about 96 to 97 beats per 100 cycles, so its margin is small.
 
 In fence_mesh_reset the fence check holds across the resets. An earlier job
 that a reset may have aborted, and that has written nothing since, may already

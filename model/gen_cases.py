@@ -485,7 +485,7 @@ def fence():
     steer(case, 0x00FF)
     case.wait_all()
 
-    # Job numbers wrap: fences after the wrap need every retired bit once
+    # More jobs than job numbers, so that fenced jobs follow reused numbers
     for index in range(230):
         case.simple_job([case.random.randint(32, 96)], fence=index in (200, 229))
     case.wait_all()
