@@ -46,8 +46,10 @@ module sge_ctl_fence
   // in acceptance order, so the one dispatched last has no open job
   // ahead of it once no engine owes one. A retirement ahead of the
   // counts makes `owed` negative until the next fenced job brings them.
+  // Up to 128 fenced jobs not yet dispatched can each count 252 jobs of
+  // one engine, so `owed` has 16 bits.
   logic [7:0]         older [ENGINES];
-  logic signed [8:0]  owed  [ENGINES];
+  logic signed [15:0] owed  [ENGINES];
   logic [ENGINES-1:0] clear;
   logic               apply;
   logic               arrived;
@@ -96,8 +98,8 @@ module sge_ctl_fence
           older[e] <= older[e] - 8'(from_older);
         end
 
-        owed[e] <= owed[e] - 9'(from_older)
-                   + (apply ? $signed({1'b0, arrived_older[8*e +: 8]}) : 9'sd0);
+        owed[e] <= owed[e] - 16'(from_older)
+                   + (apply ? $signed({8'd0, arrived_older[8*e +: 8]}) : 16'sd0);
       end
     end
   end
@@ -115,6 +117,8 @@ module sge_ctl_fence
   logic       order_full;
   logic       busy;
   logic       applied;
+  logic       retired_early;
+  logic       retired_now;
   logic       release_now;
   logic [SEQ_W-1:0] released_seq;
 
@@ -140,6 +144,21 @@ module sge_ctl_fence
   end
 
   assign release_now = busy && applied && (&clear);
+
+  // A mesh_clk reset can abort a fenced job whose records have all been
+  // sent, and it then retires before its release. Its number is free by
+  // then, so the release shows NO_JOB instead.
+  assign retired_now = busy && (apply || applied) && retire_valid && retire_seq == released_seq;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retired_early <= 1'b0;
+    end else if (release_now) begin
+      retired_early <= 1'b0;
+    end else if (retired_now) begin
+      retired_early <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -185,7 +204,7 @@ module sge_ctl_fence
     if (!rst_n) begin
       released_job <= NO_JOB;
     end else if (release_now) begin
-      released_job <= released_seq;
+      released_job <= (retired_early || retired_now) ? NO_JOB : released_seq;
     end else if (retire_valid && retire_seq == released_job) begin
       released_job <= NO_JOB;
     end

@@ -84,26 +84,48 @@ module sge_ctl_ingress
   // ------------------------------------------------------------------
   // Three free numbers wait for the next first descriptors, and a number
   // handed out leaves the list a cycle later, which keeps the numbering
-  // off the port's path. The search looks at one number per cycle behind
-  // them and skips numbers held. A number is held from the moment the
-  // search takes it until its job retires. Number 255 is never handed
-  // out, because the fence tracker shows it when no fenced job is
-  // released.
-  localparam logic [SEQ_W-1:0] NO_JOB = '1;
-
+  // off the port's path. A number is held from the moment the list takes
+  // it until its job retires. Each cycle the list takes the lowest number
+  // not held, found by blocks of 16, so the list refills in one cycle
+  // whatever numbers are held. Number 255 is never handed out, because
+  // the fence tracker shows it when no fenced job is released.
   logic [255:0]     held;
+  logic [15:0]      block_free;
+  logic [3:0]       block;
+  logic [3:0]       offset;
+  logic [15:0]      block_bits;
   logic [SEQ_W-1:0] search_seq;
   logic             found;
   logic             take_found;
   logic [1:0]       left;
 
-  assign found      = !held[search_seq] && (search_seq != NO_JOB);
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      block_free[b] = ~&held[16*b +: 16];
+    end
+    block = '0;
+    for (int b = 15; b >= 0; b--) begin
+      if (block_free[b]) begin
+        block = 4'(b);
+      end
+    end
+    block_bits = ~held[16*block +: 16];
+    offset     = '0;
+    for (int k = 15; k >= 0; k--) begin
+      if (block_bits[k]) begin
+        offset = 4'(k);
+      end
+    end
+  end
+
+  assign search_seq = {block, offset};
+  assign found      = |block_free;
   assign left       = free_count - 2'(number_valid);
   assign take_found = found && (left != 2'd3);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      held <= 256'h7;
+      held <= {1'b1, 252'd0, 3'b111};
     end else begin
       if (take_found) begin
         held[search_seq] <= 1'b1;
@@ -120,7 +142,6 @@ module sge_ctl_ingress
       free_seq[1] <= 8'd1;
       free_seq[2] <= 8'd2;
       free_count  <= 2'd3;
-      search_seq  <= 8'd3;
     end else begin
       logic [SEQ_W-1:0] kept [3];
 
@@ -135,9 +156,6 @@ module sge_ctl_ingress
       free_seq[1] <= kept[1];
       free_seq[2] <= kept[2];
       free_count  <= left + 2'(take_found);
-      if (take_found || !found) begin
-        search_seq <= search_seq + 1'b1;
-      end
     end
   end
 
