@@ -40,8 +40,9 @@ set die_width  [ord::dbu_to_microns [$die dx]]
 set die_height [ord::dbu_to_microns [$die dy]]
 
 set edge_margin 2.16
+set row_margin  3.24
 set channel     11.88
-set spine       39.96
+set spine       36.72
 set halo        2.16
 
 # ---------------------------------------------------------------------
@@ -51,9 +52,9 @@ set halo        2.16
 # holds engine 2c in the north row and engine 2c+1 in the south row; the
 # south row is flipped so that its data pins face the spine too.
 set columns_left [expr {$die_width - $edge_margin - 4 * $partition_width - 3 * $channel}]
-set south_y      $edge_margin
-set north_y      [expr {$edge_margin + $partition_height + $spine}]
-set spine_axis   [expr {$edge_margin + $partition_height + $spine / 2}]
+set south_y      $row_margin
+set north_y      [expr {$row_margin + $partition_height + $spine}]
+set spine_axis   [expr {$row_margin + $partition_height + $spine / 2}]
 
 for {set column 0} {$column < 4} {incr column} {
   set x [expr {$columns_left + $column * ($partition_width + $channel)}]
