@@ -222,9 +222,9 @@ report: $(B)/$(REPORT_STAGE).odb
 # Overflow by region after a global route of a saved stage, with the
 # route guides for a map of demand by layer
 ROUTE_STAGE   ?= 3_place
-ROUTE_REGIONS := spine 93.2 130.68 496.26 167.4 west_band 0 0 93.2 297.0 \
-                 partitions_by_spine 93.2 110.68 496.26 187.4 \
-                 north_partitions 93.2 167.4 496.26 294.84 south_partitions 93.2 3.24 496.26 130.68
+ROUTE_REGIONS := spine 93.2 130.68 496.26 170.64 west_band 0 0 93.2 300.24 \
+                 partitions_by_spine 93.2 110.68 496.26 190.64 \
+                 north_partitions 93.2 170.64 496.26 298.08 south_partitions 93.2 3.24 496.26 130.68
 congestion: $(B)/$(ROUTE_STAGE).odb
 	@mkdir -p $(B)/reports $(B)/logs
 	ROUTE_ODB=$(abspath $<) PLATFORM_DIR=$(PLATFORM_DIR) FASTROUTE_TCL=$(abspath flow/$(LEVEL)/fastroute.tcl) \

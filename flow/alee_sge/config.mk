@@ -44,15 +44,15 @@ export HOLD_CELLS     = HB1xp67* HB2xp67* HB3xp67* HB4xp67*
 # Floorplan
 # ---------------------------------------------------------------------
 # West band of 93 um, four columns of 91.8 um partitions with 12 um
-# channels, two rows of 127.44 um around a 36.72 um spine, 3.24 um from
-# the north and south edges (1.67:1). The spine and channels are set by
-# the top's routed utilization. A 46.44 um spine left it at 46.9%, and a
-# 34.56 um spine at 54.3% (layout L11). Taller spines of 39.96 and 43.2 um
-# left the global route short of tracks beside column 2, so the rows keep
-# the 36.72 um spine of layout L24, and the wider north and south margins
-# give the top the core that the fence tracker's registers need.
-export DIE_AREA  = 0 0 498.42 298.08
-export CORE_AREA = 1.08 1.08 497.34 297.0
+# channels, two rows of 127.44 um around a 39.96 um spine, 3.24 um from
+# the north and south edges (1.65:1). The spine and channels are set by
+# the top's routed utilization and the spine's horizontal tracks. A
+# 46.44 um spine left the utilization at 46.9%, and a 34.56 um spine at
+# 54.3% (layout L11). With the fence tracker the 36.72 um spine of L24
+# left detailed routing at over 1,000 violations beside column 2's east
+# end, most of them on M2, M4 and M6.
+export DIE_AREA  = 0 0 498.42 301.32
+export CORE_AREA = 1.08 1.08 497.34 300.24
 
 export PRE_FLOORPLAN_TCL  = $(PROJECT)/tools/layout_parts.tcl
 export FOOTPRINT_TCL      = $(FLOW_DIR)/alee_sge/floorplan.tcl

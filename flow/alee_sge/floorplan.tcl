@@ -42,7 +42,7 @@ set die_height [ord::dbu_to_microns [$die dy]]
 set edge_margin 2.16
 set row_margin  3.24
 set channel     11.88
-set spine       36.72
+set spine       39.96
 set halo        2.16
 
 # ---------------------------------------------------------------------
