@@ -1035,7 +1035,8 @@ Clock gating does not bring the top within its sign-off bar of 54,000 cells. A
 synthesis trial that inferred 3,235 clock gates from the registers' enables,
 with the clock multiplexers of shift mode tied to the functional clocks, gave
 74,048 cells (run R23), 22% fewer than the 95,513 that the same RTL gave
-without them. The built top of run R25 has 99,015 cells and 26,429 registers,
+without them. The built top of run R25 has 99,015 cells and 26,429 registers
+(the RTL of run R26 synthesizes to 99,624 cells and 26,879 registers),
 and the registers with their inverters alone take about 44,000, so a top within
 the bar needs fewer registers, which changes the architecture. The design is
 therefore built without clock gates.

@@ -69,8 +69,17 @@ ran, and overflow is the global route's total.
    R25   L22, region adjustments, stopped    alee_sge    GDS          n/a         n/a            n/a            47 edges    n/a
    R25   L23, port buffer ECO with BUFx2     alee_sge    GDS          -9.4 flat   -143.8         7.29% area     47 edges    n/a
    R25   L24, port buffers BUFx6f, whole     alee_sge    GDS          +18.0       0              7.29% area     47 edges    n/a
+   R26   fence tracker, partition P25 whole  sge_engine  GDS          +35.7       0              +6.6 (FF)      n/a         41,159
+   R26   spine 39.96, first tracker RTL      alee_sge    det. route   n/a         n/a            11,207         12,323      n/a
+   R26   spine 39.96, fixed RTL              alee_sge    global rte   -159        n/a            12,221         21,624      n/a
+   R26   spine 43.2                          alee_sge    global rte   n/a         n/a            n/a            17,450      n/a
+   R26   spine 36.72, margins 3.24           alee_sge    global rte   n/a         n/a            n/a            26,573      n/a
+   R26   same, boxes off the spine           alee_sge    det. route   -25.9 grt   n/a            9,197          1 edge      n/a
+   R26   L25, spine 39.96, margins 3.24      alee_sge    det. route   -143.4      -3,208         9,256          2 edges     n/a
+   R26   L25 with boxes over both rows       alee_sge    global rte   n/a         n/a            n/a            21,789      n/a
+   R26   spine 43.2, margins 3.24            alee_sge    global rte   n/a         n/a            n/a            14,979      n/a
    ====  ==================================  ==========  ===========  ==========  =============  =============  ==========  =======
 
 The records are *R01: first synthesis of the top's crossings and writes*
-through *R25: RTL repair of five port defects, new layouts*, one file each beside
-this table.
+through *R26: fence tracker, top floorplan margins, layout L25*, one file each
+beside this table.

@@ -30,7 +30,7 @@ sge_engine,exceptions,22
 sge_engine,hold_slack_ns,0.006611
 sge_engine,max_delays_ns,0.9
 sge_engine,period_ns,0.9434
-sge_engine,power_mw,15.8718
+sge_engine,power_mw,15.8723
 sge_engine,setup_slack_ns,0.035668
 sge_engine,synth_cells,35716
 sge_engine,timed_endpoints,38321

@@ -13,88 +13,97 @@ the fabric ports on mesh_clk at 1.0 GHz and a register ring on ring_clk at
 
 ![Routed top level](doc/images/alee_sge_routed.png)
 
-The picture is the routed top of run R25 (layout L24, from commit 51e6400):
-the west band with the fifteen macros, eight partitions in two rows of
-four around the spine, and the pass-through bus on M7 over the middle
-columns. The routed partition of the same run is shown in
+The picture is the routed top of run R25 (layout L24, from commit 51e6400,
+the RTL before the fence tracker of run R26): the west band with the
+fifteen macros, eight partitions in two rows of four around the spine, and
+the pass-through bus on M7 over the middle columns. The routed partition
+(layout P25) is shown in
 [doc/images/sge_engine_routed.png](doc/images/sge_engine_routed.png).
 
 ## Status
 
-The design is **not signed off**. Run R25 (record in
-[runs/r25_rtl_repair.rst](runs/r25_rtl_repair.rst)) mended five defects
-at the block's and the partition's ports, each with a bench run that fails
-on the earlier RTL, moved the IR check of the top's own cells to the slow
-corner's 0.63 V rail, and laid out both levels anew. The partition
-`sge_engine` is signed off: its whole run ends in SIGNOFF PASS with 27
-checks passed. The top `alee_sge` is routed with no router violation on
-layout L24, which takes fewer M6 and M7 tracks for the global route over
-the north edge of the two middle south-row partitions and restores the
-input port buffers by a scripted ECO on the routed database. Its whole run
-ends in SIGNOFF OPEN with 27 checks passed and nothing failed, among them
-setup and hold in both modes at every corner, slew, load and port buffer
-checks, the rtl check, DRC, LVS, routing, mutants and the timing audit. Two
-items stay open in `signoff/pending`: the top's cell count (99,015 against
-54,000), which three attempts have missed and which needs a change of the
-architecture, and the IR check, which puts each partition's current into
-one point of one strap and is listed as a fault of the check. Two of the
-project's own checks miss on L24 and are listed there too: the drop at the
-top's own cells (VSS 2.0006% against 2%, by 3 uV) and the top's utilization
-(54.1% against 54%). The RTL is frozen at commit 3cf15e9. Figures marked
-R25 come from commit 51e6400; earlier runs name theirs in their records
+The design is **not signed off**, and the top of the current RTL has no
+closed layout. Run R26 (record in
+[runs/r26_fence_tracker.rst](runs/r26_fence_tracker.rst)) replaced the
+fence tracker, so that the descriptor port no longer closes behind a long
+job with fenced jobs waiting for it: a bench run that fails on the earlier
+RTL passes, and all twelve bench entries pass. The partition `sge_engine`
+is signed off on the current RTL and bench: its whole run on layout P25
+ends in SIGNOFF PASS with 27 checks passed. The fence tracker added 450
+registers to the top, and the top was laid out on eight floorplans in that
+run. None closed: the global route ran short of tracks in the spine beside
+column 2, or detailed routing left violations there (57 on layout L25,
+spine 39.96 um, with setup at -143 ps). L25's routed database reads 51.8%
+utilization against the 52% target. The top's last whole run, SIGNOFF OPEN
+with 27 checks passed on layout L24 (run R25), is of the RTL before the
+fence tracker; the top's figures in the table below are from it and are
+marked so. The RTL is frozen at commit 8475449. Figures marked R26 come from
+commit 8475449 (RTL and bench) and commit f6b1943 (floorplan); R25's from
+commit 51e6400; earlier runs name theirs in their records
 ([runs/](runs/runs.rst)).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| eng_clk 1.06 GHz at SS with OCV, partition | sign-off setup +35.7 ps (SIGNOFF PASS) | R25 |
-| eng_clk and mesh_clk at SS, top | setup and hold met in both modes at SS, TT and FF in sign-off: func setup +18.0 ps at SS, hold +10.1 ps at FF; shift setup +249.6 ps, hold +10.1 ps | R25, L24 |
-| ring_clk 250 MHz | met in function at every corner; in shift every domain runs on scan_clk, which meets setup and hold, with the reset pins held released | R25, L24 |
-| Hold at FF, both modes | partition +6.6 ps; top +10.1 ps in both modes | R25 |
-| Flat timing across the hierarchy | met in both modes: func SS +16.2 / +32.1 ps, FF +193.1 / +12.1 ps; shift SS +241.1 / +32.1 ps, FF +554.8 / +7.3 ps (setup / hold) | R25, L24, own check |
-| Read beats per 100 mesh cycles, sustained | 100.0 (goal 100); 100.0 with one long job open (long_job_open) | bench test=workload |
+| eng_clk 1.06 GHz at SS with OCV, partition | sign-off setup +35.7 ps (SIGNOFF PASS) | R26 |
+| eng_clk and mesh_clk at SS, top | RTL before R26: setup and hold met in both modes at SS, TT and FF in sign-off: func setup +18.0 ps at SS, hold +10.1 ps at FF; shift setup +249.6 ps, hold +10.1 ps | R25, L24 (RTL before R26) |
+| ring_clk 250 MHz | met in function at every corner; in shift every domain runs on scan_clk, which meets setup and hold, with the reset pins held released | R25, L24 (RTL before R26) |
+| Hold at FF, both modes | partition +6.6 ps (R26); top +10.1 ps in both modes (RTL before R26) | R26, R25 |
+| Flat timing across the hierarchy | RTL before R26, met in both modes: func SS +16.2 / +32.1 ps, FF +193.1 / +12.1 ps; shift SS +241.1 / +32.1 ps, FF +554.8 / +7.3 ps (setup / hold) | R25, L24 (top: RTL before R26), own check |
+| Read beats per 100 mesh cycles, sustained | 100.0 (goal 100); 100.0 with one long job open, 96.8 with two fenced jobs waiting for it (long_job_open, at least 95) | bench test=workload, R26 |
 | Engine bytes per eng_clk cycle, STAGE_DEPTH 3 | 16.00 (goal 16) | bench test=engine |
-| Cells per partition (estimate 26,000) | 41,159 placed at STAGE_DEPTH 3 | R25 |
-| Top's own cells (estimate 18,000; sign-off bar 54,000) | 99,015 (not met); 74,048 in a synthesis trial with clock gates on the RTL before the repair | R25, R23 |
-| Utilization 58% partition, 52% top | 59.5% and 54.1% routed (50 to 54% allowed on the final layout, so the top misses by 0.1%) | R25, own check |
-| Rectangle about 1.6:1, channels at most 12 um | 498.42 x 295.92 um (1.68:1), channels 11.88 um, spine 36.72 um | R16 |
-| Routing M1-M5 partition, M1-M7 top | both routed with no violation; DRC and LVS pass at both levels | R25 |
-| Skew 80 ps, insertion 350 ps, partition | eng_clk 8.4 ps, 171.0 ps; ring_clk 4.2 ps, 122.6 ps | R25, own check |
-| Skew 100 ps, insertion 600 ps, top | eng_clk 60.7 ps, 525.0 ps; mesh_clk 43.0, 516.7; ring_clk 5.7, 385.9 (skew from midway arrivals, memory clock pins included) | R25, L24, own check |
-| Hold buffers under 8% / 10% of cell area | partition 2.19%; top 7.29% | R25, own check |
-| SLVT at most 35% of cells | partition 1.1%, top 10.7% | R25, own check |
-| Static IR drop at SS, 0.63 V: 1.0% partition, 2.0% (12.6 mV) top | partition 0.61%; top 5.16% VDD, 4.90% VSS at the points where the check puts each partition's current (a fault of the check); the top's own cells VDD 1.97% (12.4 mV) and VSS 2.0006% (12.603 mV), a miss by 3 uV, with the M7 pin segments as sources | R25, own check ir_cells |
-| Scan: every register on a chain, shift through every chain | 8 partition chains and 64 top chains shift after exactly their length | R25, own check |
+| Cells per partition (estimate 26,000) | 41,159 placed at STAGE_DEPTH 3 | R26 |
+| Top's own cells (estimate 18,000; sign-off bar 54,000) | 99,624 synthesized on the current RTL, 99,015 placed on L24 (not met); 74,048 in a synthesis trial with clock gates on the RTL before the repair | R25, R23 |
+| Utilization 58% partition, 52% top | partition 59.5% (P25); top 51.8% on L25's routed database, which does not close (L24: 54.1%) | R26, own check |
+| Rectangle about 1.6:1, channels at most 12 um | 498.42 x 301.32 um (1.65:1), channels 11.88 um, spine 39.96 um, rows 3.24 um from the north and south edges | R26 |
+| Routing M1-M5 partition, M1-M7 top | partition routed with no violation, DRC and LVS pass (R26); top of the current RTL: 57 router violations on L25 (not met); L24, RTL before R26: no violation | R26, R25 |
+| Skew 80 ps, insertion 350 ps, partition | eng_clk 8.4 ps, 171.0 ps; ring_clk 4.2 ps, 122.6 ps | R25 (top: RTL before R26), own check |
+| Skew 100 ps, insertion 600 ps, top | eng_clk 60.7 ps, 525.0 ps; mesh_clk 43.0, 516.7; ring_clk 5.7, 385.9 (skew from midway arrivals, memory clock pins included) | R25, L24 (top: RTL before R26), own check |
+| Hold buffers under 8% / 10% of cell area | partition 2.19%; top 7.29% | R25 (top: RTL before R26), own check |
+| SLVT at most 35% of cells | partition 1.1%, top 10.7% | R25 (top: RTL before R26), own check |
+| Static IR drop at SS, 0.63 V: 1.0% partition, 2.0% (12.6 mV) top | partition 0.72% (R26); RTL before R26: top 5.16% VDD, 4.90% VSS at the points where the check puts each partition's current (a fault of the check); the top's own cells VDD 1.97% (12.4 mV) and VSS 2.0006% (12.603 mV), a miss by 3 uV, with the M7 pin segments as sources | R25, own check ir_cells |
+| Scan: every register on a chain, shift through every chain | 8 partition chains and 64 top chains shift after exactly their length | R25 (top: RTL before R26), own check |
 | Shift-mode hold waivers inside scan_clk end only at scan flops' D pins | top 433 pins, partition 35, every one a scan flop's D | R25, own check shift_waivers |
-| No control output unknown after reset | partition and top, RTL and routed netlists | R25, own check |
-| Mutants 85% / 70% | partition 28 of 30 and 20 of 20; top 28 of 30 and 19 of 20 | R25 |
+| No control output unknown after reset | partition and top, RTL and routed netlists | R25 (top: RTL before R26), own check |
+| Mutants 85% / 70% | partition 28 of 30 and 20 of 20 (R26); top 28 of 30 and 19 of 20 (RTL before R26) | R26, R25 |
 
 ## Closed and open
 
 Closed: the specification, interface and plan review; the Murphi models of
 the fault, resume and fence protocol and of the engine's context pipeline;
-the full RTL of both levels, frozen at commit 3cf15e9 after the repair of
-R25; the reference model and the self-checking bench, whose twelve runs
-(five of them with a second case chained behind) pass, with the coverage
-check passing at both levels and both mutant draws passing; constraints of
-both modes at both levels; the partition to GDS and signed off; the top to
-GDS with a clean route, setup and hold met in both modes at every corner, slew, load and port buffer checks met, equivalence, the rtl check, DRC, LVS, the crossing check and the timing audit passing; clock insertion and skew within the
-plan at both levels; hand-off views of both levels (`make handoff`).
+the full RTL of both levels, frozen at commit 8475449 after the fence
+tracker of R26; the reference model and the self-checking bench, whose
+twelve runs (five of them with a second case chained behind) pass, with the
+coverage check passing at both levels and both mutant draws passing on the
+partition; constraints of both modes at both levels; the partition to GDS
+and signed off on the current RTL; on the RTL before R26, the top to GDS with
+a clean route, setup and hold met in both modes at every corner, slew, load
+and port buffer checks met, equivalence, the rtl check, DRC, LVS, the
+crossing check and the timing audit passing, and clock insertion and skew
+within the plan; the hand-off target (`make handoff`), run on earlier
+layouts of both levels and not on the current ones.
 
-RTL freeze: the RTL under `rtl/` is frozen at commit 3cf15e9, the repair of
-run R25, which mended five defects that bench runs showed. A later RTL
-change needs a reason from a report, a review or a failing test. A smaller
+RTL freeze: the RTL under `rtl/` is frozen at commit 8475449, the fence
+tracker of run R26, which mended the port stall that a bench run showed and
+three faults that its review showed. A later RTL change needs a reason from
+a report, a review or a failing test. A smaller
 top (the size item below) is such a change, and needs its own architecture
 review.
 
 Open, each listed in `signoff/pending` unless marked otherwise:
 
-- the top's size, 99,015 cells against 54,000 on L24: 26,429 registers,
+- the top of the current RTL has no layout that closes (rows routing and
+  slack): on eight floorplans of run R26 the global route ran short of
+  tracks in the spine beside column 2, or detailed routing left violations
+  there, 57 on layout L25 with setup at -143 ps after the routed repair, so
+  the top has had no whole sign-off run on the current RTL and its figures
+  above are those of the RTL before R26;
+- the top's size, 99,015 cells against 54,000 on L24 (99,624 synthesized
+  on the current RTL, 26,879 registers): 26,429 registers on L24,
   most of them in the merge stages, side FIFOs, chains and pass-through,
   at about 3.7 cells each. Three attempts missed the bar: the write-path
   rework and the compressed side FIFO, which are built, and clock gates
   inferred in a synthesis trial, which reached 74,048 cells (R23). A
-  smaller top needs fewer registers, which is a change of the architecture,
-  so the hand-off goes on from layout L24;
+  smaller top needs fewer registers, which is a change of the architecture;
 - the top's static IR drop in sign-off, VDD 5.16% and VSS 4.90% at SS. The
   check puts each partition's whole current into one point of one of its
   pin straps, and reads that figure there. This is listed as a fault of
@@ -106,18 +115,17 @@ Open, each listed in `signoff/pending` unless marked otherwise:
   and u_engine_5, at the height where the analysis puts both partitions'
   whole currents, and VDD 1.97% (12.4 mV) at write FIFO A's memories in the
   band's north-west corner;
-- the top's utilization, 54.1% on L24 against at most 54%, after the
-  repair added about 3,500 cells of control;
+- the top's utilization on a closed layout: 54.1% on L24 against at most
+  54%; the floorplan of R26 reads 51.8% on L25's routed database, which
+  does not close;
 - three top mutants survive (see the verification plan, section 6): the
   address counter load of write FIFO A and the second entry of column 1's
   save chain stage, which no bench run reaches, and the fifth cycle of the
   merge input settle counter, a margin for a reset copy that sees the
   assertion one edge late, which no simulation without delays can show (not
   a pending row);
-- a fenced job accepted while one long job holds the job numbers back stalls
-  the descriptor port once no number is free (specification, section 7.2),
-  so the port closes behind a long job followed by a fenced one (not a
-  pending row);
+- the third long_job_open phase reads 96.8 beats per 100 mesh_clk cycles
+  against its minimum of 95, a small margin (not a pending row);
 - the scheduler's copy of each engine's hold is taken from the CONTROL
   writes leaving the top's node, so it agrees with the engine's register
   only while the ring master sends a write again until it is acknowledged,
