@@ -103,7 +103,7 @@ Synthesis of the top gave 99,624 cells, 26,879 registers (+450) and 218 um2
 more area than the RTL of R25, about 0.4% of the top's core outside the
 partitions, on top of the 54.1% of layout L24. The core therefore had to
 grow. The attempts are listed below, from commit 8475449's RTL except the
-first. Each was judged at the global route, and two in detailed routing.
+first, each from a working copy of the floorplan files. Each was judged at the global route, and two in detailed routing.
 
 .. table:: Top floorplan attempts
 
@@ -130,6 +130,10 @@ first. Each was judged at the global route, and two in detailed routing.
    north row's edge
    spine 43.2 um, margins,    global route stopped: 5,360 nets against 5,004 tracks
    boxes off the spine
+   L24's floorplan, boxes     global route stopped after the placement repair: 4,813
+   into the spine             nets against 4,404 tracks
+   L25, boxes into the spine  global route stopped after the placement repair: 5,081
+   at 15% in place of 35%     nets against 4,779 tracks
    =========================  =========================================================
 
 
@@ -139,8 +143,12 @@ pass-through registers meet. A taller spine gives the horizontal layers more
 tracks there, but the placer then keeps more of that logic inside it, so
 more nets have to leave it across the partitions' edges, where only M6 and
 M7 are free. L22 and L24 routed the RTL of R25 on the 36.72 um spine with
-the boxes reaching into it. The RTL of this run did not route on any of
-these floorplans within the run.
+the boxes reaching into it, and the same floorplan with the RTL of this run
+stops in the global route, so the added logic, or the placement that it
+brings, tips the spine beside column 2 over its capacity. Which nets make
+the difference was not found: most of the crossing nets join cells that
+synthesis flattened. The RTL of this run did not route on any of these
+floorplans within the run.
 
 On L25's routed database the project's utilization check reads 51.8%
 (cells 20,916 um2, macros 7,513 um2, core 148,461 um2 less partitions

@@ -78,6 +78,8 @@ ran, and overflow is the global route's total.
    R26   L25, spine 39.96, margins 3.24      alee_sge    det. route   -143.4      -3,208         9,256          2 edges     n/a
    R26   L25 with boxes over both rows       alee_sge    global rte   n/a         n/a            n/a            21,789      n/a
    R26   spine 43.2, margins 3.24            alee_sge    global rte   n/a         n/a            n/a            14,979      n/a
+   R26   L24's floorplan and boxes           alee_sge    global rte   n/a         n/a            n/a            25,694      n/a
+   R26   L25, boxes into the spine at 15%    alee_sge    global rte   n/a         n/a            n/a            17,305      n/a
    ====  ==================================  ==========  ===========  ==========  =============  =============  ==========  =======
 
 The records are *R01: first synthesis of the top's crossings and writes*

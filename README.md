@@ -30,7 +30,7 @@ job with fenced jobs waiting for it: a bench run that fails on the earlier
 RTL passes, and all twelve bench entries pass. The partition `sge_engine`
 is signed off on the current RTL and bench: its whole run on layout P25
 ends in SIGNOFF PASS with 27 checks passed. The fence tracker added 450
-registers to the top, and the top was laid out on eight floorplans in that
+registers to the top, and the top was laid out on ten floorplans in that
 run. None closed: the global route ran short of tracks in the spine beside
 column 2, or detailed routing left violations there (57 on layout L25,
 spine 39.96 um, with setup at -143 ps). L25's routed database reads 51.8%
@@ -92,7 +92,7 @@ review.
 Open, each listed in `signoff/pending` unless marked otherwise:
 
 - the top of the current RTL has no layout that closes (rows routing and
-  slack): on eight floorplans of run R26 the global route ran short of
+  slack): on ten floorplans of run R26 the global route ran short of
   tracks in the spine beside column 2, or detailed routing left violations
   there, 57 on layout L25 with setup at -143 ps after the routed repair, so
   the top has had no whole sign-off run on the current RTL and its figures
