@@ -145,10 +145,16 @@ more nets have to leave it across the partitions' edges, where only M6 and
 M7 are free. L22 and L24 routed the RTL of R25 on the 36.72 um spine with
 the boxes reaching into it, and the same floorplan with the RTL of this run
 stops in the global route, so the added logic, or the placement that it
-brings, tips the spine beside column 2 over its capacity. Which nets make
-the difference was not found: most of the crossing nets join cells that
-synthesis flattened. The RTL of this run did not route on any of these
-floorplans within the run.
+brings, tips the spine beside column 2 over its capacity. At the clock tree
+the box over the spine at column 2 is crossed by 5,383 nets against 5,320 on
+L24, so the difference grows in the placement repair (2,324 buffers against
+1,861 on L22). The named registers show the control moved within the west
+band: the scheduler's centre went from y = 131.6 to 79.5 um and the
+read-data broadcast's from 74.2 to 40.3 um, while the ingress, with its
+256-bit number map and search, grew from 434 to 681 named cells near the
+descriptor pins. Which nets make the difference was not found, because most
+of the crossing nets join cells that synthesis flattened. The RTL of this
+run did not route on any of these floorplans within the run.
 
 On L25's routed database the project's utilization check reads 51.8%
 (cells 20,916 um2, macros 7,513 um2, core 148,461 um2 less partitions
