@@ -50,3 +50,34 @@ foreach port {a b} {
   }
   puts "port_regions: write $port port, $members registers in [format %.1f [expr {($queue_west - $halo - $x_min) / 1000.0}]] x [format %.1f [expr {($y_max - $y_min) / 1000.0}]] um"
 }
+
+# ---------------------------------------------------------------------
+# Completion port FIFO
+# ---------------------------------------------------------------------
+# The completion FIFO's head drives cpl_data and takes cpl_ready, both
+# with 400 ps of the eng_clk period outside. Left free, the placer drew
+# it into the spine toward the completion chain, about 250 um from its
+# pins, and cpl_ready missed setup by 91 ps at the global route (layout
+# L25). Its registers get a region in the band, level with the pins.
+set pin_low  1000000000
+set pin_high -1000000000
+foreach bterm [$block getBTerms] {
+  if {![string match "cpl_*" [$bterm getName]]} { continue }
+  foreach bpin [$bterm getBPins] {
+    set pin_low  [expr {min($pin_low, [[$bpin getBBox] yMin])}]
+    set pin_high [expr {max($pin_high, [[$bpin getBBox] yMax])}]
+  }
+}
+set reach [ord::microns_to_dbu 15]
+set region [odb::dbRegion_create $block "completion_port"]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [$core xMin] [expr {$pin_low - $reach}] [expr {$queue_west - $halo}] [expr {$pin_high + $reach}]
+
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match "u_control.u_complete.u_fifo.*" [$inst getName]]} {
+    $region addInst $inst
+    incr members
+  }
+}
+puts "port_regions: completion port, $members cells"
