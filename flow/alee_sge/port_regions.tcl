@@ -8,7 +8,11 @@
 # the address word into the channels by the address counters, 290 um from
 # its pins (-94 ps). Each port's registers get a region over its own
 # write FIFO memories, up to the descriptor queue's memories, so the long
-# wire moves onto the register-to-register path before them.
+# wire moves onto the register-to-register path before them. The address
+# counters, with the address copy and the pending word that close their
+# loop, go into the same region: left free, they sat in the channel
+# between columns 0 and 1, up to 190 um from the port, and the loop
+# missed mesh_clk by 51 ps at the global route (layout L26).
 set block [ord::get_db_block]
 
 set queue_west 1000000000
@@ -40,7 +44,7 @@ foreach port {a b} {
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region $x_min $y_min [expr {$queue_west - $halo}] $y_max
 
-  set pattern [format {^u_write_%s\.u_fifo\.port_((addr|data|strb)\\?\[|(full|mark)\$)} $port]
+  set pattern [format {^u_write_%s\.u_fifo\.(port_((addr|addr_copy|data|strb)\\?\[|(full|mark)\$)|pending_|u_address\.)} $port]
   set members 0
   foreach inst [$block getInsts] {
     if {[regexp $pattern [$inst getName]]} {
