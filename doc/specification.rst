@@ -1133,6 +1133,15 @@ pairs are fixed under its pins on the spine's axis. The fabric reset
 synchronizers stand at the east end of the spine by the reset pins, because
 the release of a reset pin is checked within one eng_clk period, and the units
 take registered copies of their outputs near their own loads (section 5.2).
+
+Three groups of band logic are held in the band by placement regions. Each
+write port's registers, address counters, address copy and pending word lie
+over that port's memories, up to the descriptor queue, and the completion
+FIFO lies level with the ``cpl`` pins, 15 um beyond them on either side.
+Left to the placer, the completion FIFO and the address counters were drawn
+into the spine and the channels toward the chains, and their own loops then
+crossed the spine beside columns 1 and 2, where the top did not route
+(run R27).
 The broadcast and merge registers are left to the placer, because fixing them
 in the spine made the overflow five times worse. The top's global route
 reduces M6 and M7 by 10% and M2 to M5 by 25%. Partitions route on M1 to M5,
