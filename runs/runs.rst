@@ -80,8 +80,13 @@ ran, and overflow is the global route's total.
    R26   spine 43.2, margins 3.24            alee_sge    global rte   n/a         n/a            n/a            14,979      n/a
    R26   L24's floorplan and boxes           alee_sge    global rte   n/a         n/a            n/a            25,694      n/a
    R26   L25, boxes into the spine at 15%    alee_sge    global rte   n/a         n/a            n/a            17,305      n/a
+   R27   pass-through over all columns       alee_sge    global rte   -111.8 grt  n/a            n/a            2 edges     n/a
+   R27   channels at 25% density             alee_sge    placement    n/a         n/a            n/a            n/a         n/a
+   R27   completion region, 90% demand       alee_sge    clock tree   -104 mesh   n/a            n/a            1080 edges  n/a
+   R27   L26, completion FIFO region         alee_sge    det. route   +15.6       0              n/a            0 edges     n/a
+   R27   L27, address counters too, whole    alee_sge    GDS          +35.2       0              +9.1 (FF)      0 edges     99,397
    ====  ==================================  ==========  ===========  ==========  =============  =============  ==========  =======
 
 The records are *R01: first synthesis of the top's crossings and writes*
-through *R26: fence tracker, top floorplan margins, layout L25*, one file each
+through *R27: port regions for the completion FIFO and address counters*, one file each
 beside this table.

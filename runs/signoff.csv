@@ -4,19 +4,19 @@ alee_sge,bench_long_job_read_beats_pct,99.9
 alee_sge,bench_read_beats_pct,100
 alee_sge,bench_steady_end_ns,2580
 alee_sge,bench_steady_start_ns,580
-alee_sge,cell_area_um2,20389.3
-alee_sge,core_area_um2,145781
-alee_sge,die_area_um2,147492
-alee_sge,excepted_endpoints,28391
+alee_sge,cell_area_um2,20022.3
+alee_sge,core_area_um2,148461
+alee_sge,die_area_um2,150184
+alee_sge,excepted_endpoints,28842
 alee_sge,exceptions,30
-alee_sge,hold_slack_ns,0.010054
+alee_sge,hold_slack_ns,0.009116
 alee_sge,max_delays_ns,0.9
 alee_sge,period_ns,0.9434
-alee_sge,power_mw,323.027
-alee_sge,setup_slack_ns,0.017972
-alee_sge,synth_cells,99222
-alee_sge,timed_endpoints,120649
-alee_sge,wire_length_um,2.67317e+06
+alee_sge,power_mw,319.214
+alee_sge,setup_slack_ns,0.035198
+alee_sge,synth_cells,99601
+alee_sge,timed_endpoints,122708
+alee_sge,wire_length_um,2.56031e+06
 sge_engine,bench_engine_bytes_per_cycle,16
 sge_engine,bench_long_job_read_beats_pct,99.9
 sge_engine,bench_read_beats_pct,100
