@@ -117,10 +117,14 @@ analysis of L27, misses:
      u_write_a.u_fifo.g_data[3].u_data.u_macro (20.11, 275.04)
 
 On L24 the same check read VDD 1.97% at these memories and VSS 2.0006% in a
-channel. The analysis puts each partition's whole current at one point of
-its pin straps (the nearest, u_engine_0's, reads VDD 36.0 mV), so it is not
-known how much of the memories' drop is the partitions'. No change was made
-for it in this run.
+channel. The supply pin segments stand every 21.6 um up each M7 strap from
+the strap's south end, so their northernmost row lies at y = 273.3 to
+274.4 um on both layouts, and on L25's floorplan write FIFO A's upper
+memories stand 2.7 um higher (y = 261.0 to 289.0 um) and the north row of
+partitions 6.5 um higher. The analysis also puts each partition's whole
+current at one point of its pin straps (the nearest, u_engine_0's, at
+y = 234.4 um, reads VDD 36.0 mV), so it is not known how much of the
+memories' drop is the partitions'. No change was made for it in this run.
 
 4. Sign-off
 -----------
