@@ -1,6 +1,6 @@
 # =====================================================================
 # port_regions.tcl
-# Write port registers kept beside their pins
+# Port registers and their loops kept beside their pins
 # =====================================================================
 
 # The word registers of each write port drive only the west pins, with
@@ -52,7 +52,7 @@ foreach port {a b} {
       incr members
     }
   }
-  puts "port_regions: write $port port, $members registers in [format %.1f [expr {($queue_west - $halo - $x_min) / 1000.0}]] x [format %.1f [expr {($y_max - $y_min) / 1000.0}]] um"
+  puts "port_regions: write $port port, $members cells in [format %.1f [expr {($queue_west - $halo - $x_min) / 1000.0}]] x [format %.1f [expr {($y_max - $y_min) / 1000.0}]] um"
 }
 
 # ---------------------------------------------------------------------

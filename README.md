@@ -38,7 +38,8 @@ been drawn into the spine and channels, gave them placement regions in the
 west band, and took the top to GDS on L25's floorplan with a clean route
 (layout L27) at 50.8% utilization. The RTL is frozen at commit 8475449.
 Figures marked R27 come from commit aeed0df (RTL of 8475449, floorplan of
-f6b1943); R26's from commit 8475449; earlier runs name theirs in their
+f6b1943; the placement regions' script has only its title and a log line
+reworded since); R26's from commit 8475449; earlier runs name theirs in their
 records ([runs/](runs/runs.rst)).
 
 | Target (specification) | Measured | Run |
