@@ -27,7 +27,7 @@
     "data": ["tests/cases/*.hex"],
     "plusargs": [
       "+test=workload",
-      "+test=engine",
+      "+test=engine +then=read_rate_subsets",
       "+test=fault_single",
       "+test=fault_double",
       "+test=fence +then=fence_mesh_reset",

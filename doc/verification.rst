@@ -244,12 +244,18 @@ rate.
                        bursts of random jobs, about a third of them fenced, each
                        followed by a mesh_clk reset of 3 to 40 cycles; runs after
                        fence
+   read_rate_subsets   ENABLE at 0xDF, then 0xE7, then 0x1F, each with a stream of     R1, R11
+                       unfenced one-fragment jobs of 256 to 512 bytes back to back
+                       and every port ready, each job with one offset of 0 to 30 at
+                       the source and both destinations; in every stream the read
+                       port must take at least 99 beats per 100 mesh_clk cycles;
+                       runs after engine
    ==================  ==============================================================  ===============
 
 The pass-through check runs in every run. Findings R10 and R12 to R16 concern
 timing, floorplan and power, and no simulation covers them.
 
-The last three runs each follow another run in the same simulation, named by
+The last six runs each follow another run in the same simulation, named by
 ``+then=NAME``, because the sign-off takes at most twelve runs. The second
 case starts from all three resets and the testbench's default settings.
 
@@ -273,8 +279,8 @@ accepted behind the long job, and one engine alone takes at most 53 at 16
 bytes per eng_clk cycle. An eng_clk reset ends that first phase once the
 window has closed. The third phase's window of 2,000 cycles opens 5,000
 cycles after the long job's first response, once more than 256 jobs have been
-accepted behind it, and must also reach 95. Five engines take this traffic at
-about 96 to 97 beats per 100 cycles, so its margin is small.
+accepted behind it, and must reach 99 (as in read_rate_subsets), because the
+six busy engines fold far more than the port delivers.
 
 In fence_mesh_reset the fence check holds across the resets. An earlier job
 that a reset may have aborted, and that has written nothing since, may already
@@ -283,6 +289,14 @@ check stays open while completions leave, until 8 eng_clk cycles pass without
 one, and the job must then have completed without writing a byte. An earlier
 job that has run whole since the reset counts as completed once its bytes are
 out.
+
+In read_rate_subsets the enabled engines fold far more than the read port
+delivers, and the port must take a beat in every mesh_clk cycle. Each window
+of 2,000 cycles opens 1,000 cycles after the first response of its stream.
+It counts the responses of 1,999 cycles, which gives 99.95 for a port that
+takes a beat in every cycle, and the minimum is the whole percent below that
+(99). Each stream holds enough beats to keep such a port reading for 500
+cycles after its window closes.
 
 5. Figures
 ==========
@@ -317,8 +331,10 @@ the bench checks the merge weights only in write_backpressure, for the two
 engines of column 3. There a fair column gives runs of up to three beats of
 one job, and a column that always favours engine 6 reached runs of five, so
 the bound of four leaves one beat of margin on each side and may miss such a
-column under another random seed. The weights of the other columns and of the
-completion and save chains are not checked.
+column under another random seed. read_rate_subsets and the third phase of
+long_job_open check that the merge weights keep the read port's rate with
+engines left out or idle. The weights of the completion and save chains are
+not checked.
 
 A ring write that reaches an engine node in the first eng_clk cycle after
 the release of ``eng_rst_n`` comes back unanswered, and the register keeps

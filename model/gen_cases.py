@@ -92,6 +92,15 @@ JOBS_PAST_OPEN = 255
 SECOND_LONG_FRAGMENTS = 4
 TAG_MARGIN = 4
 
+# A window of N mesh_clk cycles counts the responses of N - 1 of them, so a
+# port that takes a beat in every cycle reaches 99.95 in 2,000 cycles. The
+# minimum is the whole percent below that.
+READ_RATE_DELAY = 1000
+READ_RATE_WINDOW = 2000
+READ_RATE_FULL = 99
+READ_RATE_TAIL = 500
+READ_RATE_ENABLES = (0x00DF, 0x00E7, 0x001F)
+
 
 class JobRecord:
     def __init__(self, tag, fragments, dst_a, dst_b, start, outcome):
@@ -955,7 +964,7 @@ def long_job_open():
     source, dst_a, dst_b = case.region()
     case.next_region += 5
     long_job = case.job(case.fragments(source, [65535] * 10), dst_a, dst_b)
-    case.measure_read(5000, 2000, FIGURE_NOTE, READ_RATE_MIN, long_job.tag)
+    case.measure_read(5000, 2000, FIGURE_NOTE, READ_RATE_FULL, long_job.tag)
     held = [long_job.tag]
     for mask in (0x0002, 0x0004):
         steer(case, mask)
@@ -1004,10 +1013,35 @@ def fence_mesh_reset():
     return case
 
 
+def read_rate_subsets():
+    case = Case("read_rate_subsets", 0x1010, first_region=CHAINED_REGION)
+    case.set(SET_LATENCY, 100)
+
+    # Unfenced one-fragment jobs back to back, each with one offset at the
+    # source and at both destinations, so that no write port needs more
+    # beats than the read port. Five or more busy engines fold far more
+    # than the port delivers, so the port must take a beat in every cycle.
+    for mask in READ_RATE_ENABLES:
+        case.ring_write(NODE_TOP, REG_ENABLE, mask)
+        case.measure_read(READ_RATE_DELAY, READ_RATE_WINDOW, FIGURE_NOTE, READ_RATE_FULL)
+
+        # At one beat per cycle the stream still reads when the window
+        # closes, so the window also closes before the next mask is set
+        stream_beats = 0
+        while stream_beats < READ_RATE_DELAY + READ_RATE_WINDOW + READ_RATE_TAIL:
+            offset = case.random.randint(0, 30)
+            source, dst_a, dst_b = case.region()
+            fragments = case.fragments(source, [32 * case.random.randint(8, 16)], offsets=[offset])
+            case.job(fragments, dst_a - dst_a % 32 + offset, dst_b - dst_b % 32 + offset)
+            stream_beats += len(beats(fragments))
+        case.wait_all()
+    return case
+
+
 RUNS = [workload, long_job_first, engine, fault_single, fault_double, fence,
         write_backpressure, eng_reset, mesh_reset, ring_reset, ring_registers,
         fault_spread, hold_engine, long_job_open, fence_mesh_reset, mesh_reset_pulse,
-        ring_eng_reset]
+        ring_eng_reset, read_rate_subsets]
 
 
 def main():
