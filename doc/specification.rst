@@ -242,9 +242,15 @@ context, and a save wins the fault-store port (section 7.7).
 
 *Write path.* Each destination has a merge chain along the spine with one
 stage per column. Column c (0 in the west) joins engine 2c from the north,
-engine 2c+1 from the south and the stream from the east, in round robin with
-the weights 1, 1 and 2(3-c), the east stream first in a round. A new round
-starts when no requester has share left. Each stage has one two-entry buffer
+engine 2c+1 from the south and the stream from the east, in weighted round
+robin, the east stream first in a round. A round gives each of the column's
+engines one beat and the east stream one beat for each busy engine east of the
+column, so that every busy engine has the same share of the chain whichever
+engines are enabled or idle. An engine counts as busy for 16 eng_clk cycles
+after it last offered a beat, and each column passes the number of busy
+engines at and east of it to the next column west through a register. The
+east stream's share is one while that number is zero. A new round starts when
+no requester has share left. Each stage has one two-entry buffer
 and drives the ready of its three inputs from a one-hot grant register, so
 the granted input can move one beat per cycle. Grants are counted on
 transfers, and a grant that finds no valid costs one cycle. An idle stage
@@ -318,7 +324,8 @@ stages have no reset.
 
 *Completion and save chains.* Completion records and context saves run west
 along the spine in chains like the write merge, one stage per column joining
-engines 2c and 2c+1 with the stream from the east at the same weights. Each
+engines 2c and 2c+1 with the stream from the east, weighted in the same way
+by the engines whose buffers hold a record. Each
 stage holds the CPL_CREDITS-entry completion buffer of each of its two engines
 and returns their credits, and passes one record per cycle over a registered
 hop with a two-entry buffer. A save credit returns only once the save is
@@ -430,8 +437,11 @@ A dense stream of 32 source bytes makes one beat per destination, plus at
 most one more per job where the destination offset splits a beat. A job whose
 destination offset needs more beats than its source offset is limited by the
 write ports, not the read port. The merge chain moves one beat per eng_clk
-cycle per segment (1.06 per mesh_clk cycle), more than a port takes, so the
-64-entry write FIFO absorbs the difference and the port stays the limit.
+cycle per segment (1.06 per mesh_clk cycle), more than a port takes. Its
+weights split that rate evenly among the busy engines, as the read scheduler's
+round robin splits the reads, so every engine's beats leave at least as fast
+as its reads return for any set of enabled and busy engines. The 64-entry
+write FIFO absorbs the difference and the port stays the limit.
 A beat reaches ``wa_valid`` 6.7 eng_clk cycles after it leaves an engine of
 column 0 and 10.8 cycles after it leaves engine 6 or 7, and a mark at the port
 gives its ``wra_done`` pulse 3.1 to 3.2 cycles later.

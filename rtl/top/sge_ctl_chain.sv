@@ -32,9 +32,11 @@ module sge_ctl_chain
   logic [COLUMNS:0]            column_valid;
   logic [COLUMNS:0][WIDTH+2:0] column_data;
   logic [COLUMNS:0]            column_ready;
+  logic [COLUMNS:0][3:0]       column_engines;
 
-  assign column_valid[COLUMNS] = 1'b0;
-  assign column_data[COLUMNS]  = '0;
+  assign column_valid[COLUMNS]   = 1'b0;
+  assign column_data[COLUMNS]    = '0;
+  assign column_engines[COLUMNS] = '0;
 
   // Column 0 is the westmost. Column c joins engine 2c (north), engine
   // 2c+1 (south) and the stream of the columns east of it.
@@ -43,7 +45,7 @@ module sge_ctl_chain
       .WIDTH          (WIDTH),
       .DEPTH          (DEPTH),
       .COLUMN         (column),
-      .EAST_WEIGHT    (2 * (COLUMNS - 1 - column)),
+      .HAS_EAST       (column < COLUMNS - 1),
       .RETURN_ON_MOVE (RETURN_ON_MOVE)
     ) u_stage (
       .clk           (clk),
@@ -59,9 +61,11 @@ module sge_ctl_chain
       .east_valid    (column_valid[column+1]),
       .east_data     (column_data[column+1]),
       .east_ready    (column_ready[column+1]),
+      .east_engines  (column_engines[column+1]),
       .out_valid     (column_valid[column]),
       .out_data      (column_data[column]),
-      .out_ready     (column_ready[column])
+      .out_ready     (column_ready[column]),
+      .out_engines   (column_engines[column])
     );
   end
 

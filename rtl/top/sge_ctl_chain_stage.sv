@@ -7,7 +7,7 @@ module sge_ctl_chain_stage #(
   parameter int WIDTH          = 88,
   parameter int DEPTH          = 2,
   parameter int COLUMN         = 0,
-  parameter int EAST_WEIGHT    = 0,
+  parameter bit HAS_EAST       = 1'b1,
   parameter bit RETURN_ON_MOVE = 1'b1
 ) (
   input  logic             clk,
@@ -29,18 +29,18 @@ module sge_ctl_chain_stage #(
   input  logic             east_valid,
   input  logic [WIDTH+2:0] east_data,
   output logic             east_ready,
+  input  logic [3:0]       east_engines,
 
   // Stream toward the west
   output logic             out_valid,
   output logic [WIDTH+2:0] out_data,
-  input  logic             out_ready
+  input  logic             out_ready,
+  output logic [3:0]       out_engines
 );
 
-  localparam int                  WEIGHT_W   = 3;
-  localparam logic                HAS_EAST   = EAST_WEIGHT > 0;
-  localparam logic [WEIGHT_W-1:0] EAST_SHARE = HAS_EAST ? WEIGHT_W'(EAST_WEIGHT) : WEIGHT_W'(1);
-  localparam logic [2:0]          NORTH_ID   = 3'(2 * COLUMN);
-  localparam logic [2:0]          SOUTH_ID   = 3'(2 * COLUMN + 1);
+  localparam int         WEIGHT_W = 3;
+  localparam logic [2:0] NORTH_ID = 3'(2 * COLUMN);
+  localparam logic [2:0] SOUTH_ID = 3'(2 * COLUMN + 1);
 
   // Engine buffers, side 0 north and side 1 south, entry 0 the oldest
   logic [1:0]             arrive;
@@ -69,6 +69,7 @@ module sge_ctl_chain_stage #(
 
   // Weighted round robin
   logic [2:0]             request;
+  logic [WEIGHT_W-1:0]    east_share;
   logic                   north_left;
   logic                   south_left;
   logic [WEIGHT_W-1:0]    east_left;
@@ -189,11 +190,23 @@ module sge_ctl_chain_stage #(
   // ------------------------------------------------------------------
   // Weighted round robin
   // ------------------------------------------------------------------
-  // A round gives each input as many records as engines stand behind
-  // it, spent on transfers only. An input without a request gives up the
-  // rest of its share, and a new round starts once no requester has a
-  // share left. An engine buffer requests with what stays after this
-  // cycle, so a record that arrives now is seen in the next cycle.
+  // A round gives each engine of the column one record and the east
+  // input one record for each busy engine east of it, spent on transfers
+  // only. An input without a request gives up the rest of its share, and
+  // a new round starts once no requester has a share left. An engine
+  // buffer requests with what stays after this cycle, so a record that
+  // arrives now is seen in the next cycle.
+  sge_chain_engines u_engines (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .request      ({full[1][0], full[0][0]}),
+    .east_engines (HAS_EAST ? east_engines : 4'd0),
+    .engines      (out_engines)
+  );
+
+  // A record from the east may arrive before its engine is counted here
+  assign east_share  = east_engines == 4'd0 ? WEIGHT_W'(1) : WEIGHT_W'(east_engines);
+
   assign request     = {east_valid & HAS_EAST, kept};
   assign north_after = north_left & ~push_from[0];
   assign south_after = south_left & ~push_from[1];
@@ -206,11 +219,11 @@ module sge_ctl_chain_stage #(
     if (!rst_n) begin
       north_left <= 1'b1;
       south_left <= 1'b1;
-      east_left  <= EAST_SHARE;
+      east_left  <= WEIGHT_W'(1);
     end else if (new_round) begin
       north_left <= 1'b1;
       south_left <= 1'b1;
-      east_left  <= EAST_SHARE;
+      east_left  <= east_share;
     end else begin
       north_left <= north_after;
       south_left <= south_after;

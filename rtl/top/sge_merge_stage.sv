@@ -4,8 +4,8 @@
 // =====================================================================
 
 module sge_merge_stage #(
-  parameter int COLUMN      = 0,
-  parameter int EAST_WEIGHT = 0
+  parameter int COLUMN   = 0,
+  parameter bit HAS_EAST = 1'b1
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -25,18 +25,18 @@ module sge_merge_stage #(
   input  logic         east_valid,
   input  logic [313:0] east_beat,
   output logic         east_ready,
+  input  logic [3:0]   east_engines,
 
   // Stream toward the west
   output logic         out_valid,
   output logic [313:0] out_beat,
-  input  logic         out_ready
+  input  logic         out_ready,
+  output logic [3:0]   out_engines
 );
 
-  localparam int                  WEIGHT_W   = 3;
-  localparam logic                HAS_EAST   = EAST_WEIGHT > 0;
-  localparam logic [WEIGHT_W-1:0] EAST_SHARE = HAS_EAST ? WEIGHT_W'(EAST_WEIGHT) : WEIGHT_W'(1);
-  localparam logic [2:0]          NORTH_ID   = 3'(2 * COLUMN);
-  localparam logic [2:0]          SOUTH_ID   = 3'(2 * COLUMN + 1);
+  localparam int         WEIGHT_W = 3;
+  localparam logic [2:0] NORTH_ID = 3'(2 * COLUMN);
+  localparam logic [2:0] SOUTH_ID = 3'(2 * COLUMN + 1);
 
   logic [2:0]          grant;
   logic [2:0]          ready;
@@ -52,6 +52,7 @@ module sge_merge_stage #(
   logic [313:0]        second_beat;
 
   logic [2:0]          request;
+  logic [WEIGHT_W-1:0] east_share;
   logic                north_left;
   logic                south_left;
   logic [WEIGHT_W-1:0] east_left;
@@ -91,11 +92,24 @@ module sge_merge_stage #(
   // ------------------------------------------------------------------
   // Weighted round robin
   // ------------------------------------------------------------------
-  // A round gives each input as many beats as engines stand behind it.
-  // Shares are spent on transfers only. An input without a request
-  // gives up the rest of its share, and a new round starts once no
-  // requester has a share left. An input that is moving a beat counts
-  // as requesting, so a burst keeps its grant without a gap.
+  // A round gives each engine of the column one beat and the east input
+  // one beat for each busy engine east of it, so every busy engine gets
+  // the same share whichever engines are enabled or idle. Shares are
+  // spent on transfers only. An input without a request gives up the
+  // rest of its share, and a new round starts once no requester has a
+  // share left. An input that is moving a beat counts as requesting, so
+  // a burst keeps its grant without a gap.
+  sge_chain_engines u_engines (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .request      ({south_valid, north_valid}),
+    .east_engines (HAS_EAST ? east_engines : 4'd0),
+    .engines      (out_engines)
+  );
+
+  // A beat from the east may arrive before its engine is counted here
+  assign east_share  = east_engines == 4'd0 ? WEIGHT_W'(1) : WEIGHT_W'(east_engines);
+
   assign request     = {east_valid & HAS_EAST, south_valid, north_valid};
   assign north_after = north_left & ~push_from[0];
   assign south_after = south_left & ~push_from[1];
@@ -108,11 +122,11 @@ module sge_merge_stage #(
     if (!rst_n) begin
       north_left <= 1'b1;
       south_left <= 1'b1;
-      east_left  <= EAST_SHARE;
+      east_left  <= WEIGHT_W'(1);
     end else if (new_round) begin
       north_left <= 1'b1;
       south_left <= 1'b1;
-      east_left  <= EAST_SHARE;
+      east_left  <= east_share;
     end else begin
       north_left <= north_after;
       south_left <= south_after;

@@ -42,6 +42,7 @@ module sge_write_path
   logic [COLUMNS:0]            column_valid;
   logic [COLUMNS:0][313:0]     column_beat;
   logic [COLUMNS:0]            column_ready;
+  logic [COLUMNS:0][3:0]       column_engines;
 
   logic                        input_open;
   logic                        mark_sent;
@@ -111,29 +112,32 @@ module sge_write_path
   // ------------------------------------------------------------------
   // Column 0 is the westmost. Column c joins engine 2c (north), engine
   // 2c+1 (south) and the stream of the columns east of it.
-  assign column_valid[COLUMNS] = 1'b0;
-  assign column_beat[COLUMNS]  = '0;
+  assign column_valid[COLUMNS]   = 1'b0;
+  assign column_beat[COLUMNS]    = '0;
+  assign column_engines[COLUMNS] = '0;
 
   for (genvar column = 0; column < COLUMNS; column++) begin : g_column
     sge_merge_stage #(
-      .COLUMN      (column),
-      .EAST_WEIGHT (2 * (COLUMNS - 1 - column))
+      .COLUMN   (column),
+      .HAS_EAST (column < COLUMNS - 1)
     ) u_stage (
-      .clk         (eng_clk),
-      .rst_n       (column_rst_n[column]),
-      .open        (input_open),
-      .north_valid (wr_valid[2*column]),
-      .north_beat  (engine_beat[2*column]),
-      .north_ready (wr_ready[2*column]),
-      .south_valid (wr_valid[2*column+1]),
-      .south_beat  (engine_beat[2*column+1]),
-      .south_ready (wr_ready[2*column+1]),
-      .east_valid  (column_valid[column+1]),
-      .east_beat   (column_beat[column+1]),
-      .east_ready  (column_ready[column+1]),
-      .out_valid   (column_valid[column]),
-      .out_beat    (column_beat[column]),
-      .out_ready   (column_ready[column])
+      .clk          (eng_clk),
+      .rst_n        (column_rst_n[column]),
+      .open         (input_open),
+      .north_valid  (wr_valid[2*column]),
+      .north_beat   (engine_beat[2*column]),
+      .north_ready  (wr_ready[2*column]),
+      .south_valid  (wr_valid[2*column+1]),
+      .south_beat   (engine_beat[2*column+1]),
+      .south_ready  (wr_ready[2*column+1]),
+      .east_valid   (column_valid[column+1]),
+      .east_beat    (column_beat[column+1]),
+      .east_ready   (column_ready[column+1]),
+      .east_engines (column_engines[column+1]),
+      .out_valid    (column_valid[column]),
+      .out_beat     (column_beat[column]),
+      .out_ready    (column_ready[column]),
+      .out_engines  (column_engines[column])
     );
   end
 
