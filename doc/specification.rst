@@ -668,8 +668,8 @@ about 230 can be outstanding (128 queue entries and, per engine, four slots,
 one running job, four completions waiting and two in the chain), so that stall
 is a safety check. A number is held from just before its job's acceptance
 until the job retires, and numbers return in any order. The ingress keeps
-three free numbers ready, and a search behind them looks at one number per
-cycle and skips every number held and number 255, which is never handed out.
+three free numbers ready, and each cycle the lowest number that is neither
+held nor 255 refills them. Number 255 is never handed out.
 
 7.3 Fence
 ---------
@@ -689,7 +689,7 @@ with counts per engine, as listed below.
    older         8 bits per engine      open jobs accepted before the newest fenced job
    counts        8 bits per engine      open jobs accepted since the fenced job before,
                                         stored in a fenced first descriptor's queue word
-   balance       9 bits signed, each    counts of the fenced jobs dispatched so far less
+   balance       16 bits signed, each   counts of the fenced jobs dispatched so far less
                                         the older jobs retired
    order         128 x 3 bits           engine of every fenced job not yet dispatched
    released job  8 bits                 number of the released fenced job, or 255
