@@ -227,8 +227,8 @@ M6 and M7 straps (M7 0.544 um wide at a 10.8 um pitch), denser M5 and M6 over
 the west band's register files, M6 pairs along the spine's edges and the
 core's north edge, and each partition brings its own M1 to M5 grid with M5 straps as its supply
 pins. The block's supply pins are segments of 1.08 um on every M7 strap, one
-every 21.6 um up the strap, which stand for the crossings of the chip grid's
-straps. Each segment must be connected to the chip's grid. The segments are
+every 21.6 um up the strap in fourteen rows centred on the strap, which stand
+for the crossings of the chip grid's straps. Each segment must be connected to the chip's grid. The segments are
 the sources of the block's static IR analysis, which assumes them ideal. The block holds 3% of the rail inside
 itself, 2.0% at the top level and 1.0% in a partition, so the chip's grid
 above the pins is budgeted separately. Each of the fifteen macros is taken at

@@ -1165,9 +1165,11 @@ rails in via stacks and are its supply pins. The top has M5, M6
 and M7 straps across the die, with vias onto the partitions' M5 pins and the
 macros' M4 pins. The M7 straps come every 10.8 um, and each carries a supply
 pin segment of 1.08 um every 21.6 um, which stands for a crossing of the chip
-grid's straps. These segments are the block's supply pins and the IR
-analysis's sources. The straps themselves are no pins, because a pin over a
-whole strap makes the analysis take every M7 strap as ideal.
+grid's straps. The fourteen rows of segments are centred on the straps, 5.0 um
+from each end (y = 8.3 to 290.2 um on VDD). These segments are the block's
+supply pins and the IR analysis's sources. The straps themselves are no pins,
+because a pin over a whole strap makes the analysis take every M7 strap as
+ideal.
 
 The static drop limit of 3% per rail is shared out between the levels,
 because a partition cell sees the top's drop at its supply pin plus its own.

@@ -161,6 +161,10 @@ foreach name {VSS VDD} {
 # crossing with its own straps, so each M7 strap carries a pin segment
 # at a regular pitch over the whole die, not only at the die's edges.
 # These pins are the sources of the static drop analysis.
+#
+# The rows are centred on each strap, as many as fit at the pitch, so
+# both ends of the die keep a row within a few microns and the band's
+# corner memories are fed from both sides.
 set layer  [$tech findLayer M7]
 set pitch  [ord::microns_to_dbu 21.6]
 set length [ord::microns_to_dbu 1.08]
@@ -183,7 +187,9 @@ foreach name {VDD VSS} {
       set y_min [$wire yMin]
       set y_max [$wire yMax]
       if {$y_max - $y_min < $pitch} { continue }
-      for {set y [expr {$y_min + $pitch / 2}]} {$y + $length <= $y_max} {incr y $pitch} {
+      set rows  [expr {($y_max - $y_min - $length) / $pitch + 1}]
+      set first [expr {$y_min + ($y_max - $y_min - ($rows - 1) * $pitch - $length) / 2}]
+      for {set y $first} {$y + $length <= $y_max} {incr y $pitch} {
         set bpin [odb::dbBPin_create $bterm]
         odb::dbBox_create $bpin $layer $x_min $y $x_max [expr {$y + $length}]
         $bpin setPlacementStatus FIRM
