@@ -24,7 +24,7 @@
     "instance": "dut.u_engine_0",
     "plusargs": [
       "+test=workload",
-      "+test=engine",
+      "+test=engine +then=read_rate_subsets",
       "+test=fault_single",
       "+test=fault_double",
       "+test=fence +then=fence_mesh_reset",
