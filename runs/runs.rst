@@ -85,8 +85,11 @@ ran, and overflow is the global route's total.
    R27   completion region, 90% demand       alee_sge    clock tree   -104 mesh   n/a            n/a            1080 edges  n/a
    R27   L26, completion FIFO region         alee_sge    det. route   +15.6       0              n/a            0 edges     n/a
    R27   L27, address counters too, whole    alee_sge    GDS          +35.2       0              +9.1 (FF)      0 edges     99,397
+   R28   busy-engine weights, bench          alee_sge    RTL          n/a         n/a            n/a            n/a         n/a
+   R28   L28, centred supply pins, whole     alee_sge    GDS          +26.2       0              +11.1 (FF)     0 edges     100,272
+   R28   partition P25, new bench, whole     sge_engine  GDS          +35.7       0              +6.6 (FF)      n/a         41,159
    ====  ==================================  ==========  ===========  ==========  =============  =============  ==========  =======
 
 The records are *R01: first synthesis of the top's crossings and writes*
-through *R27: port regions for the completion FIFO and address counters*, one file each
+through *R28: chain weights by busy engines and centred supply pins*, one file each
 beside this table.

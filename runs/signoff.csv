@@ -4,19 +4,19 @@ alee_sge,bench_long_job_read_beats_pct,99.9
 alee_sge,bench_read_beats_pct,100
 alee_sge,bench_steady_end_ns,2580
 alee_sge,bench_steady_start_ns,580
-alee_sge,cell_area_um2,20022.3
+alee_sge,cell_area_um2,20375.3
 alee_sge,core_area_um2,148461
 alee_sge,die_area_um2,150184
-alee_sge,excepted_endpoints,28842
+alee_sge,excepted_endpoints,29009
 alee_sge,exceptions,30
-alee_sge,hold_slack_ns,0.009116
+alee_sge,hold_slack_ns,0.011104
 alee_sge,max_delays_ns,0.9
 alee_sge,period_ns,0.9434
-alee_sge,power_mw,319.214
-alee_sge,setup_slack_ns,0.035198
-alee_sge,synth_cells,99601
-alee_sge,timed_endpoints,122708
-alee_sge,wire_length_um,2.56031e+06
+alee_sge,power_mw,322.039
+alee_sge,setup_slack_ns,0.026174
+alee_sge,synth_cells,100466
+alee_sge,timed_endpoints,123361
+alee_sge,wire_length_um,2.61564e+06
 sge_engine,bench_engine_bytes_per_cycle,16
 sge_engine,bench_long_job_read_beats_pct,99.9
 sge_engine,bench_read_beats_pct,100
@@ -30,7 +30,7 @@ sge_engine,exceptions,22
 sge_engine,hold_slack_ns,0.006611
 sge_engine,max_delays_ns,0.9
 sge_engine,period_ns,0.9434
-sge_engine,power_mw,15.8723
+sge_engine,power_mw,15.8949
 sge_engine,setup_slack_ns,0.035668
 sge_engine,synth_cells,35716
 sge_engine,timed_endpoints,38321
