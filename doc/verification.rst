@@ -280,7 +280,8 @@ bytes per eng_clk cycle. An eng_clk reset ends that first phase once the
 window has closed. The third phase's window of 2,000 cycles opens 5,000
 cycles after the long job's first response, once more than 256 jobs have been
 accepted behind it, and must reach 99 (as in read_rate_subsets), because the
-six busy engines fold far more than the port delivers.
+six busy engines fold far more than the port delivers. It read 100.0 in run
+R28, and so did each window of read_rate_subsets.
 
 In fence_mesh_reset the fence check holds across the resets. An earlier job
 that a reset may have aborted, and that has written nothing since, may already

@@ -157,7 +157,7 @@ top's whole run was repeated on the same layout. TOP_VERDICT
    logic cells          99,397          100,272
    wire length          2.56 m          2.62 m
    power                319.2 mW        322.0 mW
-   IR, partitions       5.71% / 5.85%   6.15% / 6.26%
+   IR, partitions       5.71% / 5.85%   6.16% / 6.27%
    IR, own cells        2.12% / 2.05%   1.80% / 1.83%
    utilization (own)    50.8%           51.5%
    ===================  ==============  ==============

@@ -56,7 +56,7 @@ name theirs in their records ([runs/](runs/runs.rst)).
 | Skew 100 ps, insertion 600 ps, top | eng_clk 51.2 ps, 515.7 ps; mesh_clk 42.7, 474.2; ring_clk 13.5, 410.6 (skew from midway arrivals, memory clock pins included) | R28, L28, own check |
 | Hold buffers under 8% / 10% of cell area | partition 2.19%; top 6.68% | R28 (P25), R28, own check |
 | SLVT at most 35% of cells | partition 1.1%, top 10.1% | R28 (P25), R28, own check |
-| Static IR drop at SS, 0.63 V: 1.0% partition, 2.0% (12.6 mV) top | partition 0.72% (R28, P25); top 6.15% VDD, 6.26% VSS at the points where the check puts each partition's current (a fault of the check); the top's own cells VDD 1.80% (11.4 mV) and VSS 1.83% (11.5 mV), with the M7 pin segments as sources | R28, own check ir_cells |
+| Static IR drop at SS, 0.63 V: 1.0% partition, 2.0% (12.6 mV) top | partition 0.72% (R28, P25); top 6.16% VDD, 6.27% VSS at the points where the check puts each partition's current (a fault of the check); the top's own cells VDD 1.80% (11.4 mV) and VSS 1.83% (11.5 mV), with the M7 pin segments as sources | R28, own check ir_cells |
 | Scan: every register on a chain, shift through every chain | 8 partition chains and 64 top chains shift after exactly their length | R28, own check |
 | Shift-mode hold waivers inside scan_clk end only at scan flops' D pins | every waived pin a scan flop's D at both levels | R28, own check shift_waivers |
 | No control output unknown after reset | partition and top, RTL and routed netlists | R28, own check |
@@ -98,7 +98,7 @@ Open, each listed in `signoff/pending` unless marked otherwise:
   are built, and clock gates inferred in a synthesis trial, which reached
   74,048 cells (R23). A smaller top needs fewer registers, which is a
   change of the architecture;
-- the top's static IR drop in sign-off, VDD 6.15% and VSS 6.26% at SS on
+- the top's static IR drop in sign-off, VDD 6.16% and VSS 6.27% at SS on
   L28. The check puts each partition's whole current into one point of one
   of its pin straps, and reads that figure there. This is listed as a fault
   of the check (a 'tool:' row, tried again in run R28 with the check's
