@@ -144,7 +144,16 @@ this run:
      rtl/top/sge_merge_stage.sv, rtl/top/sge_write_path.sv
 
 The levels check alone passed once the partition's run had ended, and the
-top's whole run was repeated on the same layout. TOP_VERDICT
+top's whole run was repeated on the same layout. It ends in SIGNOFF OPEN
+with 27 checks passed, and the two open checks stand under their pending
+rows: the top's size and the IR figure at the partitions' lumped points,
+which now reads VDD 6.16% and VSS 6.27%, since the partition's power from its
+new bench is 15.9 mW.
+
+::
+
+   SIGNOFF OPEN alee_sge (not signed off): 27 passed; open: size, ir;
+     not applicable: frozen, antenna, rebuilt, faults, record
 
 .. table:: Top sign-off figures, L27 (run R27) and L28
 
@@ -156,7 +165,7 @@ top's whole run was repeated on the same layout. TOP_VERDICT
    cell area            20,022 um2      20,375 um2
    logic cells          99,397          100,272
    wire length          2.56 m          2.62 m
-   power                319.2 mW        322.0 mW
+   power                319.2 mW        322.2 mW
    IR, partitions       5.71% / 5.85%   6.16% / 6.27%
    IR, own cells        2.12% / 2.05%   1.80% / 1.83%
    utilization (own)    50.8%           51.5%

@@ -12,7 +12,7 @@ alee_sge,exceptions,30
 alee_sge,hold_slack_ns,0.011104
 alee_sge,max_delays_ns,0.9
 alee_sge,period_ns,0.9434
-alee_sge,power_mw,322.039
+alee_sge,power_mw,322.22
 alee_sge,setup_slack_ns,0.026174
 alee_sge,synth_cells,100466
 alee_sge,timed_endpoints,123361
